@@ -1,0 +1,347 @@
+Alignment processor interface
+=============================
+
+This document gives what you see at the ports and registers of ``alp``. It
+is complete enough to write a testbench from. The data path and its arithmetic
+are in the specification (doc/specification.rst).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+   * - ``core_clk``
+     - 7.843 ns (127.5 MHz)
+     - port ``core_clk``
+   * - ``axi_clk``
+     - 15.686 ns
+     - ``core_clk`` through a clock gate enabled by ``axi_clk_en``
+   * - ``adc_clk``
+     - 40.0 ns (25 MHz)
+     - port ``adc_clk``, asynchronous to the other two
+
+``axi_clk_en`` comes from the chip's clock divider. It must be high in
+every second ``core_clk`` cycle, in the cycle that ends on a rising edge of
+the host's 63.75 MHz clock, so that ``axi_clk`` has the host's phase. Either
+phase relative to reset release is allowed. In ``test_mode`` the gate is
+open and ``axi_clk`` equals ``core_clk``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     - 
+     - core clock
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``axi_clk_en``
+     - in
+     - 1
+     - core_clk
+     - enable of the ``axi_clk`` gate
+   * - ``adc_clk``
+     - in
+     - 1
+     - 
+     - sample clock
+   * - ``rst_adc_n``
+     - in
+     - 1
+     - async
+     - sample-side reset, active low
+   * - ``adc_valid``
+     - in
+     - 1
+     - adc_clk
+     - a beat is present
+   * - ``adc_sos``
+     - in
+     - 1
+     - adc_clk
+     - the beat is the first of a scan
+   * - ``adc_data``
+     - in
+     - 256
+     - adc_clk
+     - 16 channels of signed 16-bit samples, channel ``c`` in ``[16c+15:16c]``
+   * - ``adc_pos``
+     - in
+     - 32
+     - adc_clk
+     - stage encoder position, unsigned
+   * - ``res_valid``
+     - out
+     - 1
+     - core_clk
+     - a result is on ``res_data``
+   * - ``res_ready``
+     - in
+     - 1
+     - core_clk
+     - the link takes the result
+   * - ``res_data``
+     - out
+     - 64
+     - core_clk
+     - result word (specification, Result word)
+   * - ``rst_axi_n``
+     - in
+     - 1
+     - async
+     - AXI slave reset, active low
+   * - ``axi_aw*``, ``axi_w*``, ``axi_b*``, ``axi_ar*``, ``axi_r*``
+     - 
+     - 
+     - axi_clk
+     - AXI4-Lite slave, 12-bit byte address, 32-bit data, ``prot`` ignored
+   * - ``irq``
+     - out
+     - 1
+     - axi_clk
+     - interrupt, active high, level
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     - 
+     - test mode: clock gate of ``axi_clk`` open, reset synchronisers bypassed
+   * - ``scan_in``
+     - in
+     - 16
+     - 
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - 
+     - scan chain outputs, 0 in the RTL
+
+``res_valid`` and ``res_data`` follow the usual valid/ready rules: once
+``res_valid`` is high it stays high, with ``res_data`` unchanged, until a
+cycle in which ``res_ready`` is high. The sample port has no ready, because
+the ADC cannot stall.
+
+Registers
+---------
+
+Registers are 32 bits wide at the byte offsets below and live on
+``core_clk``. Each AXI access acts exactly once. Unmapped offsets answer
+SLVERR, read as 0 and ignore writes. Writes honour ``wstrb``. A write to a
+read-only register answers OKAY and changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x414C5000
+     - block identification
+   * - 0x004
+     - CTRL
+     - RW
+     - 0
+     - [0] enable, [2:1] mark_type
+   * - 0x008
+     - STATUS
+     - RO
+     - 0x2
+     - [0] busy, [1] queue_empty, [2] queue_full, [8] reserved (reads 0)
+   * - 0x00C
+     - IRQ_STATUS
+     - W1C
+     - 0
+     - [0] result, [1] drop, [2] early_sos, [3] extra_beats, [4] residual, [5] invalid
+   * - 0x010
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - [5:0], one bit for each IRQ_STATUS bit
+   * - 0x014
+     - SCAN_COUNT
+     - RO
+     - 0
+     - scans written into a bank, wraps at 2^32
+   * - 0x018
+     - DROP_COUNT
+     - RO
+     - 0
+     - scans dropped because their bank was busy, wraps at 2^32
+   * - 0x01C
+     - QUEUE_LEVEL
+     - RO
+     - 0
+     - [7:0] results waiting in the SRAM queue, 0 to 128
+   * - 0x020
+     - RESULT_LO
+     - RO
+     - 0
+     - bits [31:0] of the last result produced
+   * - 0x024
+     - RESULT_HI
+     - RO
+     - 0
+     - bits [63:32] of the last result produced
+   * - 0x028
+     - RECIPE_ADDR
+     - RW
+     - 0
+     - [7:0] recipe word address
+   * - 0x02C
+     - RECIPE_WDATA_LO
+     - RW
+     - 0
+     - bits [31:0] of the word to write
+   * - 0x030
+     - RECIPE_WDATA_HI
+     - RW
+     - 0
+     - bits [63:32] of the word to write
+   * - 0x034
+     - RECIPE_CMD
+     - WO
+     - 
+     - [0] write the word, [1] read the word (reads as 0)
+   * - 0x038
+     - RECIPE_RDATA_LO
+     - RO
+     - 0
+     - bits [31:0] of the last word read
+   * - 0x03C
+     - RECIPE_RDATA_HI
+     - RO
+     - 0
+     - bits [63:32] of the last word read
+
+``busy`` is high while any bank is filling, full or being read, while the
+lanes hold sums or the I/Q buffer is occupied, and while the back end holds a
+scan or a result that has not entered the queue. It does not cover results in
+the queue. ``queue_empty`` is high when no result is held anywhere in the
+queue or its output register.
+
+``irq`` is the registered OR of ``IRQ_STATUS & IRQ_ENABLE``. The ``result``
+bit is set when a result enters the queue, ``residual`` when that result has
+its residual flag, and ``invalid`` when it is not valid. ``RESULT_LO`` and
+``RESULT_HI`` are loaded at the same time.
+
+Recipe access
+~~~~~~~~~~~~~
+
+The recipe table holds 4 mark types of 64 words of 64 bits. Word ``i`` of
+mark type ``t`` is at address ``64t + i``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Words
+     - Bits
+     - Content
+   * - 0 to 15
+     - [31:0], [47:32], [63:48]
+     - channel ``c``: frequency, weight, amplitude floor
+   * - 16 to 19
+     - [15:0]
+     - asymmetry coefficient of wavelength 0 to 3, signed Q2.14
+   * - 20
+     - [23:0]
+     - unwrap tolerance, turns scaled by 2^24
+   * - 21 to 31
+     - 
+     - unused
+   * - 32 to 63
+     - [16p+15:16p]
+     - window points ``4(w-32) + p``, unsigned, value/65536
+
+To write a word, you write ``RECIPE_ADDR``, ``RECIPE_WDATA_LO`` and
+``RECIPE_WDATA_HI``, then write 1 to ``RECIPE_CMD``. To read one, you write
+``RECIPE_ADDR`` and then 2 to ``RECIPE_CMD``. The word is in
+``RECIPE_RDATA_LO`` and ``RECIPE_RDATA_HI`` two ``core_clk`` cycles later,
+before any following AXI access can complete. A ``RECIPE_CMD`` write with both
+bits set writes. A ``RECIPE_CMD`` write answers SLVERR and does nothing unless
+``CTRL.enable`` is 0 and ``STATUS.busy`` is 0. The host therefore never meets
+the demodulation controller on the recipe SRAM. Note that clearing
+``enable`` does not stop a scan that is already filling, so you wait for
+``busy`` to fall before you change the recipe.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - An event sets an IRQ_STATUS bit in the cycle in which a W1C write clears it
+     - the bit stays set
+   * - Two events of one kind in consecutive ``core_clk`` cycles
+     - the counter counts both
+   * - A read and a write arrive in the same ``axi_clk`` cycle
+     - the write acts first and the read returns its result
+   * - ``adc_sos`` while a scan is filling
+     - the filling scan is dropped, ``early_sos`` is set, the new scan starts
+   * - ``adc_sos`` while the next bank is full or being read
+     - the new scan is dropped whole and counted in ``DROP_COUNT``
+   * - ``adc_sos`` with ``CTRL.enable`` at 0
+     - the scan is ignored and not counted
+   * - The queue is full when a result is ready
+     - the back end waits, no result is lost
+
+Resets
+------
+
+Each reset asserts asynchronously and is released through a two-flop
+synchroniser in its own domain. In ``test_mode`` the synchronisers are
+bypassed. No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+     - Minimum length
+   * - ``rst_core_n``
+     - the whole core resets (registers, banks, lanes, back end, queue). The
+       AXI slave resets too and holds its ready signals low. The sample side
+       discards beats, and both sides of the FIFO restart empty, until the core
+       is out of reset. ``res_valid`` is low.
+     - 160 ns
+   * - ``rst_adc_n``
+     - the scan being filled is dropped, and both sides of the FIFO restart
+       empty. Registers, results and banks already full are kept.
+     - 160 ns
+   * - ``rst_axi_n``
+     - only the AXI slave returns to idle. Registers keep their values, and
+       a transaction in flight is lost.
+     - 64 ns
+
+The minimum lengths cover three cycles of the slowest clock that each reset
+must clear (``adc_clk`` for the first two, ``axi_clk`` for the third) plus a
+margin. The first access after a reset ends can come in the next
+``axi_clk`` cycle after the synchroniser has released, which is at most three
+cycles of its clock after the reset port rises.
