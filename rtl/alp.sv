@@ -3,7 +3,7 @@
 module alp
   import alp_pkg::*;
 #(
-  parameter int NUM_LANES = 8
+  parameter int NUM_LANES = 4
 ) (
   // Core clock and reset, south-west corner
   input  logic                 core_clk,
@@ -119,6 +119,7 @@ module alp
   alp_bank_writer u_bank_writer (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .intake_rst_n   (fifo_rd_rst_n),
     .beat_valid     (beat_valid),
     .beat_sos       (beat_sos),
     .beat_data      (beat_data),
@@ -281,6 +282,7 @@ module alp
   logic [3:0]  acc_wstrb;
   logic [31:0] acc_rdata;
   logic        acc_err;
+  logic        irq_request;
 
   alp_axi_slave u_axi (
     .axi_clk     (axi_clk),
@@ -310,7 +312,9 @@ module alp
     .acc_wdata   (acc_wdata),
     .acc_wstrb   (acc_wstrb),
     .acc_rdata   (acc_rdata),
-    .acc_err     (acc_err)
+    .acc_err     (acc_err),
+    .irq_request (irq_request),
+    .irq         (irq)
   );
 
   alp_regs u_regs (
@@ -341,7 +345,7 @@ module alp
     .rcp_addr       (host_rcp_addr),
     .rcp_wdata      (host_rcp_wdata),
     .rcp_rdata      (host_rcp_rdata),
-    .irq            (irq)
+    .irq_request    (irq_request)
   );
 
   // Scan chains are stitched in the layout
