@@ -186,8 +186,8 @@ The sums over live channels are ``S0 = sum w``, ``S1 = sum wa``,
 * ``nx = (S2 x T0 - S1 x T1) >>> 14``
 * ``na = S0 x T1 - ((S1 x T0) >>> 14)``
 
-The result is valid when ``S0 != 0`` and ``det > 0``. Otherwise position and
-asymmetry are 0. Four wavelengths with one coefficient give ``det <= 0``.
+The result is valid when ``S0 != 0`` and ``det > 0``. Otherwise position,
+asymmetry and the saturation flag are 0. Four wavelengths with one coefficient give ``det <= 0``.
 
 One reciprocal of the determinant serves both unknowns. With ``p`` the index
 of the most significant 1 of ``det``:
@@ -272,7 +272,43 @@ result on ``res_data``. The stages stream into one another.
 The throughput figure counts from the ``adc_clk`` edge that samples a scan's
 last beat to the first cycle its result is valid on ``res_data``. It is about
 16 cycles of intake, 19 of recipe fetch (16 channel words and the first window
-word, through the SRAM and its register), 1,024 of bank read and 108 of back
-end, about 1,167 in all against the goal of 1,180. Words 16 to 20 are fetched
-in free cycles of the read. The goal therefore leaves the back end at most 121
-cycles in this count, inside the requirement's 140.
+word, through the SRAM and its register), ``512 x ceil(16 / NUM_LANES)``
+cycles of bank read and 108 of back end. Words 16 to 20 are fetched in free
+cycles of the read. At 8 lanes this is about 1,167 cycles against the goal of
+1,180. At the 4 lanes that the size calls for (see Size) the read takes 2,048
+cycles and the figure is about 2,191, which the requirements' own bound for 4
+lanes (16 + 2,048 + 140 = 2,204) covers but the locked goal of 1,180, written
+for 8 lanes, does not. The read still ends well before the next bank is full
+(2,611 cycles), so back-to-back scans are sustained without a drop.
+
+Size
+----
+
+The requirements ask for about 112,000 cells as placed and accept 4 to 8
+lanes. The first synthesis of the full design at 8 lanes (slow corner, flat,
+scan flops not yet inserted) gave 132,272 cells. Per unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells at 8 lanes
+   * - Demodulation (8 lanes of about 9,330, controller 430)
+     - 82,164
+   * - Back end (phase 13,004, solver 18,190, unwrap 1,919)
+     - 37,575
+   * - Intake and FIFO
+     - 5,982
+   * - Bank read registers and multiplexer
+     - 3,601
+   * - Registers, AXI slave, recipe and queue control
+     - 2,708
+   * - Bank writer and top
+     - 324
+
+A lane is about 9,300 cells and the rest about 57,800. Scan, the clock tree,
+timing repair and the spare cells add about 15% from synthesis to placement.
+4 lanes give about 95,000 cells at synthesis and about 110,000 as placed, and
+5 lanes about 124,000, so ``NUM_LANES`` is 4. Note that 5 to 7 lanes would
+not shorten the bank read below 2,048 cycles at 5 lanes, because a beat is
+read ``ceil(16 / NUM_LANES)`` times.

@@ -229,7 +229,7 @@ module alp_backend
 
   // The buffer must stay in place until it is released
   always_ff @(posedge clk) begin
-    buffer_held: assert (!(running && step <= RELEASE_STEP) || iq_valid);
+    buffer_held: assert (running !== 1'b1 || step > RELEASE_STEP || iq_valid);
   end
 
 endmodule

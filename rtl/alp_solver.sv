@@ -220,7 +220,15 @@ module alp_solver
     endcase
   end
 
-  assign v_limb = v_value[LIMB_BITS*op.limb +: LIMB_BITS];
+  always_comb begin
+    case (op.limb)
+      3'd0:    v_limb = v_value[0 +: LIMB_BITS];
+      3'd1:    v_limb = v_value[LIMB_BITS +: LIMB_BITS];
+      3'd2:    v_limb = v_value[2*LIMB_BITS +: LIMB_BITS];
+      3'd3:    v_limb = v_value[3*LIMB_BITS +: LIMB_BITS];
+      default: v_limb = v_value[4*LIMB_BITS +: LIMB_BITS];
+    endcase
+  end
 
   acc_ctl_t                      op_issued;
   acc_ctl_t                      op_multiplied;
@@ -414,9 +422,10 @@ module alp_solver
   end
 
   // Invariants of the schedule
+  // Compare with 1 so that the unknown state before reset passes
   always_ff @(posedge clk) begin
-    adds_apart: assert (!(add_low && add_high));
-    recip_on_time: assert (!recip_done || (active && cycle == 6'd28));
+    adds_apart: assert (!(add_low === 1'b1 && add_high === 1'b1));
+    recip_on_time: assert (recip_done !== 1'b1 || (active && cycle == 6'd28));
   end
 
 endmodule
