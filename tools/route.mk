@@ -1,0 +1,50 @@
+# Clock tree, routing and finishing targets
+
+ROUTE_SETTINGS := $(PNR_SETTINGS) flow/alp/clock.tcl
+PNR_CTS_INPUTS := $(ROUTE_SETTINGS) flow/lib/cts.tcl $(PNR_SDC) $(PNR_DIR)/place/alp.odb
+PNR_ROUTE_INPUTS := $(ROUTE_SETTINGS) flow/lib/route.tcl $(PNR_SDC) $(PNR_DIR)/cts/alp.odb
+PNR_FINISH_INPUTS := $(ROUTE_SETTINGS) flow/lib/finish.tcl $(PNR_SDC) $(PNR_DIR)/route/alp.odb
+CLOCK_CORNERS := slow typ fast
+CLOCK_STAGE ?= route
+
+.PHONY: cts route finish clock-report spare-report ir-report
+
+$(eval $(call pnr_stamp,cts,CTS))
+$(eval $(call pnr_stamp,route,ROUTE))
+$(eval $(call pnr_stamp,final,FINISH))
+
+$(PNR_DIR)/cts/alp.odb: $(PNR_DIR)/cts/inputs.sha256
+	$(call pnr_run,cts,flow/lib/cts.tcl)
+
+# Keep the global router's congestion tables, which it prints only to the log
+$(PNR_DIR)/route/alp.odb: $(PNR_DIR)/route/inputs.sha256
+	$(call pnr_run,route,flow/lib/route.tcl)
+	@sed -n '/GRT-0096/,/GRT-0014/p;/GRT-9010/p' $(PNR_DIR)/route/route.log > $(PNR_DIR)/route/congestion_table.rpt
+	@test -s $(PNR_DIR)/route/congestion_table.rpt || (echo "route: no congestion table in route.log"; exit 1)
+	@grep -E '^Total|GRT-9010|GRT-9011' $(PNR_DIR)/route/congestion_table.rpt
+	@grep -E 'Number of violations|Total wire length =' $(PNR_DIR)/route/route.log | tail -n 2
+
+$(PNR_DIR)/final/alp.odb: $(PNR_DIR)/final/inputs.sha256
+	$(call pnr_run,final,flow/lib/finish.tcl)
+
+cts: $(PNR_DIR)/cts/alp.odb
+route: $(PNR_DIR)/route/alp.odb
+finish: $(PNR_DIR)/final/alp.odb
+
+# Clock insertion and skew, one corner a session (CLOCK_STAGE=cts after the tree)
+clock-report: $(PNR_DIR)/$(CLOCK_STAGE)/alp.odb
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+	  echo "clock: $(CLOCK_STAGE) at $$corner"; \
+	  REPORT_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=$$corner $(LAYPNR) -exit scripts/clock_report.tcl \
+	    > $(PNR_DIR)/$(CLOCK_STAGE)/clock_$$corner.log 2>&1 || status=1; \
+	  grep -vE '^\[|^read |^wrote |^generated-by' $(PNR_DIR)/$(CLOCK_STAGE)/clock_$$corner.log \
+	    | grep -v '^sram_local_skew_ns_[a-z]*_' || true; \
+	done; exit $$status
+
+spare-report: $(PNR_DIR)/$(CLOCK_STAGE)/alp.odb
+	@REPORT_STAGE=$(CLOCK_STAGE) $(LAYPNR) -exit scripts/spare_report.tcl > $(PNR_DIR)/$(CLOCK_STAGE)/spares.log 2>&1; \
+	  status=$$?; grep -vE '^\[|^read |^wrote |^generated-by' $(PNR_DIR)/$(CLOCK_STAGE)/spares.log; exit $$status
+
+ir-report: $(PNR_DIR)/final/alp.odb
+	@$(LAYPNR) -exit scripts/ir_report.tcl > $(PNR_DIR)/final/ir.log 2>&1; \
+	  status=$$?; grep -vE '^\[|^read |^wrote |^generated-by' $(PNR_DIR)/final/ir.log; exit $$status

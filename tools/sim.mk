@@ -1,0 +1,87 @@
+# Simulation targets
+
+SIM_DIR ?= build/sim
+SIM_JOBS ?= 2
+VERILATOR ?= verilator
+POPPY ?= poppy
+PYTHON ?= python3
+
+SRAM_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SIM_MODELS := \
+  $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+  $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+  $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+  $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  tb/cells/sg13g2_slgcp_1.v
+
+SIM_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Runs of the bench, as listed in design.json, with spaces turned into commas
+BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(p.replace(" ", ",") for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_PERIOD ?= 7.843
+
+# Start state of every flop and memory: 2 random (seeded by the run's number), 0 zeros
+BENCH_START ?= 2
+
+VERILATOR_SIM_FLAGS := --binary --timing -j $(SIM_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+  --timescale 1ns/1ps +define+FUNCTIONAL --x-assign unique --x-initial unique
+
+.PHONY: bench bench-latency xcheck cases
+
+$(SIM_DIR)/bench/Valp_tb: $(SIM_RTL) $(SIM_MODELS) tb/alp_model_pkg.sv tb/alp_tb.sv design.json
+	@echo "sim: building alp_tb"
+	@mkdir -p $(SIM_DIR)/bench
+	$(VERILATOR) $(VERILATOR_SIM_FLAGS) --top alp_tb -Mdir $(SIM_DIR)/bench \
+	  $(SIM_RTL) $(SIM_MODELS) tb/alp_model_pkg.sv tb/alp_tb.sv > $(SIM_DIR)/bench/build.log 2>&1 \
+	  || (tail -30 $(SIM_DIR)/bench/build.log; exit 1)
+
+# Run every bench run from the project root, each from its own random start state.
+# The simulator's own closing lines start with "- " and are not the bench's last line.
+bench: $(SIM_DIR)/bench/Valp_tb
+	@failed=0; start=$$(date +%s.%N); number=0; \
+	for run in $(BENCH_RUNS); do \
+	  number=$$((number + 1)); \
+	  args=$$(echo $$run | tr ',' ' '); \
+	  log=$(SIM_DIR)/bench/run_$$(echo $$run | tr ',=+' '_-_').log; \
+	  begin=$$(date +%s.%N); \
+	  $(SIM_DIR)/bench/Valp_tb $$args +verilator+rand+reset+$(BENCH_START) +verilator+seed+$$number \
+	    +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  status=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$begin" | bc); \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  grep -h '^FIGURE' $$log; \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    printf 'sim: %-28s pass %6.2f s\n' "$$args" $$seconds; \
+	  else \
+	    printf 'sim: %-28s FAIL %6.2f s  %s\n' "$$args" $$seconds "$$(grep -m1 'BENCH FAIL\|%Error' $$log)"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	total=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	echo "sim: $$((number - failed)) passed, $$failed failed in $$total s"; \
+	[ $$failed -eq 0 ]
+
+$(SIM_DIR)/latency/Valp_latency_tb: $(SIM_RTL) $(SIM_MODELS) tb/alp_latency_tb.sv
+	@echo "sim: building alp_latency_tb"
+	@mkdir -p $(SIM_DIR)/latency
+	$(VERILATOR) $(VERILATOR_SIM_FLAGS) --top alp_latency_tb -Mdir $(SIM_DIR)/latency \
+	  $(SIM_RTL) $(SIM_MODELS) tb/alp_latency_tb.sv > $(SIM_DIR)/latency/build.log 2>&1 \
+	  || (tail -30 $(SIM_DIR)/latency/build.log; exit 1)
+
+bench-latency: $(SIM_DIR)/latency/Valp_latency_tb
+	@$(SIM_DIR)/latency/Valp_latency_tb +period_ns=$(BENCH_PERIOD) | tee $(SIM_DIR)/latency/run.log
+	@test "$$(grep -v '^- ' $(SIM_DIR)/latency/run.log | tail -n 1)" = "LATENCY PASS"
+
+# Four-state run from an unknown start
+xcheck:
+	@echo "sim: four-state check with the simulator"
+	@mkdir -p $(SIM_DIR)/xcheck
+	cd $(SIM_DIR)/xcheck && $(POPPY) sim +define+FUNCTIONAL --timescale 1ns/1ps --top alp_xcheck_tb \
+	  $(addprefix $(CURDIR)/,$(SIM_RTL)) $(abspath $(SIM_MODELS)) $(CURDIR)/tb/alp_xcheck_tb.sv \
+	  > run.log 2>&1; status=$$?; tail -n 5 run.log; \
+	  [ $$status -eq 0 ] && [ "$$(tail -n 1 run.log)" = "XCHECK PASS" ]
+
+cases:
+	@echo "sim: generating tests/cases"
+	$(PYTHON) scripts/gen_cases.py --seed 1 --out tests/cases

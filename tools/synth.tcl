@@ -1,0 +1,73 @@
+# alp synthesis with gatesyn
+
+lassign $argv out_dir num_lanes sdc_file layout
+set sources [lrange $argv 4 end]
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set macros {512x64 512x32 256x64 256x32}
+puts "synth: NUM_LANES=$num_lanes, $layout netlist from [llength $sources] sources into $out_dir"
+
+set_thread_count 4
+
+# Read the slow corner, cells first because they set the units
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach size $macros {
+  read_liberty $sram_dir/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_slow_1p08V_125C.lib
+}
+
+# Bar cells
+# The library itself bars the scan clock gate, so free it for inference. Scan
+# flops are barred as well because the layout swaps them in.
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp sg13g2_sdf*}
+unset_dont_use sg13g2_slgcp_1
+
+# Read wire models
+read_lef -tech $platform/lef/sg13g2_tech.lef
+read_lef -library $platform/lef/sg13g2_stdcell.lef
+foreach size $macros {
+  read_lef -library $sram_dir/lef/RM_IHPSG13_1P_${size}_c2_bm_bist.lef
+}
+
+# Keep registers as written
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+set_reset_inputs {rst_core_n rst_adc_n rst_axi_n}
+
+# Read the design
+read_rtl -top alp -parameter NUM_LANES=$num_lanes {*}$sources
+
+# Keep modules only to name cells by unit
+# Logic is still optimised across their borders. The generated clock inside
+# u_clk_rst is not found in this form, so the AXI registers are timed on
+# core_clk here, and this netlist serves for counting alone.
+if {$layout eq "units"} {
+  set_keep_hierarchy -all -across
+}
+
+# Gate enabled registers of four bits or more
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4
+
+# Aim 0.2 ns short of the period, which the scan multiplexers take later
+set_layout_estimate -figures {aim 0.975}
+
+read_sdc -read_dir /opt/signoff $sdc_file
+
+# Keep the stages and hints for the equivalence proof
+if {$layout eq "flat"} {
+  synthesize -stages $out_dir/stages
+  write_hints $out_dir/hints
+} else {
+  synthesize
+}
+
+# Report
+report_results
+report_estimate -path_count 4
+report_checks -group_count 10
+report_cell_usage -flat
+write_register_record -flat $out_dir/registers.tsv
+
+# Write the netlist
+write_netlist -flat -paths $out_dir/alp.gates.v
+puts "synth: wrote $out_dir/alp.gates.v"
