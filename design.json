@@ -31,21 +31,60 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 7.843, "target_ns": 7.843},
-    {"port": "adc_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "core_clk",
+      "period_ns": 7.843,
+      "target_ns": 7.843
+    },
+    {
+      "port": "adc_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_adc_n", "active": "low", "sync": false},
-    {"port": "rst_axi_n", "active": "low", "sync": false}
+    {
+      "port": "rst_adc_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_axi_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "alp_tb",
-    "files": ["tb/alp_model_pkg.sv", "tb/alp_tb.sv"],
+    "files": [
+      "tb/alp_model_pkg.sv",
+      "tb/alp_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=special",
+      "+test=backpressure",
+      "+test=malformed",
+      "+test=events",
+      "+test=recipe_busy",
+      "+test=axi_phase",
+      "+test=reset_domains",
+      "+test=reset_min +seed=1",
+      "+test=reset_min +seed=2",
+      "+test=reset_fifo",
+      "+test=random +seed=3"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/alp_model_pkg.sv",
@@ -56,7 +95,18 @@
     "RM_IHPSG13_1P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/alp/setup.tcl", "sdc": ["constraints/alp_func.sdc"]},
-  "goal": {"figure": "bench_scan_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/alp/setup.tcl",
+    "sdc": [
+      "constraints/alp.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_scan_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

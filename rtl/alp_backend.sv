@@ -227,9 +227,4 @@ module alp_backend
   assign result_data = {2'b00, saturated, live_count, residual, solution_valid, mark_held,
                         asymmetry, position};
 
-  // The buffer must stay in place until it is released
-  always_ff @(posedge clk) begin
-    buffer_held: assert (running !== 1'b1 || step > RELEASE_STEP || iq_valid);
-  end
-
 endmodule

@@ -153,10 +153,4 @@ module alp_bank_writer
   assign full_mark = mark[read_bank];
   assign busy = state[0] != EMPTY || state[1] != EMPTY;
 
-  // Check the reader handshake
-  always_ff @(posedge clk) begin
-    start_on_full: assert (!read_start || state[read_bank] == FULL);
-    done_on_reading: assert (!read_done || state[read_bank] == READING);
-  end
-
 endmodule

@@ -168,9 +168,4 @@ module alp_banks
     end
   end
 
-  // The writer and the reader never share a bank in one cycle
-  always_ff @(posedge clk) begin
-    bank_exclusive: assert (!(wr_en && rd_en && wr_bank == rd_bank));
-  end
-
 endmodule

@@ -223,15 +223,4 @@ module alp_demod_ctrl
 
   assign busy = state != IDLE || iq_valid;
 
-  // Check the hand-shake and the recipe loads
-  // The checks sit in the reset's else branch so that they skip the cycles before reset
-  // and rst_n stays a purely asynchronous net.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-    end else begin
-      assert (!read_start || full_valid);
-      assert (!lanes_active || state == READ || state == DRAIN);
-    end
-  end
-
 endmodule

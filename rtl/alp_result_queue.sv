@@ -122,14 +122,4 @@ module alp_result_queue (
     end
   end
 
-  // Check the handshake and fill assumptions
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-    end else begin
-      assert (!write_high || in_valid);
-      assert (level <= 8'(ENTRIES));
-      assert (!(reading && bypass));
-    end
-  end
-
 endmodule

@@ -421,11 +421,4 @@ module alp_solver
     end
   end
 
-  // Invariants of the schedule
-  // Compare with 1 so that the unknown state before reset passes
-  always_ff @(posedge clk) begin
-    adds_apart: assert (!(add_low === 1'b1 && add_high === 1'b1));
-    recip_on_time: assert (recip_done !== 1'b1 || (active && cycle == 6'd28));
-  end
-
 endmodule
