@@ -1,0 +1,1299 @@
+// Alignment processor testbench
+
+`timescale 1ns/1ps
+
+module alp_tb;
+  import alp_pkg::*;
+  import alp_model_pkg::*;
+
+  localparam int NUM_CASES = 22;
+  localparam int CASE_WORDS = 577;
+  localparam int STANDARD_CASES = 18;
+  localparam int FIGURE_GOAL = 1180;
+
+  // Clocks and resets
+  real core_period = 7.843;
+  logic core_clk = 1'b0;
+  logic adc_clk = 1'b0;
+  logic axi_clk_en = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_adc_n = 1'b0;
+  logic rst_axi_n = 1'b0;
+
+  // Sample stream
+  logic                 adc_valid = 1'b0;
+  logic                 adc_sos = 1'b0;
+  logic [BEAT_BITS-1:0] adc_data = '0;
+  logic [POS_BITS-1:0]  adc_pos = '0;
+
+  // Results
+  logic        res_valid;
+  logic        res_ready = 1'b0;
+  logic [63:0] res_data;
+
+  // AXI4-Lite
+  logic        axi_awvalid = 1'b0;
+  logic        axi_awready;
+  logic [11:0] axi_awaddr = '0;
+  logic [2:0]  axi_awprot = '0;
+  logic        axi_wvalid = 1'b0;
+  logic        axi_wready;
+  logic [31:0] axi_wdata = '0;
+  logic [3:0]  axi_wstrb = '0;
+  logic        axi_bvalid;
+  logic        axi_bready = 1'b0;
+  logic [1:0]  axi_bresp;
+  logic        axi_arvalid = 1'b0;
+  logic        axi_arready;
+  logic [11:0] axi_araddr = '0;
+  logic [2:0]  axi_arprot = '0;
+  logic        axi_rvalid;
+  logic        axi_rready = 1'b0;
+  logic [31:0] axi_rdata;
+  logic [1:0]  axi_rresp;
+  logic        irq;
+
+  // Test
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  alp dut (
+    .core_clk    (core_clk),
+    .rst_core_n  (rst_core_n),
+    .axi_clk_en  (axi_clk_en),
+    .adc_clk     (adc_clk),
+    .rst_adc_n   (rst_adc_n),
+    .adc_valid   (adc_valid),
+    .adc_sos     (adc_sos),
+    .adc_data    (adc_data),
+    .adc_pos     (adc_pos),
+    .res_valid   (res_valid),
+    .res_ready   (res_ready),
+    .res_data    (res_data),
+    .rst_axi_n   (rst_axi_n),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_awaddr  (axi_awaddr),
+    .axi_awprot  (axi_awprot),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready),
+    .axi_bresp   (axi_bresp),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_araddr  (axi_araddr),
+    .axi_arprot  (axi_arprot),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp),
+    .irq         (irq),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // Run state
+  string   test_name = "workload";
+  int      seed = 1;
+  int      errors = 0;
+  longint  core_cycles = 0;
+  longint  adc_cycles = 0;
+  bit      edge_is_axi = 1'b0;
+  bit      axi_slip = 1'b0;
+
+  // Cases: header, 64 recipe words, 512 beats of {pos, data}
+  logic [287:0] case_mem [NUM_CASES * CASE_WORDS];
+  logic [63:0]  case_expect [NUM_CASES];
+  int           recipe_loaded [4];
+
+  // Bench copy of the control register
+  bit          ctrl_enable = 1'b0;
+  logic [1:0]  ctrl_mark = 2'd0;
+
+  // Scan commands for the sample driver
+  int  cmd_case [$];
+  int  cmd_beats [$];
+  int  cmd_extra [$];
+  int  cmd_gap [$];
+  bit  cmd_expect [$];
+
+  // Scans that must give a result, in order
+  logic [63:0] pend_expect [$];
+  longint      pend_cycle [$];
+  int          pend_case [$];
+  int          pend_serial [$];
+  int          skipped_serials [$];
+
+  int      scans_sent = 0;
+  int      results_seen = 0;
+  int      results_skipped = 0;
+  bit      drops_allowed = 1'b0;
+  bit      track_figure = 1'b0;
+  longint  figure_max = 0;
+  int      figure_count = 0;
+  logic [5:0] irq_seen = '0;
+  logic [63:0] last_result = '0;
+
+  // Driver state visible to the tests
+  bit      driver_busy = 1'b0;
+  bit      driver_tail = 1'b0;
+  int      beat_index = 0;
+  event    beat_sent;
+  event    scan_half;
+
+  // Result link policy: 0 never ready, 1 always, 2 random
+  int      ready_mode = 1;
+  int      ready_percent = 50;
+
+  // irq edges, as core edge numbers
+  longint  irq_rise_edge = -1;
+  longint  irq_fall_edge = -1;
+  logic    irq_last = 1'b0;
+
+  // AXI bookkeeping
+  bit      axi_owner = 1'b0;
+  longint  write_accept_edge = 0;
+  longint  read_accept_edge = 0;
+
+  // Failure reporting
+  task automatic fail(input string message);
+    $display("BENCH FAIL %s: %s", test_name, message);
+    $error("%s", message);
+    $finish;
+  endtask
+
+  task automatic note_error(input string message);
+    errors++;
+    $display("ERROR %s: %s", test_name, message);
+    if (errors >= 10)
+      fail("too many errors");
+  endtask
+
+  // Generate clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #3.1;
+    forever begin
+      #20.0;
+      adc_clk = ~adc_clk;
+    end
+  end
+
+  // Count core edges and toggle the axi_clk enable half a nanosecond after each
+  always @(posedge core_clk) begin
+    edge_is_axi = axi_clk_en;
+    core_cycles = core_cycles + 1;
+    #0.5;
+    axi_clk_en = axi_slip ? axi_clk_en : ~axi_clk_en;
+    axi_slip = 1'b0;
+  end
+
+  always @(posedge adc_clk)
+    adc_cycles = adc_cycles + 1;
+
+  task automatic tick();
+    @(posedge core_clk);
+    #1;
+  endtask
+
+  task automatic ticks(input int count);
+    repeat (count)
+      tick();
+  endtask
+
+  task automatic adc_ticks(input int count);
+    repeat (count) begin
+      @(posedge adc_clk);
+      #1;
+    end
+  endtask
+
+  // Case access
+  function automatic logic [287:0] case_word(input int index, input int word);
+    return case_mem[index * CASE_WORDS + word];
+  endfunction
+
+  function automatic logic [1:0] case_mark(input int index);
+    return case_word(index, 0)[129:128];
+  endfunction
+
+  function automatic int case_set(input int index);
+    return int'(case_word(index, 0)[135:132]);
+  endfunction
+
+  function automatic int case_kind(input int index);
+    return int'(case_word(index, 0)[143:136]);
+  endfunction
+
+  task automatic load_cases();
+    scan_data_t data;
+    scan_pos_t pos;
+    recipe_words_t recipe;
+    logic [287:0] header;
+    real x;
+    real a;
+    real x_true;
+    real a_true;
+    real err_x;
+    real err_a;
+    real worst_x;
+    real worst_a;
+    worst_x = 0.0;
+    worst_a = 0.0;
+    for (int n = 0; n < NUM_CASES; n++) begin
+      $readmemh($sformatf("tests/cases/case_%02d.hex", n), case_mem,
+                n * CASE_WORDS, n * CASE_WORDS + CASE_WORDS - 1);
+      header = case_word(n, 0);
+      if (header[287:256] !== 32'hA1BCA5E0 || int'(header[151:144]) != n)
+        fail($sformatf("tests/cases/case_%02d.hex is missing or damaged", n));
+      for (int w = 0; w < 64; w++)
+        recipe[w] = case_word(n, 1 + w)[63:0];
+      for (int b = 0; b < 512; b++) begin
+        data[b] = case_word(n, 65 + b)[255:0];
+        pos[b] = case_word(n, 65 + b)[287:256];
+      end
+      case_expect[n] = scan_result(data, pos, recipe, case_mark(n));
+
+      // Check the model against the generator's own arithmetic
+      if (case_expect[n] !== header[63:0])
+        fail($sformatf("model gives %016h for case %0d, generator %016h (differing: %s)", case_expect[n], n,
+                       header[63:0], differing_fields(case_expect[n], header[63:0])));
+
+      // Check that ordinary scans recover the generator's position
+      if (case_kind(n) == 1 && case_expect[n][RES_VALID_BIT]) begin
+        x = real'($signed(case_expect[n][31:0])) / 16777216.0;
+        a = real'($signed(case_expect[n][51:32])) / 65536.0;
+        x_true = real'($signed(header[95:64])) / 16777216.0;
+        a_true = real'($signed(header[127:96])) / 65536.0;
+        err_x = x > x_true ? x - x_true : x_true - x;
+        err_a = a > a_true ? a - a_true : a_true - a;
+        if (err_x > worst_x)
+          worst_x = err_x;
+        if (err_a > worst_a)
+          worst_a = err_a;
+      end
+    end
+    if (worst_x > 1.0e-3 || worst_a > 1.0e-3)
+      fail($sformatf("model misses the true position: dX %.2e, dA %.2e", worst_x, worst_a));
+    $display("model: %0d cases agree with the generator, worst dX %.2e periods, dA %.2e",
+             NUM_CASES, worst_x, worst_a);
+  endtask
+
+  // AXI master, one access at a time
+  task automatic axi_acquire();
+    while (axi_owner)
+      tick();
+    axi_owner = 1'b1;
+  endtask
+
+  task automatic axi_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                           output logic [1:0] resp);
+    bit aw_done;
+    bit w_done;
+    bit aw_hit;
+    bit w_hit;
+    bit b_hit;
+    logic [1:0] b_resp;
+    int waited;
+    axi_acquire();
+    aw_done = 1'b0;
+    w_done = 1'b0;
+    waited = 0;
+    axi_awaddr = addr;
+    axi_awvalid = 1'b1;
+    axi_wdata = data;
+    axi_wstrb = strb;
+    axi_wvalid = 1'b1;
+    axi_bready = 1'b1;
+    forever begin
+      aw_hit = axi_awvalid && axi_awready;
+      w_hit = axi_wvalid && axi_wready;
+      b_hit = axi_bvalid && axi_bready;
+      b_resp = axi_bresp;
+      tick();
+      if (edge_is_axi) begin
+        if (aw_hit) begin
+          aw_done = 1'b1;
+          axi_awvalid = 1'b0;
+        end
+        if (w_hit) begin
+          w_done = 1'b1;
+          axi_wvalid = 1'b0;
+        end
+        if (aw_hit || w_hit)
+          write_accept_edge = core_cycles;
+        if (b_hit) begin
+          if (!(aw_done && w_done))
+            note_error("write response before address and data were taken");
+          resp = b_resp;
+          break;
+        end
+      end
+      waited++;
+      if (waited > 2000)
+        fail($sformatf("AXI write to %03h never answered", addr));
+    end
+    axi_bready = 1'b0;
+    axi_owner = 1'b0;
+  endtask
+
+  task automatic axi_read(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp);
+    bit ar_hit;
+    bit r_hit;
+    logic [31:0] r_data;
+    logic [1:0] r_resp;
+    int waited;
+    axi_acquire();
+    waited = 0;
+    axi_araddr = addr;
+    axi_arvalid = 1'b1;
+    axi_rready = 1'b1;
+    forever begin
+      ar_hit = axi_arvalid && axi_arready;
+      r_hit = axi_rvalid && axi_rready;
+      r_data = axi_rdata;
+      r_resp = axi_rresp;
+      tick();
+      if (edge_is_axi) begin
+        if (ar_hit) begin
+          axi_arvalid = 1'b0;
+          read_accept_edge = core_cycles;
+        end
+        if (r_hit) begin
+          data = r_data;
+          resp = r_resp;
+          break;
+        end
+      end
+      waited++;
+      if (waited > 2000)
+        fail($sformatf("AXI read of %03h never answered", addr));
+    end
+    axi_rready = 1'b0;
+    axi_owner = 1'b0;
+  endtask
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
+    logic [1:0] resp;
+    axi_write(addr, data, 4'hF, resp);
+    if (resp !== RESP_OKAY)
+      note_error($sformatf("write of %08h to %03h answered %02b", data, addr, resp));
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data);
+    logic [1:0] resp;
+    axi_read(addr, data, resp);
+    if (resp !== RESP_OKAY)
+      note_error($sformatf("read of %03h answered %02b", addr, resp));
+  endtask
+
+  task automatic expect_reg(input logic [11:0] addr, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (data !== value)
+      note_error($sformatf("%s: register %03h reads %08h, expected %08h", what, addr, data, value));
+  endtask
+
+  task automatic set_ctrl(input bit enable, input logic [1:0] mark);
+    reg_write(REG_CTRL, {29'd0, mark, enable});
+    ctrl_enable = enable;
+    ctrl_mark = mark;
+  endtask
+
+  // Write the recipe words of a case's mark type and read one back
+  task automatic load_recipe(input int index);
+    logic [1:0] mark;
+    logic [63:0] word;
+    logic [31:0] low;
+    logic [31:0] high;
+    mark = case_mark(index);
+    for (int w = 0; w < 64; w++) begin
+      word = case_word(index, 1 + w)[63:0];
+      reg_write(REG_RECIPE_ADDR, {24'd0, mark, 6'(w)});
+      reg_write(REG_RECIPE_WDATA_LO, word[31:0]);
+      reg_write(REG_RECIPE_WDATA_HI, word[63:32]);
+      reg_write(REG_RECIPE_CMD, 32'd1);
+    end
+    word = case_word(index, 1 + (index % 64))[63:0];
+    reg_write(REG_RECIPE_ADDR, {24'd0, mark, 6'(index % 64)});
+    reg_write(REG_RECIPE_CMD, 32'd2);
+    reg_read(REG_RECIPE_RDATA_LO, low);
+    reg_read(REG_RECIPE_RDATA_HI, high);
+    if ({high, low} !== word)
+      note_error($sformatf("recipe word %0d of mark %0d reads back %016h, wrote %016h",
+                           index % 64, mark, {high, low}, word));
+    recipe_loaded[mark] = case_set(index);
+  endtask
+
+  task automatic load_recipe_set(input int set_id);
+    bit done [4];
+    for (int m = 0; m < 4; m++)
+      done[m] = 1'b0;
+    for (int n = 0; n < NUM_CASES; n++)
+      if (case_set(n) == set_id && !done[case_mark(n)]) begin
+        load_recipe(n);
+        done[case_mark(n)] = 1'b1;
+      end
+    $display("%0t: recipe set %0d loaded", $time, set_id);
+  endtask
+
+  // Queue a scan for the sample driver
+  task automatic send_scan(input int index, input int beats = 512, input int extra = 0,
+                           input int gap = 0, input bit expect_result = 1'b1);
+    if (beats == 512 && expect_result && recipe_loaded[case_mark(index)] != case_set(index))
+      fail($sformatf("case %0d needs recipe set %0d", index, case_set(index)));
+    cmd_case.push_back(index);
+    cmd_beats.push_back(beats);
+    cmd_extra.push_back(extra);
+    cmd_gap.push_back(gap);
+    cmd_expect.push_back(expect_result);
+  endtask
+
+  task automatic wait_driver_idle();
+    while (cmd_case.size() != 0 || driver_busy || driver_tail)
+      tick();
+  endtask
+
+  // Sample driver: one beat per adc_clk cycle, driven 1 ns after the edge
+  initial begin : sample_driver
+    int index;
+    int beats;
+    int extra;
+    int gap;
+    bit expect_result;
+    bit last_beat;
+    int serial;
+    forever begin
+      @(posedge adc_clk);
+      driver_tail = 1'b0;
+      if (last_beat) begin
+        last_beat = 1'b0;
+        if (expect_result) begin
+          pend_expect.push_back(case_expect[index]);
+          pend_cycle.push_back(core_cycles);
+          pend_case.push_back(index);
+          pend_serial.push_back(serial);
+        end
+      end
+      #1;
+      if (!driver_busy && cmd_case.size() != 0 && ctrl_mark == case_mark(cmd_case[0])) begin
+        index = cmd_case.pop_front();
+        beats = cmd_beats.pop_front();
+        extra = cmd_extra.pop_front();
+        gap = cmd_gap.pop_front();
+        expect_result = cmd_expect.pop_front();
+        beat_index = 0;
+        driver_busy = 1'b1;
+        if (beats == 512)
+          scans_sent++;
+        serial = scans_sent;
+      end
+      adc_valid = 1'b0;
+      adc_sos = 1'b0;
+      adc_data = {8{$urandom()}};
+      adc_pos = $urandom();
+      if (driver_busy && !(gap != 0 && $urandom_range(99) < gap)) begin
+        adc_valid = 1'b1;
+        if (beat_index < beats) begin
+          adc_sos = beat_index == 0;
+          adc_data = case_word(index, 65 + beat_index)[255:0];
+          adc_pos = case_word(index, 65 + beat_index)[287:256];
+          last_beat = beat_index == 511;
+        end else begin
+          extra--;
+        end
+        beat_index++;
+        if (beat_index == 256)
+          ->scan_half;
+        ->beat_sent;
+        if (beat_index >= beats && extra == 0) begin
+          driver_busy = 1'b0;
+          driver_tail = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Set the next scan's mark type once the current scan's start is long past
+  initial begin : mark_agent
+    forever begin
+      tick();
+      if (cmd_case.size() != 0 && ctrl_enable && case_mark(cmd_case[0]) != ctrl_mark &&
+          (!(driver_busy || driver_tail) || beat_index >= 256))
+        set_ctrl(1'b1, case_mark(cmd_case[0]));
+    end
+  end
+
+  // Result monitor, once per core cycle
+  initial begin : result_monitor
+    bit prev_valid;
+    bit prev_ready;
+    logic [63:0] prev_data;
+    bit fresh;
+    longint latency;
+    prev_valid = 1'b0;
+    prev_ready = 1'b0;
+    prev_data = '0;
+    fresh = 1'b1;
+    forever begin
+      tick();
+
+      // Watch irq edges
+      if (irq === 1'b1 && irq_last !== 1'b1)
+        irq_rise_edge = core_cycles;
+      if (irq === 1'b0 && irq_last === 1'b1)
+        irq_fall_edge = core_cycles;
+      irq_last = irq;
+
+      if (!rst_core_n) begin
+        if (res_valid === 1'b1 && core_cycles > 3)
+          note_error("res_valid high in reset");
+        prev_valid = 1'b0;
+        fresh = 1'b1;
+      end else begin
+        if ($isunknown(res_valid))
+          note_error("res_valid is unknown");
+
+        // Hold rule while the link is not ready
+        if (prev_valid && !prev_ready && (res_valid !== 1'b1 || res_data !== prev_data))
+          note_error($sformatf("res_data changed from %016h to %016h while waiting", prev_data,
+                               res_data));
+
+        // Take a result at the edge where valid and ready met
+        if (prev_valid && prev_ready)
+          take_result(prev_data);
+
+        // Measure from the scan's last beat to its result's first valid cycle
+        if (res_valid === 1'b1 && fresh && track_figure && pend_cycle.size() != 0) begin
+          latency = core_cycles - pend_cycle[0];
+          figure_count++;
+          if (latency > figure_max)
+            figure_max = latency;
+        end
+        fresh = res_valid !== 1'b1 || (res_valid === 1'b1 && res_ready === 1'b1);
+        prev_valid = res_valid === 1'b1;
+        prev_data = res_data;
+      end
+
+      // Drive ready for the coming edge
+      case (ready_mode)
+        0: res_ready = 1'b0;
+        1: res_ready = 1'b1;
+        default: res_ready = $urandom_range(99) < ready_percent;
+      endcase
+      prev_ready = res_ready;
+    end
+  end
+
+  task automatic take_result(input logic [63:0] data);
+    results_seen++;
+    last_result = data;
+    irq_seen[IRQ_RESULT] = 1'b1;
+    if (data[RES_RESIDUAL_BIT])
+      irq_seen[IRQ_RESIDUAL] = 1'b1;
+    if (!data[RES_VALID_BIT])
+      irq_seen[IRQ_INVALID] = 1'b1;
+    if (pend_expect.size() == 0) begin
+      note_error($sformatf("unexpected result %016h", data));
+      return;
+    end
+    if (drops_allowed) begin
+      while (pend_expect.size() != 0 && pend_expect[0] !== data) begin
+        void'(pend_expect.pop_front());
+        void'(pend_cycle.pop_front());
+        void'(pend_case.pop_front());
+        skipped_serials.push_back(pend_serial.pop_front());
+        results_skipped++;
+      end
+      if (pend_expect.size() == 0) begin
+        note_error($sformatf("result %016h matches no outstanding scan", data));
+        return;
+      end
+    end else if (pend_expect[0] !== data) begin
+      note_error($sformatf("case %0d: result %016h, model %016h, differing fields: %s",
+                           pend_case[0], data, pend_expect[0],
+                           differing_fields(data, pend_expect[0])));
+    end
+    void'(pend_expect.pop_front());
+    void'(pend_cycle.pop_front());
+    void'(pend_case.pop_front());
+    void'(pend_serial.pop_front());
+  endtask
+
+  // Wait until every expected result has arrived
+  task automatic drain(input int limit_cycles = 20000);
+    int waited;
+    wait_driver_idle();
+    waited = 0;
+    while (pend_expect.size() != 0 || res_valid === 1'b1) begin
+      tick();
+      waited++;
+      if (waited > limit_cycles)
+        fail($sformatf("%0d results still missing", pend_expect.size()));
+    end
+  endtask
+
+  task automatic wait_idle();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if (!status[STATUS_BUSY])
+        break;
+      ticks(20);
+      polls++;
+      if (polls > 2000)
+        fail("block never went idle");
+    end
+  endtask
+
+  task automatic forget_pending();
+    pend_expect.delete();
+    pend_cycle.delete();
+    pend_case.delete();
+    pend_serial.delete();
+  endtask
+
+  // Reset control
+  task automatic reset_all(input real length_ns);
+    rst_core_n = 1'b0;
+    rst_adc_n = 1'b0;
+    rst_axi_n = 1'b0;
+    #(length_ns);
+    rst_core_n = 1'b1;
+    rst_adc_n = 1'b1;
+    rst_axi_n = 1'b1;
+    ctrl_enable = 1'b0;
+    ctrl_mark = 2'd0;
+  endtask
+
+  task automatic check_counts(input int scans, input int drops, input string what);
+    expect_reg(REG_SCAN_COUNT, scans, {what, ": SCAN_COUNT"});
+    expect_reg(REG_DROP_COUNT, drops, {what, ": DROP_COUNT"});
+  endtask
+
+  task automatic clear_irq_status();
+    reg_write(REG_IRQ_STATUS, 32'h3F);
+    irq_seen = '0;
+  endtask
+
+  task automatic start_block();
+    reset_all(200.0);
+    ticks(10);
+    expect_reg(REG_ID, ID_VALUE, "ID after reset");
+    expect_reg(REG_STATUS, 32'h2, "STATUS after reset");
+  endtask
+
+  // Runs
+  task automatic run_workload();
+    logic [31:0] status;
+    start_block();
+    load_recipe_set(0);
+    track_figure = 1'b1;
+    set_ctrl(1'b1, case_mark(0));
+    for (int n = 0; n < STANDARD_CASES; n++)
+      send_scan(n);
+    drain();
+    track_figure = 1'b0;
+    check_counts(STANDARD_CASES, 0, "workload");
+    reg_read(REG_IRQ_STATUS, status);
+    if (status[5:0] !== irq_seen)
+      note_error($sformatf("IRQ_STATUS %02h after the workload, expected %02h", status[5:0], irq_seen));
+    expect_reg(REG_RESULT_LO, last_result[31:0], "RESULT_LO");
+    expect_reg(REG_RESULT_HI, last_result[63:32], "RESULT_HI");
+    $display("FIGURE scan_cycles %0d", figure_max);
+    $display("workload: %0d scans, largest scan_cycles %0d over %0d results (goal %0d)",
+             STANDARD_CASES, figure_max, figure_count, FIGURE_GOAL);
+  endtask
+
+  task automatic run_special();
+    start_block();
+    load_recipe_set(1);
+    set_ctrl(1'b1, case_mark(STANDARD_CASES));
+    for (int n = STANDARD_CASES; n < NUM_CASES; n++)
+      send_scan(n, 512, 0, n == NUM_CASES - 1 ? 20 : 0);
+    drain();
+    check_counts(NUM_CASES - STANDARD_CASES, 0, "special");
+  endtask
+
+  task automatic run_backpressure();
+    logic [31:0] drops;
+    logic [31:0] level;
+    logic [31:0] status;
+    int sent;
+    int overrun_serial;
+    start_block();
+    load_recipe_set(0);
+    set_ctrl(1'b1, case_mark(0));
+    clear_irq_status();
+    drops_allowed = 1'b1;
+    ready_mode = 0;
+
+    // Fill the queue and the stages behind it until whole scans drop
+    sent = 0;
+    drops = 0;
+    while (drops < 2) begin
+      send_scan(sent % STANDARD_CASES);
+      sent++;
+      while (cmd_case.size() > 1)
+        tick();
+      if (sent > 128)
+        reg_read(REG_DROP_COUNT, drops);
+      if (sent > 160)
+        fail("no scan was dropped with the link stalled");
+    end
+    reg_read(REG_QUEUE_LEVEL, level);
+    reg_read(REG_STATUS, status);
+    if (level !== 32'd128 || status[STATUS_QUEUE_FULL] !== 1'b1 || status[STATUS_BUSY] !== 1'b1)
+      note_error($sformatf("stalled: QUEUE_LEVEL %0d, STATUS %03h", level, status));
+    $display("%0t: %0d scans sent, %0d dropped, queue level %0d", $time, sent, drops, level);
+
+    // Release the link late in a dropped scan so the next one meets a bank being read
+    while (driver_busy == 1'b0 || beat_index < 420)
+      tick();
+    ready_mode = 1;
+    overrun_serial = scans_sent + 1;
+    send_scan(sent % STANDARD_CASES);
+    send_scan((sent + 1) % STANDARD_CASES);
+    send_scan((sent + 2) % STANDARD_CASES);
+    sent += 3;
+    drain(40000);
+
+    // The first scan to start after the release meets its bank being read, later ones fit
+    if (skipped_serials.size() == 0 || skipped_serials[skipped_serials.size() - 1] != overrun_serial)
+      note_error($sformatf("scan %0d, started while its bank was read, was not the last dropped",
+                           overrun_serial));
+    reg_read(REG_DROP_COUNT, drops);
+    if (int'(drops) != results_skipped || results_seen + int'(drops) != sent)
+      note_error($sformatf("%0d scans, %0d results, %0d skipped, DROP_COUNT %0d", sent, results_seen,
+                           results_skipped, drops));
+    expect_reg(REG_SCAN_COUNT, sent - drops, "backpressure: SCAN_COUNT");
+    reg_read(REG_IRQ_STATUS, status);
+    if (!status[IRQ_DROP])
+      note_error("IRQ_STATUS.drop not set after drops");
+    $display("backpressure: %0d scans, %0d results, %0d dropped", sent, results_seen, drops);
+  endtask
+
+  task automatic run_malformed();
+    logic [31:0] status;
+    start_block();
+    load_recipe_set(0);
+
+    // A scan while disabled is ignored and not counted
+    send_scan(0, 512, 0, 0, 1'b0);
+    wait_driver_idle();
+    adc_ticks(10);
+    check_counts(0, 0, "disabled scan");
+    clear_irq_status();
+
+    // An early start of scan drops the filling scan
+    set_ctrl(1'b1, case_mark(1));
+    send_scan(1, 300, 0, 0, 1'b0);
+    send_scan(1);
+    drain();
+    reg_read(REG_IRQ_STATUS, status);
+    if (status[IRQ_EARLY_SOS] !== 1'b1 || status[IRQ_DROP] !== 1'b0 || status[IRQ_EXTRA_BEATS] !== 1'b0)
+      note_error($sformatf("early start of scan: IRQ_STATUS %02h", status));
+    check_counts(1, 0, "early start of scan");
+    clear_irq_status();
+
+    // Extra beats after a complete scan are ignored
+    send_scan(2, 512, 7);
+    drain();
+    reg_read(REG_IRQ_STATUS, status);
+    if (status[IRQ_EXTRA_BEATS] !== 1'b1 || status[IRQ_EARLY_SOS] !== 1'b0)
+      note_error($sformatf("extra beats: IRQ_STATUS %02h", status));
+    check_counts(2, 0, "extra beats");
+    clear_irq_status();
+
+    // Gaps in adc_valid
+    send_scan(3, 512, 0, 30);
+    send_scan(12, 512, 0, 5);
+    send_scan(13, 512, 0, 60);
+    drain();
+    check_counts(5, 0, "gaps");
+    reg_read(REG_IRQ_STATUS, status);
+    if (status[IRQ_EXTRA_BEATS] !== 1'b0 || status[IRQ_EARLY_SOS] !== 1'b0 || status[IRQ_DROP] !== 1'b0)
+      note_error($sformatf("gaps: IRQ_STATUS %02h", status));
+
+    // Two early starts in a row, then a complete scan
+    send_scan(4, 20, 0, 0, 1'b0);
+    send_scan(4, 1, 0, 0, 1'b0);
+    send_scan(4);
+    drain();
+    check_counts(6, 0, "repeated early starts");
+  endtask
+
+  // W1C writes swept across extra-beat events. The W1C acts on an axi_clk edge and
+  // irq is registered on axi_clk, so irq rises at the first axi_clk edge at least two
+  // core cycles after the event.
+  task automatic run_events();
+    logic [31:0] status;
+    longint clear_edge;
+    longint offset;
+    int clear_later;
+    int clear_earlier;
+    int same_cycle;
+    int unseen;
+    start_block();
+    load_recipe_set(0);
+    set_ctrl(1'b1, case_mark(5));
+    reg_write(REG_IRQ_ENABLE, 32'h3F);
+    send_scan(5);
+    drain();
+    clear_irq_status();
+    ticks(6);
+    if (irq !== 1'b0)
+      note_error("irq high with IRQ_STATUS clear");
+    reg_write(REG_IRQ_ENABLE, 32'd1 << IRQ_EXTRA_BEATS);
+
+    // Find the edge where a W1C acts, from irq falling two cycles later
+    send_scan(5, 0, 1);
+    wait_driver_idle();
+    ticks(20);
+    if (irq !== 1'b1)
+      fail("irq did not follow IRQ_STATUS.extra_beats");
+    irq_fall_edge = -1;
+    reg_write(REG_IRQ_STATUS, 32'd1 << IRQ_EXTRA_BEATS);
+    ticks(6);
+    if (irq_fall_edge < 0)
+      fail("irq did not fall after the W1C");
+    offset = irq_fall_edge - 2 - write_accept_edge;
+    $display("events: a W1C acts %0d core cycles after its address and data are taken", offset);
+
+    // Sweep the W1C across the event
+    clear_later = 0;
+    clear_earlier = 0;
+    same_cycle = 0;
+    unseen = 0;
+    for (int attempt = 0; attempt < 60; attempt++) begin
+      irq_rise_edge = -1;
+      irq_fall_edge = -1;
+      send_scan(5, 0, 1);
+      @(beat_sent);
+      #1;
+      ticks(attempt % 15);
+      reg_write(REG_IRQ_STATUS, 32'd1 << IRQ_EXTRA_BEATS);
+      clear_edge = write_accept_edge + offset;
+      ticks(30);
+      reg_read(REG_IRQ_STATUS, status);
+      if (irq_rise_edge < 0) begin
+        // Set and cleared within one axi_clk cycle, or lost
+        unseen++;
+        if (status[IRQ_EXTRA_BEATS] !== 1'b0)
+          note_error($sformatf("attempt %0d: status set but irq never rose", attempt));
+      end else if (clear_edge >= irq_rise_edge - 1) begin
+        clear_later++;
+        if (status[IRQ_EXTRA_BEATS] !== 1'b0 || irq_fall_edge != clear_edge + 2)
+          note_error($sformatf("attempt %0d: irq rose at %0d, W1C at %0d, status %02h", attempt,
+                               irq_rise_edge, clear_edge, status));
+      end else begin
+        // A W1C two cycles before the irq edge met the event in its own cycle
+        if (clear_edge == irq_rise_edge - 2)
+          same_cycle++;
+        else
+          clear_earlier++;
+        if (status[IRQ_EXTRA_BEATS] !== 1'b1)
+          note_error($sformatf("attempt %0d: irq rose at %0d, W1C at %0d cleared the later set",
+                               attempt, irq_rise_edge, clear_edge));
+      end
+      reg_write(REG_IRQ_STATUS, 32'd1 << IRQ_EXTRA_BEATS);
+    end
+    $display("events: W1C after the set %0d, in the set's cycle %0d, before it %0d, undecided %0d",
+             clear_later, same_cycle, clear_earlier, unseen);
+    if (same_cycle == 0 || clear_later == 0 || clear_earlier == 0)
+      note_error("the sweep missed a timing case");
+
+    // Counters stay exact
+    check_counts(1, 0, "events");
+  endtask
+
+  task automatic run_recipe_busy();
+    logic [1:0] resp;
+    logic [31:0] data;
+    logic [31:0] low;
+    logic [31:0] high;
+    start_block();
+    load_recipe_set(0);
+
+    // Read and write in the same axi_clk cycle: the write acts first
+    same_cycle_write_read(REG_RECIPE_WDATA_LO, 32'h1234_5678);
+
+    // Unmapped offsets and read-only registers
+    axi_read(12'h040, data, resp);
+    if (resp !== RESP_SLVERR || data !== 32'd0)
+      note_error($sformatf("unmapped read answered %02b with %08h", resp, data));
+    axi_read(12'hFFC, data, resp);
+    if (resp !== RESP_SLVERR || data !== 32'd0)
+      note_error($sformatf("unmapped read at FFC answered %02b with %08h", resp, data));
+    axi_write(12'h044, 32'hFFFF_FFFF, 4'hF, resp);
+    if (resp !== RESP_SLVERR)
+      note_error($sformatf("unmapped write answered %02b", resp));
+    axi_write(REG_ID, 32'h0, 4'hF, resp);
+    if (resp !== RESP_OKAY)
+      note_error("write to ID did not answer OKAY");
+    expect_reg(REG_ID, ID_VALUE, "ID after a write");
+    expect_reg(REG_CTRL, 32'd0, "CTRL after unmapped writes");
+
+    // Byte strobes
+    reg_write(REG_RECIPE_WDATA_HI, 32'h0000_0000);
+    axi_write(REG_RECIPE_WDATA_HI, 32'hAABB_CCDD, 4'b0101, resp);
+    expect_reg(REG_RECIPE_WDATA_HI, 32'h00BB_00DD, "strobed write");
+    axi_write(REG_CTRL, 32'h0000_0007, 4'b0000, resp);
+    expect_reg(REG_CTRL, 32'd0, "write with no strobes");
+    expect_reg(REG_RECIPE_CMD, 32'd0, "RECIPE_CMD reads as 0");
+
+    // Recipe access while enabled and scanning answers SLVERR and changes nothing
+    set_ctrl(1'b1, case_mark(6));
+    send_scan(6);
+    @(scan_half);
+    reg_write(REG_RECIPE_ADDR, {24'd0, case_mark(6), 6'd0});
+    reg_write(REG_RECIPE_WDATA_LO, 32'h0);
+    reg_write(REG_RECIPE_WDATA_HI, 32'h0);
+    axi_write(REG_RECIPE_CMD, 32'd1, 4'hF, resp);
+    if (resp !== RESP_SLVERR)
+      note_error("recipe write while enabled was not refused");
+    axi_write(REG_RECIPE_CMD, 32'd2, 4'hF, resp);
+    if (resp !== RESP_SLVERR)
+      note_error("recipe read while enabled was not refused");
+
+    // Disabled but still busy with the scan: still refused
+    set_ctrl(1'b0, case_mark(6));
+    reg_read(REG_STATUS, data);
+    if (!data[STATUS_BUSY])
+      note_error("STATUS.busy low while a scan is filling");
+    axi_write(REG_RECIPE_CMD, 32'd1, 4'hF, resp);
+    if (resp !== RESP_SLVERR)
+      note_error("recipe write while busy was not refused");
+    drain();
+    wait_idle();
+
+    // Idle: the recipe is intact and accepts access again
+    reg_write(REG_RECIPE_ADDR, {24'd0, case_mark(6), 6'd0});
+    reg_write(REG_RECIPE_CMD, 32'd2);
+    reg_read(REG_RECIPE_RDATA_LO, low);
+    reg_read(REG_RECIPE_RDATA_HI, high);
+    if ({high, low} !== case_word(6, 1)[63:0])
+      note_error($sformatf("recipe word 0 changed to %016h while refused", {high, low}));
+    set_ctrl(1'b1, case_mark(6));
+    send_scan(6);
+    drain();
+    check_counts(2, 0, "recipe while busy");
+  endtask
+
+  task automatic same_cycle_write_read(input logic [11:0] addr, input logic [31:0] value);
+    bit aw_done;
+    bit w_done;
+    bit ar_done;
+    bit b_done;
+    bit r_done;
+    bit aw_hit;
+    bit w_hit;
+    bit ar_hit;
+    bit b_hit;
+    bit r_hit;
+    logic [31:0] r_data;
+    int waited;
+    axi_acquire();
+    while (edge_is_axi)
+      tick();
+    {aw_done, w_done, ar_done, b_done, r_done} = '0;
+    axi_awaddr = addr;
+    axi_wdata = value;
+    axi_wstrb = 4'hF;
+    axi_araddr = addr;
+    {axi_awvalid, axi_wvalid, axi_arvalid, axi_bready, axi_rready} = '1;
+    waited = 0;
+    while (!(b_done && r_done)) begin
+      aw_hit = axi_awvalid && axi_awready;
+      w_hit = axi_wvalid && axi_wready;
+      ar_hit = axi_arvalid && axi_arready;
+      b_hit = axi_bvalid && axi_bready;
+      r_hit = axi_rvalid && axi_rready;
+      r_data = axi_rdata;
+      tick();
+      if (edge_is_axi) begin
+        if (aw_hit) axi_awvalid = 1'b0;
+        if (w_hit) axi_wvalid = 1'b0;
+        if (ar_hit) axi_arvalid = 1'b0;
+        if (b_hit) begin
+          b_done = 1'b1;
+          axi_bready = 1'b0;
+        end
+        if (r_hit) begin
+          r_done = 1'b1;
+          axi_rready = 1'b0;
+          if (r_data !== value)
+            note_error($sformatf("read beside a write returned %08h, expected %08h", r_data, value));
+        end
+      end
+      waited++;
+      if (waited > 2000)
+        fail("simultaneous write and read never finished");
+    end
+    axi_owner = 1'b0;
+  endtask
+
+  // axi_clk_en in each phase relative to reset release
+  task automatic run_axi_phase();
+    for (int phase = 0; phase < 2; phase++) begin
+      rst_core_n = 1'b0;
+      rst_adc_n = 1'b0;
+      rst_axi_n = 1'b0;
+      ticks(25);
+      if (axi_clk_en !== 1'(phase)) begin
+        axi_slip = 1'b1;
+        tick();
+      end
+      #2;
+      rst_core_n = 1'b1;
+      rst_adc_n = 1'b1;
+      rst_axi_n = 1'b1;
+      ctrl_enable = 1'b0;
+      ctrl_mark = 2'd0;
+      forget_pending();
+      ticks(1);
+      expect_reg(REG_ID, ID_VALUE, $sformatf("ID, enable phase %0d", phase));
+      reg_write(REG_IRQ_ENABLE, 32'h15);
+      expect_reg(REG_IRQ_ENABLE, 32'h15, $sformatf("IRQ_ENABLE, enable phase %0d", phase));
+      load_recipe(7 - phase);
+      set_ctrl(1'b1, case_mark(7 - phase));
+      send_scan(7 - phase);
+      drain();
+      check_counts(1, 0, $sformatf("enable phase %0d", phase));
+    end
+  endtask
+
+  // Each reset alone in mid-traffic, with an access right after it ends
+  task automatic run_reset_domains();
+    start_block();
+    load_recipe_set(0);
+    set_ctrl(1'b1, case_mark(0));
+    reg_write(REG_IRQ_ENABLE, 32'h2A);
+
+    // AXI reset alone: registers keep their values, traffic goes on
+    send_scan(0);
+    send_scan(4);
+    @(scan_half);
+    rst_axi_n = 1'b0;
+    #64.0;
+    rst_axi_n = 1'b1;
+    #1;
+    expect_reg(REG_IRQ_ENABLE, 32'h2A, "IRQ_ENABLE after rst_axi_n");
+    expect_reg(REG_CTRL, {29'd0, ctrl_mark, 1'b1}, "CTRL after rst_axi_n");
+    drain();
+    check_counts(2, 0, "rst_axi_n");
+
+    // Sample reset alone mid-scan: the filling scan is dropped, the rest is kept
+    send_scan(8);
+    send_scan(4, 512, 0, 0, 1'b0);
+    send_scan(8);
+    while (!(driver_busy && cmd_case.size() == 1 && beat_index > 200))
+      tick();
+    rst_adc_n = 1'b0;
+    #160.0;
+    rst_adc_n = 1'b1;
+    #1;
+    expect_reg(REG_CTRL, {29'd0, ctrl_mark, 1'b1}, "CTRL after rst_adc_n");
+    drain();
+    check_counts(4, 0, "rst_adc_n");
+
+    // Core reset alone mid-scan: everything restarts, beats are ignored until enabled
+    send_scan(0, 512, 0, 0, 1'b0);
+    @(scan_half);
+    rst_core_n = 1'b0;
+    #160.0;
+    rst_core_n = 1'b1;
+    ctrl_enable = 1'b0;
+    ctrl_mark = 2'd0;
+    forget_pending();
+    #1;
+    expect_reg(REG_CTRL, 32'd0, "CTRL after rst_core_n");
+    expect_reg(REG_IRQ_ENABLE, 32'd0, "IRQ_ENABLE after rst_core_n");
+    check_counts(0, 0, "rst_core_n");
+    wait_driver_idle();
+    set_ctrl(1'b1, case_mark(0));
+    send_scan(0);
+    drain();
+    check_counts(1, 0, "after rst_core_n");
+  endtask
+
+  // Minimum-length resets, alone and together, at random moments
+  task automatic run_reset_min();
+    int index;
+    start_block();
+    load_recipe_set(0);
+    for (int round = 0; round < 4; round++) begin
+      index = $urandom_range(STANDARD_CASES - 1);
+      set_ctrl(1'b1, case_mark(index));
+      send_scan(index);
+      send_scan((index + 1) % STANDARD_CASES);
+      #($urandom_range(40000, 2000) * 1.0);
+
+      // Results of scans caught by the reset may be lost, never changed
+      drops_allowed = 1'b1;
+      case (round)
+        0: begin
+          rst_axi_n = 1'b0;
+          #64.0;
+          rst_axi_n = 1'b1;
+        end
+        1: begin
+          rst_adc_n = 1'b0;
+          #160.0;
+          rst_adc_n = 1'b1;
+        end
+        default: begin
+          rst_core_n = 1'b0;
+          rst_adc_n = 1'b0;
+          rst_axi_n = 1'b0;
+          #64.0;
+          rst_axi_n = round == 2;
+          #96.0;
+          rst_core_n = 1'b1;
+          rst_adc_n = 1'b1;
+          rst_axi_n = 1'b1;
+          ctrl_enable = 1'b0;
+          forget_pending();
+          clear_commands();
+        end
+      endcase
+      $display("%0t: reset round %0d", $time, round);
+      expect_reg(REG_ID, ID_VALUE, "ID right after a reset");
+
+      // Let the stream run out, then prove the block works
+      wait_driver_idle();
+      for (int waited = 0; waited < 6000 && pend_expect.size() != 0; waited++)
+        tick();
+      ticks(20);
+      forget_pending();
+      drops_allowed = 1'b0;
+      if (round >= 2) begin
+        check_counts(0, 0, "after a core reset");
+        ctrl_mark = 2'd0;
+      end
+      set_ctrl(1'b1, case_mark(index));
+      send_scan(index);
+      drain();
+    end
+  endtask
+
+  task automatic clear_commands();
+    cmd_case.delete();
+    cmd_beats.delete();
+    cmd_extra.delete();
+    cmd_gap.delete();
+    cmd_expect.delete();
+  endtask
+
+  // Resets in each core cycle of a beat's transfer between the clocks
+  task automatic run_reset_fifo();
+    logic [31:0] count;
+    logic [31:0] count_before;
+    start_block();
+    load_recipe_set(0);
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int offset = 0; offset < 12; offset++) begin
+        set_ctrl(1'b1, case_mark(offset));
+        reg_read(REG_SCAN_COUNT, count_before);
+        send_scan(offset, 3, 0, 0, 1'b0);
+        @(beat_sent);
+        @(beat_sent);
+        @(posedge adc_clk);
+        #(core_period * offset + 0.3);
+
+        // Reset at each core cycle after the edge that samples the second beat
+        if (kind == 0)
+          rst_adc_n = 1'b0;
+        else
+          rst_core_n = 1'b0;
+        #160.0;
+        rst_adc_n = 1'b1;
+        rst_core_n = 1'b1;
+        if (kind == 1) begin
+          ctrl_enable = 1'b0;
+          ctrl_mark = 2'd0;
+          count_before = 0;
+          set_ctrl(1'b1, case_mark(offset));
+        end
+        wait_driver_idle();
+
+        // Beats in the synchroniser's release window may be lost
+        adc_ticks(4);
+        send_scan(offset);
+        drain();
+        reg_read(REG_SCAN_COUNT, count);
+        if (count != count_before + 1)
+          note_error($sformatf("reset %0d at offset %0d: SCAN_COUNT %0d, expected %0d", kind, offset,
+                               count, count_before + 1));
+      end
+    end
+    expect_reg(REG_DROP_COUNT, 32'd0, "DROP_COUNT after FIFO resets");
+  endtask
+
+  // Random link stalls and sample gaps over all standard cases
+  task automatic run_random();
+    start_block();
+    load_recipe_set(0);
+    set_ctrl(1'b1, case_mark(0));
+    ready_mode = 2;
+    ready_percent = 30;
+    for (int n = 0; n < 12; n++)
+      send_scan($urandom_range(STANDARD_CASES - 1), 512, 0, $urandom_range(20));
+    drain(60000);
+    check_counts(12, 0, "random");
+  endtask
+
+  // Watchdog
+  initial begin
+    #20ms;
+    fail("watchdog expired");
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    for (int m = 0; m < 4; m++)
+      recipe_loaded[m] = -1;
+    $display("run %s, seed %0d, core_clk %.3f ns", test_name, seed, core_period);
+    load_cases();
+    case (test_name)
+      "workload": run_workload();
+      "special": run_special();
+      "backpressure": run_backpressure();
+      "malformed": run_malformed();
+      "events": run_events();
+      "recipe_busy": run_recipe_busy();
+      "axi_phase": run_axi_phase();
+      "reset_domains": run_reset_domains();
+      "reset_min": run_reset_min();
+      "reset_fifo": run_reset_fifo();
+      "random": run_random();
+      default: fail({"unknown test ", test_name});
+    endcase
+    if (pend_expect.size() != 0)
+      note_error($sformatf("%0d results never arrived", pend_expect.size()));
+    if (errors != 0)
+      fail($sformatf("%0d errors", errors));
+    $display("%s: %0d results checked at %0t", test_name, results_seen, $time);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
