@@ -24,10 +24,10 @@ module alp_banks
   logic [1:0][POS_BITS-1:0]  sram_pos;
   logic [1:0][BEAT_BITS-1:0] pin_data;
   logic [1:0][POS_BITS-1:0]  pin_pos;
-  logic                      read_access;
-  logic                      access_bank;
-  logic                      read_pinned;
-  logic                      pinned_bank;
+  localparam int SLICES = 5;
+  logic [1:0][SLICES-1:0]    pin_load;
+  logic [SLICES-1:0]         mux_load;
+  logic [SLICES-1:0]         mux_bank;
 
   // Port select per bank
   always_comb begin
@@ -130,31 +130,36 @@ module alp_banks
     .rdata (sram_pos[1])
   );
 
-  // Track the read through the pipeline
+  // Copy the read controls for each SRAM to keep their fan-out local
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_access <= 1'b0;
-      read_pinned <= 1'b0;
+      pin_load <= '0;
+      mux_load <= '0;
     end else begin
-      read_access <= rd_en;
-      read_pinned <= read_access;
+      for (int bank = 0; bank < 2; bank++) begin
+        pin_load[bank] <= {SLICES{rd_en & (rd_bank == bank[0])}};
+      end
+      mux_load <= pin_load[0] | pin_load[1];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rd_en) begin
-      access_bank <= rd_bank;
-    end
-    if (read_access) begin
-      pinned_bank <= access_bank;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (pin_load[0][slice] | pin_load[1][slice]) begin
+        mux_bank[slice] <= pin_load[1][slice];
+      end
     end
   end
 
   // Register beside the SRAM pins
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 2; bank++) begin
-      if (read_access && access_bank == bank[0]) begin
-        pin_data[bank] <= sram_data[bank];
+      for (int slice = 0; slice < 4; slice++) begin
+        if (pin_load[bank][slice]) begin
+          pin_data[bank][64*slice +: 64] <= sram_data[bank][64*slice +: 64];
+        end
+      end
+      if (pin_load[bank][4]) begin
         pin_pos[bank] <= sram_pos[bank];
       end
     end
@@ -162,9 +167,13 @@ module alp_banks
 
   // Bank multiplexer
   always_ff @(posedge clk) begin
-    if (read_pinned) begin
-      rd_data <= pin_data[pinned_bank];
-      rd_pos <= pin_pos[pinned_bank];
+    for (int slice = 0; slice < 4; slice++) begin
+      if (mux_load[slice]) begin
+        rd_data[64*slice +: 64] <= pin_data[mux_bank[slice]][64*slice +: 64];
+      end
+    end
+    if (mux_load[4]) begin
+      rd_pos <= pin_pos[mux_bank[4]];
     end
   end
 
