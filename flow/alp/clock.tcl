@@ -1,0 +1,57 @@
+# alp clock structure
+
+# Root and trunk
+# The root buffer sits above the south-west core_clk pin. The trunk runs to
+# the core centre with repeaters about every trunk_step microns.
+set clock_port core_clk
+set root_cell sg13g2_buf_16
+set trunk_cell sg13g2_buf_16
+set trunk_step 600.0
+set trunk_rule clock_trunk
+set trunk_layers Metal5-TopMetal1
+
+# H-tree of 16 taps, one per tile
+set tap_columns 4
+set tap_rows 4
+set branch_cell sg13g2_buf_16
+set tap_cell sg13g2_buf_16
+
+# Tree below the taps
+# A fanout of 7 leaves room on every tree buffer for one clock gate that the
+# balancing moves up from below.
+set tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_fanout 7
+set tree_max_skew 0.06
+set clock_gate_cells {sg13g2_lgcp_1 sg13g2_slgcp_1}
+set sram_clock_pin A_CLK
+set sample_clock_port adc_clk
+
+# SRAM read clusters
+# Each SRAM clock pin and its read registers share parent buffers, with
+# leaves of at most sram_leaf_size registers.
+set sram_leaf_cell sg13g2_buf_4
+set sram_pin_cell sg13g2_buf_16
+set sram_parent_cell sg13g2_buf_16
+set sram_leaf_size 8
+
+# Balancing of the taps and gated branches
+set pad_cell sg13g2_buf_8
+set pad_least 0.04
+set hoist_least 0.08
+set balance_rounds 8
+
+# Timing corners
+set typ_libs [string map {slow_1p08V_125C typ_1p20V_25C} $slow_libs]
+set fast_libs [lmap lib $slow_libs {
+  if {[string match *RM_IHPSG13_* $lib]} {
+    string map {slow_1p08V_125C fast_1p32V_m55C} $lib
+  } else {
+    string map {slow_1p08V_125C fast_1p32V_m40C} $lib
+  }
+}]
+set hold_margin 0.1
+
+# Clock limits
+set insertion_limit 3.0
+set skew_limit 0.6
+set sram_skew_limit 0.1
