@@ -53,6 +53,18 @@ set_layout_estimate -figures {aim 0.975}
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Time the reset and test pins for clock gating
+# Each reset synchroniser passes its pin straight to the register clears when
+# test_mode is set. gatesyn keeps that multiplexer despite the case value on
+# test_mode, and it infers no clock gate for a register whose clear reads an
+# untimed pin or a path under an exception. Here alone the pins are therefore
+# timed on core_clk, which is no looser than the bound of one core period that
+# the constraints give them.
+set reset_pins [get_ports {rst_core_n rst_adc_n rst_axi_n}]
+unset_path_exceptions -from $reset_pins
+set_input_delay 0.0 -clock core_clk $reset_pins
+set_input_delay 0.0 -clock core_clk [get_ports test_mode]
+
 # Keep the stages and hints for the equivalence proof
 if {$layout eq "flat"} {
   synthesize -stages $out_dir/stages
