@@ -136,3 +136,11 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks adc_clk] -to 
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks adc_clk]
 set_false_path -hold -from [get_clocks adc_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks adc_clk]
+
+# Unwrap rounding reserve
+# The rounding stage keeps 1.0 ns of setup slack for a later metal-only
+# change. The bound is set through the adder and rounding nets rather than to
+# the registers, so that the enable path to u_backend.u_unwrap.n_held stays
+# free of exceptions and keeps its clock gate.
+set rounding_nets [get_nets {u_backend.u_unwrap.n[*] u_backend.u_unwrap.round_up}]
+set_max_delay [expr {$core_period - 1.0}] -through $rounding_nets

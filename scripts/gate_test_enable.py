@@ -75,7 +75,10 @@ def main():
         pieces.append(text[last:start])
         if not cell.get("removed"):
             indent = re.match(r"\s*", text[start:end]).group(0)
-            body = ",\n".join(f"{indent}  .{pin}({net})" for pin, net in cell["pins"].items())
+            # End escaped names with their space, which the parse stripped
+            body = ",\n".join(
+                f"{indent}  .{pin}({net}{' ' if net.startswith(chr(92)) else ''})" for pin, net in cell["pins"].items()
+            )
             pieces.append(f"{indent}{cell['type']} {cell['name']} (\n{body}\n{indent});\n")
         last = end
     pieces.append(text[last:])
