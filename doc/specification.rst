@@ -275,9 +275,9 @@ last beat to the first cycle its result is valid on ``res_data``. It is about
 word, through the SRAM and its register), ``512 x ceil(16 / NUM_LANES)``
 cycles of bank read and 108 of back end. Words 16 to 20 are fetched in free
 cycles of the read. At 8 lanes this is about 1,167 cycles against the goal of
-1,180. At the 4 lanes that the size calls for (see Size) the read takes 2,048
-cycles and the figure is about 2,191, which the requirements' own bound for 4
-lanes (16 + 2,048 + 140 = 2,204) covers but the locked goal of 1,180, written
+1,180. At the 6 lanes that the size calls for (see Size) the read takes 1,536
+cycles and the figure is about 1,680, which the requirements' own bound for 6
+lanes (16 + 1,536 + 140 = 1,692) covers but the locked goal of 1,180, written
 for 8 lanes, does not. The read still ends well before the next bank is full
 (2,611 cycles), so back-to-back scans are sustained without a drop.
 
@@ -285,30 +285,186 @@ Size
 ----
 
 The requirements ask for about 112,000 cells as placed and accept 4 to 8
-lanes. The first synthesis of the full design at 8 lanes (slow corner, flat,
-scan flops not yet inserted) gave 132,272 cells. Per unit:
+lanes. The first synthesis of the full design, at 8 lanes, gave 132,272
+cells: about 9,300 a lane and 57,800 for the rest. It inferred clock gates for
+only 289 bits, because the reset pins and ``test_mode`` on every clear were
+left untimed in synthesis, and the enable multiplexers stayed. Once they were
+timed, 1,904 gates replaced those multiplexers and the count fell by 17%. The
+synthesized counts with clock gating (slow corner, flat, before scan) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_LANES``
+     - Cells at synthesis
+     - Bank read (cycles)
+   * - 4
+     - 85,298
+     - 2,048
+   * - 5
+     - 92,367
+     - 2,048
+   * - 6
+     - 99,563
+     - 1,536
+   * - 8 (estimate)
+     - about 113,700
+     - 1,024
+
+Placement adds scan, repair buffers and the spare clusters, about 13% here
+(99,563 to 112,244 at 6 lanes), and the clock tree and hold repair add a
+little more. 6 lanes give 112,244 cells as placed, the nearest to 112,000, so
+``NUM_LANES`` is 6. At 6 lanes each unit has:
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Cells at 8 lanes
-   * - Demodulation (8 lanes of about 9,330, controller 430)
-     - 82,164
-   * - Back end (phase 13,004, solver 18,190, unwrap 1,919)
-     - 37,575
+     - Cells at synthesis
+   * - Demodulation (lanes of 8,500 to 9,260, controller 277)
+     - 57,025
+   * - Back end (phase 11,060, solver 15,870, unwrap 1,632)
+     - 32,413
    * - Intake and FIFO
-     - 5,982
+     - 5,746
    * - Bank read registers and multiplexer
-     - 3,601
+     - 2,131
    * - Registers, AXI slave, recipe and queue control
-     - 2,708
-   * - Bank writer and top
-     - 324
+     - 2,007
+   * - Bank writer, clocking and top
+     - 241
 
-A lane is about 9,300 cells and the rest about 57,800. Scan, the clock tree,
-timing repair and the spare cells add about 15% from synthesis to placement.
-4 lanes give about 95,000 cells at synthesis and about 110,000 as placed, and
-5 lanes about 124,000, so ``NUM_LANES`` is 4. Note that 5 to 7 lanes would
-not shorten the bank read below 2,048 cycles at 5 lanes, because a beat is
-read ``ceil(16 / NUM_LANES)`` times.
+The throughput figure at 6 lanes is 1,663 cycles (bench run
+``test=workload``), against the locked goal of 1,180 that was written for 8
+lanes. The requirements' own bound at 6 lanes is 16 + 1,536 + 140 = 1,692.
+
+Clocking and resets
+-------------------
+
+``core_clk`` (7.843 ns) clocks the whole core. ``axi_clk`` is ``core_clk``
+through one ``sg13g2_slgcp_1`` in the clock and reset unit, enabled by the
+port ``axi_clk_en``, so it is a generated clock of half the frequency with the
+host's phase (edges 1, 2 and 5 of ``core_clk``). Only the AXI slave and the
+``irq`` register run on it. The slave hands each access to the registers as a
+strobe that is high for one ``axi_clk`` cycle and acts at the one core edge
+where ``axi_clk_en`` is high, so each access acts exactly once. ``adc_clk``
+(40 ns) clocks the intake registers and the write side of the FIFO only.
+
+Each reset port is combined and synchronised as follows. Every synchroniser
+has two flops, clears asynchronously and is bypassed in ``test_mode``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Internal reset
+     - Clock
+     - Asserted by
+   * - ``core_rst_n``
+     - ``core_clk``
+     - ``rst_core_n``
+   * - ``axi_rst_n``
+     - ``axi_clk``
+     - ``rst_axi_n`` or ``rst_core_n``
+   * - ``adc_rst_n``
+     - ``adc_clk``
+     - ``rst_adc_n`` or ``rst_core_n``
+   * - ``fifo_rd_rst_n``
+     - ``core_clk``
+     - ``rst_adc_n`` or ``rst_core_n``
+
+The bank writer synchronises ``fifo_rd_rst_n`` once more before it drops a
+filling scan, because that net asserts asynchronously.
+
+Every SRAM read lands in flops beside its pins. At the slow corner the read
+takes 6.42 to 6.73 ns from the clock, which leaves at most 0.45 ns after 5%
+derate, 0.24 ns of uncertainty and the scan flop's setup. Each SRAM's read
+registers therefore have their own load and select registers, so no control
+net crosses the die on that path.
+
+Pipeline depths
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Depth (cycles)
+   * - Intake, adc_clk register to ``beat_valid`` on ``core_clk``
+     - 10 to 11 (measured)
+   * - Bank read, ``rd_en`` to ``rd_data``
+     - 3
+   * - Recipe read, enable to data
+     - 2
+   * - Lane, read data to accumulator
+     - 6
+   * - Demodulation, ``read_start`` to first ``rd_en``
+     - 16
+   * - Demodulation, last ``rd_en`` to ``iq_valid``
+     - 10
+   * - CORDIC, 20 iterations at two a stage
+     - 12
+   * - Back end, ``iq_valid`` to ``result_valid``
+     - 90
+   * - Queue bypass, ``in_valid`` to ``res_valid``
+     - 1
+
+The latency bench measured at most 101 cycles at 4 lanes from the last bank read to the
+result on ``res_data``, against the requirement's 140.
+
+Floorplan
+---------
+
+The core is sized for 63% starting utilisation with the macros included. The
+synthesized netlist at 6 lanes has 2,937,208 um2 of cells and macros (the
+twelve SRAMs are 1.50 mm2), so the core needs 2,937,208 / 0.63 = 4,662,235
+um2. At an aspect ratio of 1.25 that is about 2,414 x 1,931 um, which rounds
+up to whole sites and rows as 2,414.40 x 1,931.58 um (5,030 sites of 0.48 um
+by 511 rows of 3.78 um). With margins of 10.08 and 11.34 um the die is
+2,434.56 x 1,954.26 um, 4.76 mm2, under the 7 mm2 limit. The outline is fixed
+from here on.
+
+::
+
+   +---------------------------------------------------------------+
+   | s0 (R0)          |   adc pins, intake    |          s1 (R0)   |
+   | == channel ===== |   p0 (R0)             | ===== channel ==   |
+   | s4 (MX)          |   == channel ==       |          s5 (MX)   |
+   |                  |   p1 (MX)             |                    |
+   | s2 (R0)          |                       |          s3 (R0)   |
+   | == channel ===== |   lanes               | ===== channel ==   |
+   | s6 (MX)          |                       |          s7 (MX)   |
+   |                                                     q (R0)    | res_*
+   |   demodulation control, back end             registers, AXI   | axi_*, irq
+   | core_clk (SW)            r (MX)                               |
+   +---------------------------------------------------------------+
+
+The sample SRAMs stand in four stacked pairs, the upper one in R0 and the
+lower one mirrored, with their pins (bottom edge, Metal2) facing a 130 um
+channel: a 40 um halo, 50 um of rows for the read registers and the bank
+multiplexer, and another 40 um halo. Two pairs are flush with the west edge
+and two with the east edge, from the north edge down. p0 and p1 form a pair
+on the centre line below the intake, which sits 260 um deep under the north
+edge. q is below the east column with the result pins beside it, and r is on
+the south edge, mirrored so that its pins face the logic. Soft blockages keep
+the placer out of the channel mouths, where every wire into a channel passes.
+
+The pins are placed by edge: the clock, its reset and ``axi_clk_en`` at the
+south-west corner, the sample stream on the north edge over the intake, the
+result port on the east edge below the east column, AXI and ``irq`` below it,
+and the test ports on the west edge.
+
+The grid has Metal1 rails, Metal4 and Metal5 straps at a pitch of 50.4 um, and
+TopMetal1 straps 5 um wide at a pitch of 75.6 um that are the block's supply
+pins for the chip's TopMetal2 grid. Metal5 stripes 2 um wide at 20 um cross
+each SRAM's Metal4 supply pins. Signals route on Metal2 to TopMetal1.
+
+Spare cells
+-----------
+
+Spare clusters stand on a grid of 138 um, so that no logic cell is more than
+100 um from one (the corner of a grid square is 98 um from its centre). Each
+cluster holds a NAND2, a NOR2, an inverter, a MUX2, an XOR2, an AOI21, an
+OAI21, a buffer and two scan flops with reset. Their inputs are tied, the
+flops are clocked by ``core_clk`` before the tree is built and are stitched
+into the chains, and nothing is dont_touch. The clusters take about 2.5% of
+the cell area, because the two flops of each cluster dominate it.

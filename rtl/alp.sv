@@ -3,7 +3,7 @@
 module alp
   import alp_pkg::*;
 #(
-  parameter int NUM_LANES = 4
+  parameter int NUM_LANES = 6
 ) (
   // Core clock and reset, south-west corner
   input  logic                 core_clk,

@@ -42,11 +42,17 @@ module alp_recipe (
   end
 
   // Output registers
+  // The host copy is reset because the host reads it as RECIPE_RDATA.
   always_ff @(posedge clk) begin
     if (demod_read) begin
       demod_rdata <= sram_rdata;
     end
-    if (host_read) begin
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_rdata <= '0;
+    end else if (host_read) begin
       host_rdata <= sram_rdata;
     end
   end

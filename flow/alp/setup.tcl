@@ -55,8 +55,8 @@ set tie_high {sg13g2_tiehi L_HI}
 # The core is sized for 63% use, macros included: (cells + macros) / 0.63
 # at an aspect ratio near 1.25. It stays fixed once chosen, in whole sites and rows.
 set site CoreSite
-set core_sites 4995
-set core_rows 508
+set core_sites 5030
+set core_rows 511
 set core_margin {10.08 11.34}
 set macro_halo 40.0
 set channel_height 130.0
