@@ -9,7 +9,7 @@ NUM_LANES := $(shell sed -n 's/.*parameter int NUM_LANES = \([0-9]*\).*/\1/p' rt
 BUILD := build/alp
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all early signoff clean FORCE
+.PHONY: all early early-place signoff ci clean FORCE
 
 all: synth
 
@@ -19,8 +19,24 @@ include $(sort $(wildcard tools/*.mk))
 early: $(BUILD)/synth/alp.v
 	signoff run signoff/alp.toml --early $< --out $(BUILD)/early
 
+# Check the constraints and taps on the placed layout
+early-place: place
+	signoff run signoff/alp.toml --early $(BUILD)/place/alp.def --out $(BUILD)/early-place
+
 signoff:
 	signoff run signoff/alp.toml
+
+# Continuous integration: the bench checks, the flow as far as it goes,
+# the early check, the floorplan check and the equivalence proof
+ci:
+	signoff run signoff/alp.toml --only lock,design,bench,mutants --out $(BUILD)/ci-function
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) early-place
+	$(MAKE) check-floorplan
+	$(MAKE) bench-latency
+	$(MAKE) xcheck
+	$(MAKE) eqcheck
 
 clean:
 	rm -rf $(BUILD)

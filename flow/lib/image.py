@@ -25,6 +25,7 @@ view.max_hier()
 view.zoom_fit()
 
 # Write the whole die
-view.save_image(png_file, 2000, 1600)
+width = int(globals().get("image_width", 2000))
+view.save_image(png_file, width, width * 4 // 5)
 print(f"image: wrote {png_file}")
 sys.stdout.flush()

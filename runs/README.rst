@@ -1,0 +1,52 @@
+Runs
+====
+
+Each row is a run of the flow that decided something. Slack is at the slow
+corner in mode ``func`` with 5% derates and 0.24 ns of setup uncertainty,
+from estimated parasitics at placement and extracted ones after routing.
+Area is the placed standard-cell and macro area. The records beside this
+file give the paths and the fix that followed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - r01
+     - 75561ea
+     - synthesis, 8 lanes
+     - -1.05 (ideal)
+     - 
+     - 
+     - 
+     - 
+     - 132,272
+     - 3,214,620
+   * - r02
+     - 75561ea
+     - placement, 4 lanes
+     - -0.532
+     - -3.19
+     - -0.464 (ideal clocks)
+     - 0
+     - 
+     - 115,634
+     - 2,896,602 (synthesis)
+   * - r03
+     - 53416f1
+     - placement, 6 lanes
+     - -0.319
+     - -1.21
+     - -0.516 (ideal clocks)
+     - 0
+     - 
+     - 112,256
+     - 3,224,218
