@@ -10,6 +10,10 @@ set trunk_step 600.0
 set trunk_rule clock_trunk
 set trunk_layers Metal5-TopMetal1
 
+# Double width and spacing apply on Metal5 alone. TopMetal1 is already 1.64 um
+# wide, and any rule on it drove the router off TopMetal1, onto Metal4.
+set trunk_rule_layers Metal5
+
 # H-tree of 16 taps, one per tile
 set tap_columns 4
 set tap_rows 4
@@ -17,12 +21,15 @@ set branch_cell sg13g2_buf_16
 set tap_cell sg13g2_buf_16
 
 # Tree below the taps
-# A fanout of 7 leaves room on every tree buffer for one clock gate that the
-# balancing moves up from below.
+# The kit's fanout limit of 8 holds on clock nets too. Building with 7 leaves
+# room on every tree buffer for one gated tree that the balancing moves up
+# from below.
 set tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set fanout_limit 8
 set tree_fanout 7
-set tree_max_skew 0.06
 set clock_gate_cells {sg13g2_lgcp_1 sg13g2_slgcp_1}
+set enable_cell sg13g2_buf_4
+set push_leaves 6
 set sram_clock_pin A_CLK
 set sample_clock_port adc_clk
 
@@ -49,6 +56,10 @@ set fast_libs [lmap lib $slow_libs {
     string map {slow_1p08V_125C fast_1p32V_m40C} $lib
   }
 }]
+
+# Hold margin of timing repair
+# The SRAM inputs need it: their hold times at the fast corner leave little
+# to the estimates of placement and global routing.
 set hold_margin 0.1
 
 # Clock limits

@@ -43,6 +43,7 @@ foreach inst [sram_insts] {
     [expr {[um [$box xMax]] + $macro_halo + 2.0}] [expr {[um [$box yMax]] + $macro_halo + 2.0}]]
 }
 
+# Keep a buffer's width clear of the east edge
 proc is_open {x y} {
   if {$x < $::core_left + 5.0 || $x > $::core_right - 20.0 || $y < $::core_bottom || $y > $::core_top - $::row_height} {
     return 0
@@ -207,9 +208,11 @@ foreach inst [$block getInsts] {
 say "cts: moved $gates clock gates to their registers"
 
 # Build a local tree for each SRAM and its read registers
+# Leaves of at most sram_leaf_size registers hang on parents of at most
+# tree_fanout leaves, with a root above the parents where there are several.
 # The SRAM clock pin gets a leaf of its own beside the leaves of its read
-# registers, under the same parents, because a loaded leaf takes 0.14 to
-# 0.17 ns at the slow corner: an SRAM on the parent itself would lead its
+# registers, under the same parents, because a loaded leaf takes about
+# 0.15 ns at the slow corner: an SRAM on the parent itself would lead its
 # registers by more than sram_skew_limit. Its light leaf is never the later.
 # Read registers behind a clock gate cannot share a parent with the SRAM, so
 # they stay with the gate.
@@ -245,10 +248,10 @@ foreach sram [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     lappend groups [lmap flop [lrange $registers $first $last] { $flop findITerm CLK }]
   }
   lappend groups [list $clock_iterm]
-  set groups [lsort -real -command {apply {{a b} {
+  set groups [lsort -command {apply {{a b} {
     expr {[lindex [centre_of $a] 0] < [lindex [centre_of $b] 0] ? -1 : 1}
   }}} $groups]
-  set parent_count [expr {int(ceil([llength $groups] / 7.0))}]
+  set parent_count [expr {int(ceil(double([llength $groups]) / $tree_fanout))}]
   set per_parent [expr {int(ceil(double([llength $groups]) / $parent_count))}]
   set tag [format clk_sram_%02d $sram_index]
   set feed $port_net
@@ -260,22 +263,15 @@ foreach sram [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     set parent_groups [lrange $groups [expr {$parent_index * $per_parent}] [expr {($parent_index + 1) * $per_parent - 1}]]
     set parent_net [clock_buffer ${tag}_parent$parent_index $sram_parent_cell {*}[centre_of [concat {*}$parent_groups]] $feed]
     foreach group $parent_groups {
-      if {$group eq [list $clock_iterm] && $sram_pin_cell eq ""} {
-        $clock_iterm disconnect
-        $clock_iterm connect $parent_net
-        continue
-      }
       if {$group eq [list $clock_iterm]} {
         set name ${tag}_sram
         set cell $sram_pin_cell
-        set place [centre_of $group]
       } else {
         set name ${tag}_leaf$leaf_index
         set cell $sram_leaf_cell
-        set place [centre_of $group]
         incr leaf_index
       }
-      set leaf_net [clock_buffer $name $cell {*}$place $parent_net]
+      set leaf_net [clock_buffer $name $cell {*}[centre_of $group] $parent_net]
       foreach iterm $group {
         $iterm disconnect
         $iterm connect $leaf_net
@@ -381,13 +377,13 @@ foreach inst $clock_buffers {
 }
 set_dont_touch [get_cells [lmap inst $clock_buffers { $inst getName }]]
 
-# Give the trunk and the H-tree wide, spaced wires on the top layers
-create_ndr -name $trunk_rule -width {Metal5:TopMetal1 *2} -spacing {Metal5:TopMetal1 *2}
+# Give the trunk and the H-tree wide, spaced wires
+# The router keeps them on trunk_layers, as clock nets without register pins.
+create_ndr -name $trunk_rule -width [list $trunk_rule_layers *2] -spacing [list $trunk_rule_layers *2]
 set trunk_names [lmap net $trunk_nets { $net getName }]
 foreach name $trunk_names {
   assign_ndr -ndr $trunk_rule -net $name
 }
-set_net_routing -layers $trunk_layers [get_nets $trunk_names]
 set_dont_touch [get_nets $trunk_names]
 
 # Build the tree below the taps, behind the gates and for the sample clock
@@ -399,13 +395,158 @@ foreach inst [$block getInsts] {
 }
 say "cts: [llength $gated_nets] gated clock nets"
 set tree_nets [concat $tap_nets $gated_nets [list [[$block findBTerm $sample_clock_port] getNet]]]
+set tree_args {}
+if {[info exists ::env(CTS_ARGS)]} {
+  set tree_args $::env(CTS_ARGS)
+}
 clock_tree_synthesis \
   -clk_nets [lmap net $tree_nets { $net getName }] \
   -buf_list $tree_cells \
   -sink_clustering_size $tree_fanout \
-  -max_skew $tree_max_skew \
-  -apply_ndr none
+  -apply_ndr none \
+  {*}$tree_args
 report_cts -out_file $out/cts_build.rpt
+
+# Push each clock gate with a large tree down to the leaves
+# A gate that drives a tree leads its own registers by the whole tree (about
+# 0.75 ns at the slow corner for the axi_clk gate), over the skew limit for
+# all sinks. The gate becomes a buffer at the root of its tree, and a copy of
+# the gate, on the same enables, goes in front of each leaf buffer, or drives
+# the registers that hang on an inner net of the tree. A copy drives one
+# buffer, because the kit's gates are weak. Copies keep the gate's name with
+# a suffix, so the constraints find them too.
+proc gate_copy {gate index x y clock_net gated_net} {
+  set copy [odb::dbInst_create $::block [$gate getMaster] "[$gate getName]_leaf$index"]
+  foreach pin {GATE SCE} {
+    set iterm [$gate findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      [$copy findITerm $pin] connect [$iterm getNet]
+    }
+  }
+  [$copy findITerm CLK] connect $clock_net
+  [$copy findITerm GCLK] connect $gated_net
+  $copy setLocation [dbu $x] [dbu $y]
+  $copy setPlacementStatus PLACED
+  return $copy
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[is_gate $inst]} {
+    lappend gates $inst
+  }
+}
+set tree_roots [dict create]
+foreach gate $gates {
+  set top_net [[$gate findITerm GCLK] getNet]
+  if {$top_net eq "NULL"} {
+    continue
+  }
+  set tree [list $top_net]
+  set leaf_buffers {}
+  set inner {}
+  for {set index 0} {$index < [llength $tree]} {incr index} {
+    set net [lindex $tree $index]
+    set flops {}
+    set buffers {}
+    foreach iterm [loads_of $net] {
+      set inst [$iterm getInst]
+      if {[$inst findITerm X] ne "NULL" && ![is_flop $inst]} {
+        lappend buffers $inst
+      } else {
+        lappend flops $iterm
+      }
+    }
+    foreach buffer $buffers {
+      lappend tree [[$buffer findITerm X] getNet]
+    }
+    if {[llength $buffers] == 0 && $net ne $top_net} {
+      lappend leaf_buffers [[driver_of $net] getInst]
+    } elseif {[llength $flops] > 0 && $net ne $top_net} {
+      lappend inner [list $net $flops]
+    }
+  }
+  if {[llength $leaf_buffers] + [llength $inner] < $push_leaves} {
+    continue
+  }
+
+  # Put a copy of the gate in front of each leaf buffer
+  set name [$gate getName]
+  set count 0
+  foreach leaf $leaf_buffers {
+    set input_iterm [$leaf findITerm A]
+    set input_net [$input_iterm getNet]
+    set gated_net [odb::dbNet_create $block "[$leaf getName]_gated"]
+    $gated_net setSigType CLOCK
+    $input_iterm disconnect
+    $input_iterm connect $gated_net
+    set copy [gate_copy $gate $count [um [[$leaf getBBox] xMin]] [um [[$leaf getBBox] yMin]] $input_net $gated_net]
+    dict set tree_roots [$copy getName] ${name}_tree
+    incr count
+  }
+  foreach item $inner {
+    lassign $item net flops
+    set gated_net [odb::dbNet_create $block "[$net getName]_gated$count"]
+    $gated_net setSigType CLOCK
+    foreach iterm $flops {
+      $iterm disconnect
+      $iterm connect $gated_net
+    }
+    set copy [gate_copy $gate $count {*}[centre_of $flops] $net $gated_net]
+    dict set tree_roots [$copy getName] ${name}_tree
+    incr count
+  }
+
+  # Turn the gate itself into the buffer at the root of the tree
+  set input_net [[$gate findITerm CLK] getNet]
+  set location [$gate getLocation]
+  set direct {}
+  foreach iterm [loads_of $top_net] {
+    if {[is_flop [$iterm getInst]]} {
+      lappend direct $iterm
+    }
+  }
+  odb::dbInst_destroy $gate
+  set buffer [odb::dbInst_create $block [$db findMaster $sram_parent_cell] ${name}_tree]
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm X] connect $top_net
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  if {[llength $direct] > 0} {
+    error "cts: $name drives registers beside its tree"
+  }
+  say "cts: $name pushed down to $count copies"
+}
+
+# Buffer the enables of the copies in groups, for the fanout limit
+set copies_of [dict create]
+dict for {copy root} $tree_roots {
+  dict lappend copies_of $root $copy
+}
+dict for {root copies} $copies_of {
+  if {[llength $copies] < 2} {
+    continue
+  }
+  foreach pin {GATE SCE} {
+    set copies [lsort -command {apply {{a b} {
+      expr {[lindex [centre_of [list [[$::block findInst $a] findITerm CLK]]] 0] <
+        [lindex [centre_of [list [[$::block findInst $b] findITerm CLK]]] 0] ? -1 : 1}
+    }}} $copies]
+    for {set first 0} {$first < [llength $copies]} {incr first $tree_fanout} {
+      set group [lrange $copies $first [expr {$first + $tree_fanout - 1}]]
+      set iterms [lmap copy $group { [$block findInst $copy] findITerm $pin }]
+      if {[[lindex $iterms 0] getNet] eq "NULL"} {
+        continue
+      }
+      insert_buffer -buffer_cell $enable_cell -load_pins [lmap copy $group { string cat $copy / $pin }] \
+        -location [centre_of $iterms] -buffer_name ${root}_${pin}_buf
+    }
+  }
+}
+if {[dict size $tree_roots] > 0} {
+  detailed_placement
+  global_connect
+}
 
 # Time the tree as built
 set ::clock_tree_built 1
@@ -446,6 +587,54 @@ proc latest {pins} {
     set most [expr {max($most, [get_property [get_pins $pin] arrival_max_rise])}]
   }
   return $most
+}
+
+# Move late gated trees up the tree
+# Where the registers behind a pushed gate arrive hoist_least after the
+# ungated ones of their tap, the root of the gate's tree moves to the net
+# that feeds its present driver, if that net has room. Small gates stay where
+# the tree builder put them: moving them up only brought their own clock pins
+# ahead of every other sink.
+for {set round 0} {$round < $balance_rounds} {incr round} {
+  set moved 0
+  set raised [dict create]
+  foreach tap $tap_nets {
+    set members [tap_members $tap]
+    if {![dict exists $members {}]} {
+      continue
+    }
+    set ungated [latest [dict get $members {}]]
+    dict for {gate pins} $members {
+      if {$gate eq {} || [latest $pins] - $ungated < $hoist_least} {
+        continue
+      }
+      if {![dict exists $tree_roots $gate]} {
+        continue
+      }
+      set root [dict get $tree_roots $gate]
+      if {[dict exists $raised $root]} {
+        continue
+      }
+      dict set raised $root 1
+      set iterm [[$block findInst $root] findITerm A]
+      set driver [driver_of [$iterm getNet]]
+      if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL" || [$iterm getNet] eq $tap} {
+        continue
+      }
+      set upper [[[$driver getInst] findITerm A] getNet]
+      if {[$upper getName] in $trunk_names || [llength [loads_of $upper]] >= $fanout_limit} {
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $upper
+      incr moved
+    }
+  }
+  if {$moved == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  say "cts: moved $moved gated trees up"
 }
 
 # Trim each SRAM clock against its read registers
@@ -500,11 +689,13 @@ dict for {tag cluster} $sram_clusters {
   }
   estimate_parasitics -placement
   say [format "cts: %s clock trimmed to %s, leads %.3f to %.3f ns" $name $choice $least $most]
+  set handle [open $out/sram_clocks.rpt a]
+  puts $handle [format "%s trimmed to %s, leads %.3f to %.3f ns" $name $choice $least $most]
+  close $handle
 }
 
 # Pad the early taps to the latest one
-# Taps are judged by their ungated registers. Gated ones follow their gates,
-# which move up the tree next.
+# Taps are judged by their ungated registers. Gated ones follow their gates.
 set pads {}
 for {set round 0} {$round < $balance_rounds} {incr round} {
   set tap_latest [dict create]
@@ -546,64 +737,6 @@ foreach inst $pads {
   $inst setPlacementStatus FIRM
 }
 
-# Move late gates up the tree
-# A gate whose registers arrive hoist_least after the ungated ones of its tap
-# moves to the net that feeds its present driver, where that net has room.
-# It stops before its own clock pin would come ahead of the earliest ungated
-# register, because from there on a gate only trades its pin against its
-# registers in the skew over all sinks.
-proc earliest {pins} {
-  set least 1e9
-  foreach pin $pins {
-    set least [expr {min($least, [get_property [get_pins $pin] arrival_max_rise])}]
-  }
-  return $least
-}
-
-for {set round 0} {$round < $balance_rounds} {incr round} {
-  set floor 1e9
-  foreach tap $tap_nets {
-    set members [tap_members $tap]
-    if {[dict exists $members {}]} {
-      set floor [expr {min($floor, [earliest [dict get $members {}]])}]
-    }
-  }
-  set moved 0
-  foreach tap $tap_nets {
-    set members [tap_members $tap]
-    if {![dict exists $members {}]} {
-      continue
-    }
-    set ungated [latest [dict get $members {}]]
-    dict for {gate pins} $members {
-      if {$gate eq {} || [latest $pins] - $ungated < $hoist_least} {
-        continue
-      }
-      set iterm [[$block findInst $gate] findITerm CLK]
-      set driver [driver_of [$iterm getNet]]
-      if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
-        continue
-      }
-      set upper [[[$driver getInst] findITerm A] getNet]
-      if {[$upper getName] in $trunk_names || [llength [loads_of $upper]] >= 8} {
-        continue
-      }
-      set upper_pin "[[$driver getInst] getName]/A"
-      if {[get_property [get_pins $upper_pin] arrival_max_rise] < $floor} {
-        continue
-      }
-      $iterm disconnect
-      $iterm connect $upper
-      incr moved
-    }
-  }
-  if {$moved == 0} {
-    break
-  }
-  estimate_parasitics -placement
-  say "cts: moved $moved gates up the tree"
-}
-
 # Keep the tree as it stands through timing repair
 set clock_cells {}
 set clock_nets {}
@@ -624,8 +757,8 @@ say "cts: [llength $clock_nets] clock nets kept"
 # Repair setup and hold on the tree
 estimate_parasitics -placement
 report_clock_latency > $out/latency_before_repair.rpt
-set setup_before [worst_slack -max]
-set hold_before [worst_slack -min]
+set setup_before [sta::worst_slack -max]
+set hold_before [sta::worst_slack -min]
 say [format "cts: before repair setup %.3f ns, hold %.3f ns" $setup_before $hold_before]
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
@@ -640,11 +773,11 @@ puts $report "clock_nets [llength $clock_nets]"
 puts $report "pad_buffers [llength $pads]"
 puts $report [format "setup_slack_before_repair %.3f" $setup_before]
 puts $report [format "hold_slack_before_repair %.3f" $hold_before]
-puts $report [format "setup_slack %.3f" [worst_slack -max]]
-puts $report [format "hold_slack %.3f" [worst_slack -min]]
+puts $report [format "setup_slack %.3f" [sta::worst_slack -max]]
+puts $report [format "hold_slack %.3f" [sta::worst_slack -min]]
 close $report
 report_clock_latency > $out/latency.rpt
 report_checks -path_delay max -group_path_count 5 > $out/setup.rpt
 report_checks -path_delay min -group_path_count 5 > $out/hold.rpt
-say [format "cts: setup %.3f ns, hold %.3f ns after repair" [worst_slack -max] [worst_slack -min]]
+say [format "cts: setup %.3f ns, hold %.3f ns after repair" [sta::worst_slack -max] [sta::worst_slack -min]]
 say "cts: done in [expr {[clock seconds] - $started}] s"

@@ -39,6 +39,20 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 say "finish: $fill_count fill cells"
 
+# Check the routes again around the fill
+# The router keeps the sound wires it finds and only mends what the fill
+# touched, so this also counts the markers left.
+file delete $out/drc.rpt
+detailed_route -output_drc $out/drc.rpt
+if {![file exists $out/drc.rpt]} {
+  say "finish: the router wrote no $out/drc.rpt"
+  exit 1
+}
+set handle [open $out/drc.rpt]
+set markers [llength [lsearch -all [split [read $handle] \n] "violation type:*"]]
+close $handle
+say "finish: $markers router markers with fill"
+
 # Save the final database, DEF and netlists
 save_stage final
 write_verilog -remove_cells $fill_cells $out/$design.v
@@ -47,7 +61,7 @@ write_verilog -include_pwr_gnd -remove_cells $fill_cells $out/${design}_power.v
 # Extract the routed wires for hand-off and timing
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/$design.spef
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+read_spef $out/$design.spef
 
 # Stream the GDS with the cells' and SRAMs' own layouts
 # The technology file gets absolute LEF paths, so that the DEF's vias are
@@ -93,10 +107,11 @@ say "finish: wrote $out/$design.gds ([file size $out/$design.gds] bytes)"
 # Report the final timing
 set report [open $out/final.rpt w]
 puts $report "fill_cells $fill_count"
+puts $report "router_markers $markers"
 puts $report "gds_bytes [file size $out/$design.gds]"
 foreach corner {slow fast} {
-  puts $report [format "setup_slack_%s %.3f" $corner [worst_slack -max -scene $corner]]
-  puts $report [format "hold_slack_%s %.3f" $corner [worst_slack -min -scene $corner]]
+  puts $report [format "setup_slack_%s %.3f" $corner [sta::worst_slack -max -scene $corner]]
+  puts $report [format "hold_slack_%s %.3f" $corner [sta::worst_slack -min -scene $corner]]
 }
 close $report
 report_checks -path_delay max -group_path_count 5 > $out/setup.rpt
