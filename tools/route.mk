@@ -7,6 +7,14 @@ PNR_FINISH_INPUTS := $(ROUTE_SETTINGS) flow/lib/finish.tcl $(PNR_SDC) $(PNR_DIR)
 CLOCK_CORNERS := slow typ fast
 CLOCK_STAGE ?= route
 
+# Options of laypnr's own for the clock tree and the router
+# The tree builder spends skew on timing unless -max_skew bounds it; 60 ps
+# below each tap leaves room for the taps' own spread. The time limit stops a
+# detailed route that does not converge, with its markers left.
+CTS_ARGS ?= -max_skew 0.06
+ROUTE_ARGS ?= -droute_time_limit 10800
+export CTS_ARGS ROUTE_ARGS
+
 .PHONY: cts route finish clock-report spare-report ir-report
 
 $(eval $(call pnr_stamp,cts,CTS))
@@ -42,9 +50,8 @@ clock-report: $(PNR_DIR)/$(CLOCK_STAGE)/alp.odb
 	done; exit $$status
 
 spare-report: $(PNR_DIR)/$(CLOCK_STAGE)/alp.odb
-	@REPORT_STAGE=$(CLOCK_STAGE) $(LAYPNR) -exit scripts/spare_report.tcl > $(PNR_DIR)/$(CLOCK_STAGE)/spares.log 2>&1; \
-	  status=$$?; grep -vE '^\[|^read |^wrote |^generated-by' $(PNR_DIR)/$(CLOCK_STAGE)/spares.log; exit $$status
+	@status=0; REPORT_STAGE=$(CLOCK_STAGE) $(LAYPNR) -exit scripts/spare_report.tcl \
+	  > $(PNR_DIR)/$(CLOCK_STAGE)/spares.log 2>&1 || status=$$?; grep -vE '^\[|^read |^wrote |^generated-by' $(PNR_DIR)/$(CLOCK_STAGE)/spares.log; exit $$status
 
 ir-report: $(PNR_DIR)/final/alp.odb
-	@$(LAYPNR) -exit scripts/ir_report.tcl > $(PNR_DIR)/final/ir.log 2>&1; \
-	  status=$$?; grep -vE '^\[|^read |^wrote |^generated-by' $(PNR_DIR)/final/ir.log; exit $$status
+	@status=0; $(LAYPNR) -exit scripts/ir_report.tcl > $(PNR_DIR)/final/ir.log 2>&1 || status=$$?; grep -vE '^\[|^read |^wrote |^generated-by' $(PNR_DIR)/final/ir.log; exit $$status
