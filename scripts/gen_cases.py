@@ -22,6 +22,7 @@ KIND_FULL_SCALE = 4
 KIND_RESIDUAL = 5
 KIND_SINGULAR = 6
 KIND_HALF_FRINGE = 7
+KIND_SATURATED = 8
 
 # Physics tolerance for ordinary cases, in periods and asymmetry units. The table
 # index truncates theta, which biases every phase by about 1/2048 turn.
@@ -285,6 +286,20 @@ def make_header(index, kind, recipe_set, mark, result, x_true, a_true):
     return header
 
 
+# Saturating recipe, set 2. Wavelengths 1 and 3 differ from 0 and 2 by 1/256 in their
+# coefficient, so a small phase offset between the pairs gives an asymmetry far out of its
+# field, and the position that goes with it leaves its field too.
+SATURATING_COEFS = [1.75, 1.75 + 1 / 256, 1.75, 1.75 + 1 / 256]
+
+
+def saturating_recipe():
+    step = 1021
+    cycles = [(c % 4 + 1) * (6 + c // 4) for c in range(CHANNELS)]
+    return dict(step=step, cycles=cycles, coefs=SATURATING_COEFS,
+                recipe=make_recipe(step, cycles, [0x8000] * CHANNELS, [100] * CHANNELS,
+                                   SATURATING_COEFS, 1677722, "hann"))
+
+
 # Special recipes, set 1
 
 def special_recipe(mark):
@@ -471,6 +486,14 @@ def build(out_dir, seed):
     x_true, a_true = 0.05, 0.07
     add("full_weight", KIND_FULL_SCALE, 1, 3, entry, [32767.0] * CHANNELS,
         physical_phases(x_true, a_true, entry["coefs"]), 0, x_true, a_true)
+
+    # Position and asymmetry clipped at both ends of their fields
+    entry = saturating_recipe()
+    for name, offset, sign in (("saturate_low", 0.3125, 1), ("saturate_high", -0.3125, 0)):
+        phases = [(c % 4 + 1) * (offset if (c // 4) % 2 else 0.0) for c in range(CHANNELS)]
+        add(name, KIND_SATURATED, 2, 0, entry, ordinary_amps(rng), phases, 40, 0.0, 0.0,
+            expect=lambda r, sign=sign: ((r >> 61) & 1 == 1 and (r >> 31) & 1 == sign
+                                         and (r >> 51) & 1 != sign) or fail("saturated"))
 
     return cases
 

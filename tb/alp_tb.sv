@@ -6,9 +6,12 @@ module alp_tb;
   import alp_pkg::*;
   import alp_model_pkg::*;
 
-  localparam int NUM_CASES = 22;
+  localparam int NUM_CASES = 24;
   localparam int CASE_WORDS = 577;
   localparam int STANDARD_CASES = 18;
+  localparam int SATURATING_CASES = 22;
+  localparam int FULL_WEIGHT_CASE = 21;
+  localparam int RANDOM_SCANS = 96;
   localparam int FIGURE_GOAL = 1180;
 
   // Clocks and resets
@@ -107,10 +110,12 @@ module alp_tb;
   longint  adc_cycles = 0;
   bit      edge_is_axi = 1'b0;
   bit      axi_slip = 1'b0;
+  bit      axi_hold = 1'b0;
 
-  // Cases: header, 64 recipe words, 512 beats of {pos, data}
-  logic [287:0] case_mem [NUM_CASES * CASE_WORDS];
-  logic [63:0]  case_expect [NUM_CASES];
+  // Cases: header, 64 recipe words, 512 beats of {pos, data}. Slots after the
+  // generated cases hold scans of random samples made during the run.
+  logic [287:0] case_mem [(NUM_CASES + RANDOM_SCANS) * CASE_WORDS];
+  logic [63:0]  case_expect [NUM_CASES + RANDOM_SCANS];
   int           recipe_loaded [4];
 
   // Bench copy of the control register
@@ -193,12 +198,16 @@ module alp_tb;
     end
   end
 
-  // Count core edges and toggle the axi_clk enable half a nanosecond after each
+  // Count core edges and toggle the axi_clk enable half a nanosecond after each.
+  // In test_mode the gate is open, so every core edge is an axi_clk edge.
   always @(posedge core_clk) begin
-    edge_is_axi = axi_clk_en;
+    edge_is_axi = axi_clk_en | test_mode;
     core_cycles = core_cycles + 1;
     #0.5;
-    axi_clk_en = axi_slip ? axi_clk_en : ~axi_clk_en;
+    if (axi_hold)
+      axi_clk_en = 1'b1;
+    else if (!axi_slip)
+      axi_clk_en = ~axi_clk_en;
     axi_slip = 1'b0;
   end
 
@@ -291,6 +300,25 @@ module alp_tb;
       fail($sformatf("model misses the true position: dX %.2e, dA %.2e", worst_x, worst_a));
     $display("model: %0d cases agree with the generator, worst dX %.2e periods, dA %.2e",
              NUM_CASES, worst_x, worst_a);
+  endtask
+
+  // Fill a slot with random samples of the given width and random positions, under the
+  // recipe of a generated case
+  task automatic make_random_scan(input int slot, input int source, input int bits);
+    scan_data_t data;
+    scan_pos_t pos;
+    recipe_words_t recipe;
+    for (int w = 0; w < 1 + 64; w++)
+      case_mem[slot * CASE_WORDS + w] = case_word(source, w);
+    for (int w = 0; w < 64; w++)
+      recipe[w] = case_word(source, 1 + w)[63:0];
+    for (int b = 0; b < 512; b++) begin
+      for (int c = 0; c < 16; c++)
+        data[b][16 * c +: 16] = 16'($signed($urandom()) >>> (32 - bits));
+      pos[b] = $urandom();
+      case_mem[slot * CASE_WORDS + 65 + b] = {pos[b], data[b]};
+    end
+    case_expect[slot] = scan_result(data, pos, recipe, case_mark(source));
   endtask
 
   // AXI master, one access at a time
@@ -725,16 +753,27 @@ module alp_tb;
     start_block();
     load_recipe_set(1);
     set_ctrl(1'b1, case_mark(STANDARD_CASES));
-    for (int n = STANDARD_CASES; n < NUM_CASES; n++)
-      send_scan(n, 512, 0, n == NUM_CASES - 1 ? 20 : 0);
+    for (int n = STANDARD_CASES; n < SATURATING_CASES; n++)
+      send_scan(n, 512, 0, n == SATURATING_CASES - 1 ? 20 : 0);
     drain();
-    check_counts(NUM_CASES - STANDARD_CASES, 0, "special");
+    check_counts(SATURATING_CASES - STANDARD_CASES, 0, "special");
+
+    // Reload the recipe once idle and clip position and asymmetry at both ends
+    set_ctrl(1'b0, case_mark(SATURATING_CASES));
+    wait_idle();
+    load_recipe_set(2);
+    set_ctrl(1'b1, case_mark(SATURATING_CASES));
+    for (int n = SATURATING_CASES; n < NUM_CASES; n++)
+      send_scan(n);
+    drain();
+    check_counts(NUM_CASES - STANDARD_CASES, 0, "saturation");
   endtask
 
   task automatic run_backpressure();
     logic [31:0] drops;
     logic [31:0] level;
     logic [31:0] status;
+    logic [1:0] resp;
     int sent;
     int overrun_serial;
     start_block();
@@ -744,9 +783,28 @@ module alp_tb;
     drops_allowed = 1'b1;
     ready_mode = 0;
 
-    // Fill the queue and the stages behind it until whole scans drop
-    sent = 0;
-    drops = 0;
+    // Fill the queue and its output register, and leave one more result in the back end
+    for (int n = 0; n < 130; n++)
+      send_scan(n % STANDARD_CASES);
+    sent = 130;
+    wait_driver_idle();
+    ticks(4000);
+    reg_read(REG_QUEUE_LEVEL, level);
+    reg_read(REG_STATUS, status);
+    reg_read(REG_DROP_COUNT, drops);
+    if (level !== 32'd128 || status !== 32'h5 || drops !== 32'd0)
+      note_error($sformatf("back end holding a result: QUEUE_LEVEL %0d, STATUS %03h, DROP_COUNT %0d",
+                           level, status, drops));
+
+    // The result held in the back end keeps the recipe locked
+    set_ctrl(1'b0, ctrl_mark);
+    axi_write(REG_RECIPE_CMD, 32'd2, 4'hF, resp);
+    if (resp !== RESP_SLVERR)
+      note_error("recipe read with a result in the back end was not refused");
+    set_ctrl(1'b1, ctrl_mark);
+    $display("%0t: queue full with %0d scans sent, STATUS %03h", $time, sent, status);
+
+    // Go on until whole scans drop
     while (drops < 2) begin
       send_scan(sent % STANDARD_CASES);
       sent++;
@@ -837,6 +895,25 @@ module alp_tb;
     send_scan(4);
     drain();
     check_counts(6, 0, "repeated early starts");
+
+    // A start of scan while disabled still drops the filling scan, and starts none
+    clear_irq_status();
+    send_scan(4, 300, 0, 0, 1'b0);
+    while (!(driver_busy && beat_index > 100))
+      tick();
+    set_ctrl(1'b0, case_mark(4));
+    send_scan(4, 40, 0, 0, 1'b0);
+    wait_driver_idle();
+    adc_ticks(10);
+    reg_read(REG_IRQ_STATUS, status);
+    if (status[IRQ_BITS-1:0] !== 6'(1 << IRQ_EARLY_SOS))
+      note_error($sformatf("start of scan while disabled: IRQ_STATUS %02h", status));
+    expect_reg(REG_STATUS, 32'h2, "STATUS after a disabled start of scan");
+    check_counts(6, 0, "disabled start of scan");
+    set_ctrl(1'b1, case_mark(4));
+    send_scan(4);
+    drain();
+    check_counts(7, 0, "after a disabled start of scan");
   endtask
 
   // W1C writes swept across extra-beat events. The W1C acts on an axi_clk edge and
@@ -1077,6 +1154,38 @@ module alp_tb;
       drain();
       check_counts(1, 0, $sformatf("enable phase %0d", phase));
     end
+
+    // Test mode: release the resets before an edge with axi_clk_en low. The gate is open
+    // and no synchroniser delays the release, so the slave is ready after that one edge.
+    test_mode = 1'b1;
+    rst_core_n = 1'b0;
+    rst_adc_n = 1'b0;
+    rst_axi_n = 1'b0;
+    ticks(25);
+    while (axi_clk_en !== 1'b0)
+      tick();
+    if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0)
+      note_error("AXI ready high in reset in test mode");
+    rst_core_n = 1'b1;
+    rst_adc_n = 1'b1;
+    rst_axi_n = 1'b1;
+    ctrl_enable = 1'b0;
+    ctrl_mark = 2'd0;
+    tick();
+    if (axi_awready !== 1'b1 || axi_wready !== 1'b1 || axi_arready !== 1'b1)
+      note_error("AXI not ready one edge after the resets in test mode");
+
+    // Registers take an access where axi_clk_en is high, so hold it high while the gate is open
+    axi_hold = 1'b1;
+    tick();
+    expect_reg(REG_ID, ID_VALUE, "ID in test mode");
+    expect_reg(REG_STATUS, 32'h2, "STATUS in test mode");
+    reg_write(REG_IRQ_ENABLE, 32'h2A);
+    expect_reg(REG_IRQ_ENABLE, 32'h2A, "IRQ_ENABLE in test mode");
+    test_mode = 1'b0;
+    axi_hold = 1'b0;
+    start_block();
+    $display("%0t: test mode checked", $time);
   endtask
 
   // Each reset alone in mid-traffic, with an access right after it ends
@@ -1117,7 +1226,11 @@ module alp_tb;
     send_scan(0, 512, 0, 0, 1'b0);
     @(scan_half);
     rst_core_n = 1'b0;
-    #160.0;
+    for (int step = 0; step < 16; step++) begin
+      #10.0;
+      if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0)
+        note_error("AXI ready high while rst_core_n is low");
+    end
     rst_core_n = 1'b1;
     ctrl_enable = 1'b0;
     ctrl_mark = 2'd0;
@@ -1125,6 +1238,8 @@ module alp_tb;
     #1;
     expect_reg(REG_CTRL, 32'd0, "CTRL after rst_core_n");
     expect_reg(REG_IRQ_ENABLE, 32'd0, "IRQ_ENABLE after rst_core_n");
+    expect_reg(REG_RECIPE_RDATA_LO, 32'd0, "RECIPE_RDATA_LO after rst_core_n");
+    expect_reg(REG_RECIPE_RDATA_HI, 32'd0, "RECIPE_RDATA_HI after rst_core_n");
     check_counts(0, 0, "rst_core_n");
     wait_driver_idle();
     set_ctrl(1'b1, case_mark(0));
@@ -1257,6 +1372,20 @@ module alp_tb;
       send_scan($urandom_range(STANDARD_CASES - 1), 512, 0, $urandom_range(20));
     drain(60000);
     check_counts(12, 0, "random");
+
+    // Use small random samples under the full-weight recipe. Its amplitude floor is 0, so
+    // weak channels stay live and an error of one unit in a sum moves the phase visibly.
+    set_ctrl(1'b0, ctrl_mark);
+    wait_idle();
+    load_recipe(FULL_WEIGHT_CASE);
+    for (int n = 0; n < RANDOM_SCANS; n++)
+      make_random_scan(NUM_CASES + n, FULL_WEIGHT_CASE, $urandom_range(16, 5));
+    $display("%0t: %0d scans of random samples made", $time, RANDOM_SCANS);
+    set_ctrl(1'b1, case_mark(FULL_WEIGHT_CASE));
+    for (int n = 0; n < RANDOM_SCANS; n++)
+      send_scan(NUM_CASES + n, 512, 0, $urandom_range(20));
+    drain(60000);
+    check_counts(12 + RANDOM_SCANS, 0, "random samples");
   endtask
 
   // Watchdog
