@@ -22,16 +22,21 @@ set tap_cell sg13g2_buf_16
 
 # Tree below the taps
 # The kit's fanout limit of 8 holds on clock nets too. Building with 7 leaves
-# room on every tree buffer for one gated tree that the balancing moves up
-# from below.
+# room on every tree buffer for one more load.
 set tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set fanout_limit 8
 set tree_fanout 7
 set clock_gate_cells {sg13g2_lgcp_1 sg13g2_slgcp_1}
 set enable_cell sg13g2_buf_4
-set push_leaves 6
 set sram_clock_pin A_CLK
 set sample_clock_port adc_clk
+
+# Clock gates
+# A gate drives its registers with no tree below it. The kit has its gates
+# in size 1 only, with about 0.3 ns at the slow corner into eight registers,
+# and that delay adds to the skew between the gate and its registers.
+set gate_reach 60.0
+set gate_fanout 5
 
 # SRAM read clusters
 # Each SRAM clock pin and its read registers share parent buffers, with
@@ -40,22 +45,18 @@ set sram_leaf_cell sg13g2_buf_4
 set sram_pin_cell sg13g2_buf_16
 set sram_parent_cell sg13g2_buf_16
 set sram_leaf_size 8
+set sram_leaf_even 0.02
 
-# Balancing of the taps and gated branches
-set pad_cell sg13g2_buf_8
-set pad_least 0.04
-set hoist_least 0.08
+# The SRAM leaf drives a long wire, whose delay shrinks less than the cells'
+# at the fast corner: a lead of 12 ps at slow turned into 6 ps behind at
+# fast. The trim aims for this lead at the slow corner and half of it at the
+# fast one.
+set sram_lead_least 0.03
+
+# Balancing of the taps
+set pad_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
+set pad_least 0.05
 set balance_rounds 8
-
-# Timing corners
-set typ_libs [string map {slow_1p08V_125C typ_1p20V_25C} $slow_libs]
-set fast_libs [lmap lib $slow_libs {
-  if {[string match *RM_IHPSG13_* $lib]} {
-    string map {slow_1p08V_125C fast_1p32V_m55C} $lib
-  } else {
-    string map {slow_1p08V_125C fast_1p32V_m40C} $lib
-  }
-}]
 
 # Hold margin of timing repair
 # The SRAM inputs need it: their hold times at the fast corner leave little

@@ -16,17 +16,22 @@ set sram_masters {
   RM_IHPSG13_1P_256x64_c2_bm_bist
   RM_IHPSG13_1P_256x32_c2_bm_bist
 }
+# The SRAMs' fast corner is at -55 C, the cells' at -40 C.
 set sram_lefs {}
 set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set typ_libs [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 foreach master $sram_masters {
   set lef $platform_dir/lef/$master.lef
-  set lib $platform_dir/lib/${master}_slow_1p08V_125C.lib
+  set lib_dir $platform_dir/lib
   if {![file exists $lef]} {
     set lef $kit_dir/sg13g2_sram/lef/$master.lef
-    set lib $kit_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+    set lib_dir $kit_dir/sg13g2_sram/lib
   }
   lappend sram_lefs $lef
-  lappend slow_libs $lib
+  lappend slow_libs $lib_dir/${master}_slow_1p08V_125C.lib
+  lappend typ_libs $lib_dir/${master}_typ_1p20V_25C.lib
+  lappend fast_libs $lib_dir/${master}_fast_1p32V_m55C.lib
 }
 set rc_script $platform_dir/setRC.tcl
 
@@ -69,6 +74,10 @@ set ver_pin_layer Metal2
 set rail_width 0.44
 set strap_width 2.2
 set strap_pitch 50.4
+# The TopMetal1 straps are the block's supply pins and run over the SRAMs,
+# whose obstructions end at Metal4. The chip is assumed to cross them with
+# TopMetal2 straps 10 um wide, one of each net every 100 um (VDD at 25 um,
+# VSS at 75 um from the die's south edge).
 set top_strap_width 5.0
 set top_strap_pitch 75.6
 set sram_strap_width 2.0
@@ -83,6 +92,10 @@ set utilisation_limit 0.72
 set place_density 0.70
 set place_seed 1
 set scan_chain_count 16
-set spare_pitch 138.0
+set spare_pitch 130.0
 set spare_reach 100.0
 set spare_share 0.02
+
+# Clusters are added for placed cells beyond spare_place_reach, inside the
+# limit, so that cells which the clock tree and routing add later stay in reach.
+set spare_place_reach 95.0

@@ -93,7 +93,7 @@ proc clock_buffer {name master x y input_net} {
   set y [expr {$::core_bottom + floor(($y - $::core_bottom) / $::row_height) * $::row_height}]
   set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
   [$inst findITerm A] connect $input_net
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_out]
   $net setSigType CLOCK
   [$inst findITerm X] connect $net
   $inst setLocation [dbu $x] [dbu $y]
@@ -187,11 +187,92 @@ proc read_registers {sram} {
   return $found
 }
 
+# Copy a clock gate with the same enables, to drive part of its registers
+proc gate_copy {gate suffix x y clock_net gated_net} {
+  set copy [odb::dbInst_create $::block [$gate getMaster] "[$gate getName]_$suffix"]
+  foreach pin {GATE SCE} {
+    set iterm [$gate findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      [$copy findITerm $pin] connect [$iterm getNet]
+    }
+  }
+  [$copy findITerm CLK] connect $clock_net
+  [$copy findITerm GCLK] connect $gated_net
+  $copy setLocation [dbu $x] [dbu $y]
+  $copy setPlacementStatus PLACED
+  return $copy
+}
+
+# Split each clock gate into groups of nearby registers
+# Synthesis shares a gate between registers of equal enable, which can lie
+# in different lanes 500 um apart. A gate without a tree below it drives its
+# registers over that wire with a slew over 1 ns, so every group of
+# registers within gate_reach of its first member gets a copy of the gate.
+# Groups over gate_fanout are cut further, so that no gate needs a tree.
+set clock_buffers {}
+set split 0
+set copies 0
+set enable_groups {}
+foreach inst [$block getInsts] {
+  if {![is_gate $inst] || [[$inst findITerm GCLK] getNet] eq "NULL"} {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set loads [loads_of $gated_net]
+  if {[llength $loads] < 2} {
+    continue
+  }
+  set left [lsort -command {apply {{a b} {
+    expr {[lindex [centre_of [list $a]] 0] < [lindex [centre_of [list $b]] 0] ? -1 : 1}
+  }}} $loads]
+  set groups {}
+  while {[llength $left] > 0} {
+    lassign [centre_of [list [lindex $left 0]]] seed_x seed_y
+    set group {}
+    set rest {}
+    foreach iterm $left {
+      lassign [centre_of [list $iterm]] x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $gate_reach} {
+        lappend group $iterm
+      } else {
+        lappend rest $iterm
+      }
+    }
+    set count [expr {int(ceil(double([llength $group]) / $gate_fanout))}]
+    for {set part 0} {$part < $count} {incr part} {
+      lappend groups [lrange $group \
+        [expr {$part * [llength $group] / $count}] [expr {($part + 1) * [llength $group] / $count - 1}]]
+    }
+    set left $rest
+  }
+  if {[llength $groups] < 2} {
+    continue
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  set family [list $inst]
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    set part_net [odb::dbNet_create $block "[$gated_net getName]_part$index"]
+    $part_net setSigType CLOCK
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $part_net
+    }
+    lappend family [gate_copy $inst part$index {*}[open_place {*}[centre_of $group]] $clock_net $part_net]
+    incr index
+    incr copies
+  }
+  if {[llength $family] > $fanout_limit} {
+    lappend enable_groups $family
+  }
+  incr split
+}
+say "cts: split $split clock gates, $copies copies"
+
 # Move each clock gate to the middle of its registers
 # The placer pulls a gate towards its enable, which can leave it far from
 # the registers it clocks (the axi_clk gate sits by the south-west pins and
-# clocks the east edge). The tree below a gate is then a long buffered wire.
-set clock_buffers {}
+# clocks the east edge). The gate would then drive its registers over a long wire.
 set gates 0
 foreach inst [$block getInsts] {
   if {![is_gate $inst]} {
@@ -206,6 +287,24 @@ foreach inst [$block getInsts] {
   incr gates
 }
 say "cts: moved $gates clock gates to their registers"
+
+# Buffer the shared enables of large gate families, for the fanout limit
+foreach family $enable_groups {
+  set family [lsort -command {apply {{a b} {
+    expr {[lindex [centre_of [list [$a findITerm CLK]]] 0] < [lindex [centre_of [list [$b findITerm CLK]]] 0] ? -1 : 1}
+  }}} $family]
+  foreach pin {GATE SCE} {
+    if {[[[lindex $family 0] findITerm $pin] getNet] eq "NULL"} {
+      continue
+    }
+    for {set first 0} {$first < [llength $family]} {incr first $tree_fanout} {
+      set group [lrange $family $first [expr {$first + $tree_fanout - 1}]]
+      set iterms [lmap gate $group { $gate findITerm $pin }]
+      insert_buffer -buffer_cell $enable_cell -load_pins [lmap gate $group { string cat [$gate getName] / $pin }] \
+        -location [centre_of $iterms] -buffer_name [[lindex $group 0] getName]_${pin}_buf$first
+    }
+  }
+}
 
 # Build a local tree for each SRAM and its read registers
 # Leaves of at most sram_leaf_size registers hang on parents of at most
@@ -364,7 +463,7 @@ foreach iterm $sinks {
   set column [expr {min($tap_columns - 1, max(0, int(($x - $core_left) / $tile_width)))}]
   set row [expr {min($tap_rows - 1, max(0, int(($y - $core_bottom) / $tile_height)))}]
   $iterm disconnect
-  $iterm connect [$block findNet clk_tap_${row}_$column]
+  $iterm connect [$block findNet clk_tap_${row}_${column}_out]
 }
 foreach net $tap_nets {
   say [format "cts: %-14s %5d sinks" [$net getName] [llength [loads_of $net]]]
@@ -386,15 +485,18 @@ foreach name $trunk_names {
 }
 set_dont_touch [get_nets $trunk_names]
 
-# Build the tree below the taps, behind the gates and for the sample clock
-set gated_nets {}
+# Build the tree below the taps and for the sample clock
+# Every clock gate drives its registers straight, with no tree below it. Its
+# clock pin hangs on a leaf like a register, and its registers follow the
+# leaf by the gate delay alone. Buffer levels below the small gates made
+# their registers up to 0.9 ns late at the slow corner.
 foreach inst [$block getInsts] {
-  if {[is_gate $inst] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
-    lappend gated_nets [[$inst findITerm GCLK] getNet]
+  if {[is_gate $inst] && [[$inst findITerm GCLK] getNet] ne "NULL" &&
+      [llength [loads_of [[$inst findITerm GCLK] getNet]]] > $fanout_limit} {
+    error "cts: [$inst getName] drives over $fanout_limit registers"
   }
 }
-say "cts: [llength $gated_nets] gated clock nets"
-set tree_nets [concat $tap_nets $gated_nets [list [[$block findBTerm $sample_clock_port] getNet]]]
+set tree_nets [concat $tap_nets [list [[$block findBTerm $sample_clock_port] getNet]]]
 set tree_args {}
 if {[info exists ::env(CTS_ARGS)]} {
   set tree_args $::env(CTS_ARGS)
@@ -407,145 +509,31 @@ clock_tree_synthesis \
   {*}$tree_args
 report_cts -out_file $out/cts_build.rpt
 
-# Push each clock gate with a large tree down to the leaves
-# A gate that drives a tree leads its own registers by the whole tree (about
-# 0.75 ns at the slow corner for the axi_clk gate), over the skew limit for
-# all sinks. The gate becomes a buffer at the root of its tree, and a copy of
-# the gate, on the same enables, goes in front of each leaf buffer, or drives
-# the registers that hang on an inner net of the tree. A copy drives one
-# buffer, because the kit's gates are weak. Copies keep the gate's name with
-# a suffix, so the constraints find them too.
-proc gate_copy {gate index x y clock_net gated_net} {
-  set copy [odb::dbInst_create $::block [$gate getMaster] "[$gate getName]_leaf$index"]
-  foreach pin {GATE SCE} {
-    set iterm [$gate findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      [$copy findITerm $pin] connect [$iterm getNet]
-    }
-  }
-  [$copy findITerm CLK] connect $clock_net
-  [$copy findITerm GCLK] connect $gated_net
-  $copy setLocation [dbu $x] [dbu $y]
-  $copy setPlacementStatus PLACED
-  return $copy
-}
-
-set gates {}
-foreach inst [$block getInsts] {
-  if {[is_gate $inst]} {
-    lappend gates $inst
-  }
-}
-set tree_roots [dict create]
-foreach gate $gates {
-  set top_net [[$gate findITerm GCLK] getNet]
-  if {$top_net eq "NULL"} {
+# Split the top of each tap's tree to the fanout limit
+# The tree builder hangs up to 12 loads on a tap. Each group of tree_fanout
+# loads gets a buffer of its own, and the padding below evens out the level
+# that this adds.
+foreach tap $tap_nets {
+  set loads [lsort -command {apply {{a b} {
+    expr {[lindex [centre_of [list $a]] 0] < [lindex [centre_of [list $b]] 0] ? -1 : 1}
+  }}} [loads_of $tap]]
+  if {[llength $loads] <= $fanout_limit} {
     continue
   }
-  set tree [list $top_net]
-  set leaf_buffers {}
-  set inner {}
-  for {set index 0} {$index < [llength $tree]} {incr index} {
-    set net [lindex $tree $index]
-    set flops {}
-    set buffers {}
-    foreach iterm [loads_of $net] {
-      set inst [$iterm getInst]
-      if {[$inst findITerm X] ne "NULL" && ![is_flop $inst]} {
-        lappend buffers $inst
-      } else {
-        lappend flops $iterm
-      }
-    }
-    foreach buffer $buffers {
-      lappend tree [[$buffer findITerm X] getNet]
-    }
-    if {[llength $buffers] == 0 && $net ne $top_net} {
-      lappend leaf_buffers [[driver_of $net] getInst]
-    } elseif {[llength $flops] > 0 && $net ne $top_net} {
-      lappend inner [list $net $flops]
-    }
-  }
-  if {[llength $leaf_buffers] + [llength $inner] < $push_leaves} {
-    continue
-  }
-
-  # Put a copy of the gate in front of each leaf buffer
-  set name [$gate getName]
-  set count 0
-  foreach leaf $leaf_buffers {
-    set input_iterm [$leaf findITerm A]
-    set input_net [$input_iterm getNet]
-    set gated_net [odb::dbNet_create $block "[$leaf getName]_gated"]
-    $gated_net setSigType CLOCK
-    $input_iterm disconnect
-    $input_iterm connect $gated_net
-    set copy [gate_copy $gate $count [um [[$leaf getBBox] xMin]] [um [[$leaf getBBox] yMin]] $input_net $gated_net]
-    dict set tree_roots [$copy getName] ${name}_tree
-    incr count
-  }
-  foreach item $inner {
-    lassign $item net flops
-    set gated_net [odb::dbNet_create $block "[$net getName]_gated$count"]
-    $gated_net setSigType CLOCK
-    foreach iterm $flops {
+  set count [expr {int(ceil(double([llength $loads]) / $tree_fanout))}]
+  for {set part 0} {$part < $count} {incr part} {
+    set group [lrange $loads [expr {$part * [llength $loads] / $count}] [expr {($part + 1) * [llength $loads] / $count - 1}]]
+    set split_net [clock_buffer [$tap getName]_split$part $tap_cell {*}[centre_of $group] $tap]
+    foreach iterm $group {
+      set load [$iterm getInst]
+      set kept [$load isDoNotTouch]
+      $load setDoNotTouch 0
       $iterm disconnect
-      $iterm connect $gated_net
-    }
-    set copy [gate_copy $gate $count {*}[centre_of $flops] $net $gated_net]
-    dict set tree_roots [$copy getName] ${name}_tree
-    incr count
-  }
-
-  # Turn the gate itself into the buffer at the root of the tree
-  set input_net [[$gate findITerm CLK] getNet]
-  set location [$gate getLocation]
-  set direct {}
-  foreach iterm [loads_of $top_net] {
-    if {[is_flop [$iterm getInst]]} {
-      lappend direct $iterm
+      $iterm connect $split_net
+      $load setDoNotTouch $kept
     }
   }
-  odb::dbInst_destroy $gate
-  set buffer [odb::dbInst_create $block [$db findMaster $sram_parent_cell] ${name}_tree]
-  [$buffer findITerm A] connect $input_net
-  [$buffer findITerm X] connect $top_net
-  $buffer setLocation {*}$location
-  $buffer setPlacementStatus PLACED
-  if {[llength $direct] > 0} {
-    error "cts: $name drives registers beside its tree"
-  }
-  say "cts: $name pushed down to $count copies"
-}
-
-# Buffer the enables of the copies in groups, for the fanout limit
-set copies_of [dict create]
-dict for {copy root} $tree_roots {
-  dict lappend copies_of $root $copy
-}
-dict for {root copies} $copies_of {
-  if {[llength $copies] < 2} {
-    continue
-  }
-  foreach pin {GATE SCE} {
-    set copies [lsort -command {apply {{a b} {
-      expr {[lindex [centre_of [list [[$::block findInst $a] findITerm CLK]]] 0] <
-        [lindex [centre_of [list [[$::block findInst $b] findITerm CLK]]] 0] ? -1 : 1}
-    }}} $copies]
-    for {set first 0} {$first < [llength $copies]} {incr first $tree_fanout} {
-      set group [lrange $copies $first [expr {$first + $tree_fanout - 1}]]
-      set iterms [lmap copy $group { [$block findInst $copy] findITerm $pin }]
-      if {[[lindex $iterms 0] getNet] eq "NULL"} {
-        continue
-      }
-      insert_buffer -buffer_cell $enable_cell -load_pins [lmap copy $group { string cat $copy / $pin }] \
-        -location [centre_of $iterms] -buffer_name ${root}_${pin}_buf
-    }
-  }
-}
-if {[dict size $tree_roots] > 0} {
-  detailed_placement
-  global_connect
+  say "cts: [$tap getName] split into $count"
 }
 
 # Time the tree as built
@@ -589,64 +577,66 @@ proc latest {pins} {
   return $most
 }
 
-# Move late gated trees up the tree
-# Where the registers behind a pushed gate arrive hoist_least after the
-# ungated ones of their tap, the root of the gate's tree moves to the net
-# that feeds its present driver, if that net has room. Small gates stay where
-# the tree builder put them: moving them up only brought their own clock pins
-# ahead of every other sink.
-for {set round 0} {$round < $balance_rounds} {incr round} {
-  set moved 0
-  set raised [dict create]
-  foreach tap $tap_nets {
-    set members [tap_members $tap]
-    if {![dict exists $members {}]} {
-      continue
-    }
-    set ungated [latest [dict get $members {}]]
-    dict for {gate pins} $members {
-      if {$gate eq {} || [latest $pins] - $ungated < $hoist_least} {
-        continue
-      }
-      if {![dict exists $tree_roots $gate]} {
-        continue
-      }
-      set root [dict get $tree_roots $gate]
-      if {[dict exists $raised $root]} {
-        continue
-      }
-      dict set raised $root 1
-      set iterm [[$block findInst $root] findITerm A]
-      set driver [driver_of [$iterm getNet]]
-      if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL" || [$iterm getNet] eq $tap} {
-        continue
-      }
-      set upper [[[$driver getInst] findITerm A] getNet]
-      if {[$upper getName] in $trunk_names || [llength [loads_of $upper]] >= $fanout_limit} {
-        continue
-      }
-      $iterm disconnect
-      $iterm connect $upper
-      incr moved
-    }
-  }
-  if {$moved == 0} {
-    break
-  }
-  estimate_parasitics -placement
-  say "cts: moved $moved gated trees up"
-}
-
 # Trim each SRAM clock against its read registers
-# Where the SRAM's own leaf arrives after a read register, or too long before
-# the last one, try weaker leaf cells and the SRAM pin on the parent itself,
-# and keep whichever comes nearest.
+# Where the SRAM's own leaf leads a read register by less than
+# sram_lead_least, or the last one by more than sram_skew_limit, try weaker
+# leaf cells and the SRAM pin on the parent itself, and keep whichever comes
+# nearest.
 proc sram_leads {name pins} {
   set sram_arrival [get_property [get_pins $name/$::sram_clock_pin] arrival_max_rise]
   set arrivals [lmap pin $pins { get_property [get_pins $pin] arrival_max_rise }]
   set least [expr {[tcl::mathfunc::min {*}$arrivals] - $sram_arrival}]
   set most [expr {[tcl::mathfunc::max {*}$arrivals] - $sram_arrival}]
-  return [list $least $most [expr {max(0.0, -$least) + max(0.0, $most - $::sram_skew_limit)}]]
+
+  # Early arrivals come from the fast corner
+  set sram_early [get_property [get_pins $name/$::sram_clock_pin] arrival_min_rise]
+  set early [lmap pin $pins { get_property [get_pins $pin] arrival_min_rise }]
+  set least_fast [expr {[tcl::mathfunc::min {*}$early] - $sram_early}]
+  set cost [expr {max(0.0, $::sram_lead_least - $least) + max(0.0, $most - $::sram_skew_limit) +
+    max(0.0, $::sram_lead_least / 2.0 - $least_fast)}]
+  return [list $least $most $cost]
+}
+
+# Even out the read register leaves of each SRAM
+# A leaf over registers spread wide ends up to 0.05 ns after the others.
+# Each leaf further than sram_leaf_even from the median takes the size that
+# brings it nearest.
+proc leaf_end {leaf} {
+  return [latest [lmap iterm [loads_of [[$leaf findITerm X] getNet]] {
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+  }]]
+}
+
+dict for {tag cluster} $sram_clusters {
+  set leaves {}
+  for {set index 0} {[$block findInst ${tag}_leaf$index] ne "NULL"} {incr index} {
+    lappend leaves [$block findInst ${tag}_leaf$index]
+  }
+  set ends [lsort -real [lmap leaf $leaves { leaf_end $leaf }]]
+  set median [lindex $ends [expr {[llength $ends] / 2}]]
+  set resized 0
+  foreach leaf $leaves {
+    set best [list [[$leaf getMaster] getName] [expr {abs([leaf_end $leaf] - $median)}]]
+    if {[lindex $best 1] < $sram_leaf_even} {
+      continue
+    }
+    $leaf setDoNotTouch 0
+    foreach cell $tree_cells {
+      $leaf swapMaster [$db findMaster $cell]
+      estimate_parasitics -placement
+      set error [expr {abs([leaf_end $leaf] - $median)}]
+      if {$error < [lindex $best 1]} {
+        set best [list $cell $error]
+      }
+    }
+    $leaf swapMaster [$db findMaster [lindex $best 0]]
+    $leaf setDoNotTouch 1
+    estimate_parasitics -placement
+    incr resized
+  }
+  if {$resized > 0} {
+    say "cts: $tag read leaves resized: $resized"
+  }
 }
 
 dict for {tag cluster} $sram_clusters {
@@ -695,26 +685,42 @@ dict for {tag cluster} $sram_clusters {
 }
 
 # Pad the early taps to the latest one
-# Taps are judged by their ungated registers. Gated ones follow their gates.
-set pads {}
-for {set round 0} {$round < $balance_rounds} {incr round} {
-  set tap_latest [dict create]
-  foreach tap $tap_nets {
-    set members [tap_members $tap]
-    if {[dict exists $members {}]} {
-      dict set tap_latest [$tap getName] [latest [dict get $members {}]]
+# Taps are judged by the mean arrival of all their registers, gated ones
+# included. The latest register of a tap is often one gated outlier, and
+# padding to it left the rest of the tap early. The target is fixed in the
+# first round: a pad that overshoots would otherwise raise it, and the
+# rounds would chase each other upwards.
+proc tap_latest {tap} {
+  set total 0.0
+  set count 0
+  dict for {gate members} [tap_members $tap] {
+    foreach pin $members {
+      set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+      incr count
     }
   }
-  set target [tcl::mathfunc::max {*}[dict values $tap_latest]]
+  return [expr {$total / max(1, $count)}]
+}
+
+set pads {}
+set target {}
+for {set round 0} {$round < $balance_rounds} {incr round} {
+  set ends [dict create]
+  foreach tap $tap_nets {
+    dict set ends [$tap getName] [tap_latest $tap]
+  }
+  if {$target eq {}} {
+    set target [tcl::mathfunc::max {*}[dict values $ends]]
+  }
   set padded 0
-  dict for {name value} $tap_latest {
+  dict for {name value} $ends {
     if {$target - $value < $pad_least} {
       continue
     }
     set net [$block findNet $name]
     set loads [loads_of $net]
     set box [[[driver_of $net] getInst] getBBox]
-    set pad_net [clock_buffer clk_pad_[llength $pads] $pad_cell [um [$box xMin]] [um [$box yMax]] $net]
+    set pad_net [clock_buffer clk_pad_[llength $pads] [lindex $pad_cells 0] [um [$box xMin]] [um [$box yMax]] $net]
     foreach iterm $loads {
       set load [$iterm getInst]
       set kept [$load isDoNotTouch]
@@ -723,10 +729,42 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
       $iterm connect $pad_net
       $load setDoNotTouch $kept
     }
-    lappend pads [[driver_of $pad_net] getInst]
+    set pad [[driver_of $pad_net] getInst]
+
+    # Size the pad to the deficit
+    # A pad drives the whole tap, so its delay depends on its size. Take the
+    # size that ends nearest the target, or no pad where every size would
+    # overshoot by more than the deficit.
+    set best [list none [expr {$target - $value}]]
+    foreach cell $pad_cells {
+      $pad swapMaster [$db findMaster $cell]
+      estimate_parasitics -placement
+      set error [expr {abs([tap_latest $net] - $target)}]
+      if {$error < [lindex $best 1]} {
+        set best [list $cell $error]
+      }
+    }
+    if {[lindex $best 0] eq "none"} {
+      foreach iterm [loads_of $pad_net] {
+        set load [$iterm getInst]
+        set kept [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $net
+        $load setDoNotTouch $kept
+      }
+      set clock_buffers [lrange $clock_buffers 0 end-1]
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $pad_net
+      estimate_parasitics -placement
+      continue
+    }
+    $pad swapMaster [$db findMaster [lindex $best 0]]
+    lappend pads $pad
     incr padded
   }
-  say [format "cts: taps end %.3f to %.3f ns, padded %d" [tcl::mathfunc::min {*}[dict values $tap_latest]] $target $padded]
+  say [format "cts: taps end %.3f to %.3f ns, target %.3f, padded %d" \
+    [tcl::mathfunc::min {*}[dict values $ends]] [tcl::mathfunc::max {*}[dict values $ends]] $target $padded]
   if {$padded == 0} {
     break
   }
@@ -760,7 +798,11 @@ report_clock_latency > $out/latency_before_repair.rpt
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 say [format "cts: before repair setup %.3f ns, hold %.3f ns" $setup_before $hold_before]
+set_max_fanout $fanout_limit [current_design]
 repair_timing -setup -hold -hold_margin $hold_margin
+
+# Buffer the nets that the timing repair left over the fanout limit
+repair_design
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -31,9 +31,10 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 # Build the SRAM grid
 # The SRAMs' VDD!, VDDARRAY! and VSS! pins run upright on Metal4. Dense Metal5
 # straps cross them, so that both nets reach the 39 um VDD! band at the pin edge.
+# The SRAM grid has no TopMetal1 of its own: straps of their own cut the core
+# straps into short pieces that no TopMetal2 strap of the chip crossed.
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_.*} -voltage_domains CORE -halo 0 -starts_with POWER
 add_pdn_stripe -grid sram -layer Metal5 -width $sram_strap_width -pitch $sram_strap_pitch -offset 4.0
-add_pdn_stripe -grid sram -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch -offset [expr {$top_strap_pitch / 4.0}]
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 

@@ -16,11 +16,15 @@ set_routing_layers -signal $signal_layers
 say "place: global placement"
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
+# Put a buffer on every data port
+# Sign-off wants a buffer between each switching port and the logic.
+buffer_ports -inputs -outputs
+
 # Legalise, then add spare clusters within reach of every cell
 # The clusters stay fixed through this stage's legalisation, so that each
 # keeps the place that its reach was worked out for.
 detailed_placement
-insert_spares $spare_pitch $spare_reach core_clk scan_en
+insert_spares $spare_pitch $spare_place_reach core_clk scan_en
 
 # Stitch the scan chains by location
 say "place: stitching $scan_chain_count chains"
@@ -41,7 +45,7 @@ repair_design -case_ports
 
 # Cover cells that the repairs placed beyond every cluster's reach
 set before [llength [spare_centres]]
-insert_spares 0 $spare_reach core_clk scan_en
+insert_spares 0 $spare_place_reach core_clk scan_en
 foreach inst [[ord::get_db_block] getInsts] {
   if {[regexp {^spare_([0-9]+)_flop} [$inst getName] - number] && [scan $number %d] >= $before} {
     splice_flop $inst

@@ -47,7 +47,11 @@ estimate_parasitics -global_routing
 set setup_global [sta::worst_slack -max]
 set hold_global [sta::worst_slack -min]
 say [format "route: at global route setup %.3f ns, hold %.3f ns" $setup_global $hold_global]
+set_max_fanout $fanout_limit [current_design]
 repair_timing -setup -hold -hold_margin $hold_margin
+
+# Buffer the nets that the timing repair left over the fanout limit
+repair_design
 detailed_placement
 check_placement
 
