@@ -33,12 +33,14 @@ $(eval $(call pnr_stamp,place,PLACE))
 $(eval $(call pnr_stamp,place-report,REPORT))
 
 # Run one laypnr stage, with its log beside its outputs
+# The status is caught with || and the grep may find nothing, because the
+# shell runs with -e and would otherwise stop before the log's tail.
 define pnr_run
 	@echo "pnr: $(1)"
 	@mkdir -p $(PNR_DIR)/$(1)
-	@start=$$(date +%s); \
-	$(LAYPNR) -exit $(2) > $(PNR_DIR)/$(1)/$(1).log 2>&1; status=$$?; \
-	grep -E '^\[[0-9:]+\] ' $(PNR_DIR)/$(1)/$(1).log; \
+	@start=$$(date +%s); status=0; \
+	$(LAYPNR) -exit $(2) > $(PNR_DIR)/$(1)/$(1).log 2>&1 || status=$$?; \
+	grep -E '^\[[0-9:]+\] ' $(PNR_DIR)/$(1)/$(1).log || true; \
 	if [ $$status -ne 0 ]; then tail -n 20 $(PNR_DIR)/$(1)/$(1).log; exit 1; fi; \
 	echo "pnr: $(1) done in $$(( $$(date +%s) - start )) s"
 endef

@@ -15,7 +15,7 @@ CTS_ARGS ?= -max_skew 0.06
 ROUTE_ARGS ?= -droute_time_limit 10800
 export CTS_ARGS ROUTE_ARGS
 
-.PHONY: cts route finish clock-report spare-report ir-report
+.PHONY: cts route finish clock-report spare-report ir-report power-sources
 
 $(eval $(call pnr_stamp,cts,CTS))
 $(eval $(call pnr_stamp,route,ROUTE))
@@ -55,3 +55,16 @@ spare-report: $(PNR_DIR)/$(CLOCK_STAGE)/alp.odb
 
 ir-report: $(PNR_DIR)/final/alp.odb
 	@status=0; $(LAYPNR) -exit scripts/ir_report.tcl > $(PNR_DIR)/final/ir.log 2>&1 || status=$$?; grep -vE '^\[|^read |^wrote |^generated-by' $(PNR_DIR)/final/ir.log; exit $$status
+
+# Supply sources of the sign-off IR check, from the final DEF. The [power]
+# table of the sign-off configuration must match the written one; after a
+# layout change, copy the file over that table.
+power-sources: $(PNR_DIR)/final/alp.odb scripts/power_sources.py
+	@python3 scripts/power_sources.py $(PNR_DIR)/final/alp.def -o $(PNR_DIR)/final/power_sources.toml
+	@awk '/^\[power\]/{keep=1; print; next} /^\[/{keep=0} keep' signoff/alp.toml \
+	  | sed -e :a -e '/^\n*$$/{$$d;N;ba' -e '}' > $(PNR_DIR)/final/power_sources.committed
+	@if diff -q $(PNR_DIR)/final/power_sources.toml $(PNR_DIR)/final/power_sources.committed > /dev/null; then \
+	  echo "power sources: signoff/alp.toml matches the layout"; \
+	else \
+	  echo "power sources: signoff/alp.toml [power] differs from $(PNR_DIR)/final/power_sources.toml"; exit 1; \
+	fi
