@@ -25,12 +25,18 @@ module alp_lane
 );
 
   localparam int STAGES = 5;
+  localparam int SLOT_CODES = 1 << SLOT_BITS;
 
   // Frequency of each slot channel
-  logic [SLOTS-1:0]                  slot_live;
-  logic [SLOTS-1:0][POS_BITS-1:0]    slot_freq;
+  // Slot codes beyond the last slot read as idle, so that no index passes
+  // the end of an array when the slot count is not a power of two.
+  logic [SLOT_CODES-1:0]               slot_live;
+  logic [SLOT_CODES-1:0][POS_BITS-1:0] slot_freq;
+  logic [SLOT_CODES*SAMPLE_BITS-1:0]   slot_samples;
 
-  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+  assign slot_samples = (SLOT_CODES * SAMPLE_BITS)'(in_samples);
+
+  for (genvar slot = 0; slot < SLOT_CODES; slot++) begin : g_slot
     localparam int CHANNEL = LANE + NUM_LANES * slot;
 
     if (CHANNEL < CHANNELS) begin : g_live
@@ -79,7 +85,7 @@ module alp_lane
   // Select the slot's frequency here to keep the mux out of the multiply stage
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      sample1 <= in_samples[SAMPLE_BITS*in_slot +: SAMPLE_BITS];
+      sample1 <= slot_samples[SAMPLE_BITS*in_slot +: SAMPLE_BITS];
       window1 <= in_window;
       pos1 <= in_pos;
       freq1 <= slot_freq[in_slot];
