@@ -9,7 +9,7 @@ NUM_LANES := $(shell sed -n 's/.*parameter int NUM_LANES = \([0-9]*\).*/\1/p' rt
 BUILD := build/alp
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all early early-place signoff ci clean FORCE
+.PHONY: all early early-place signoff ci check-route clean FORCE
 
 all: synth
 
@@ -23,8 +23,12 @@ early: $(BUILD)/synth/alp.v
 early-place: place
 	signoff run signoff/alp.toml --early $(BUILD)/place/alp.def --out $(BUILD)/early-place
 
+# Rebuild everything to GDS, run the sign-off command, then the project's own
+# checks of what it does not measure
 signoff:
+	$(MAKE) synth place cts route finish
 	signoff run signoff/alp.toml
+	$(MAKE) clock-report spare-report power-sources check-floorplan check-route bench-latency xcheck
 
 # Continuous integration: the bench checks, the flow as far as it goes,
 # the early check, the floorplan check and the equivalence proof
@@ -34,9 +38,15 @@ ci:
 	$(MAKE) place
 	$(MAKE) early-place
 	$(MAKE) check-floorplan
+	$(MAKE) cts route finish
+	$(MAKE) check-route
 	$(MAKE) bench-latency
 	$(MAKE) xcheck
 	$(MAKE) eqcheck
+
+# Hold the routed layout to no router marker and no unlisted negative slack
+check-route: $(BUILD)/final/alp.odb
+	python3 scripts/check_route.py $(BUILD)/final/final.rpt signoff/pending
 
 clean:
 	rm -rf $(BUILD)

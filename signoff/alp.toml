@@ -39,6 +39,13 @@ modes = ["shift"]
 reason = "test_mode bypasses the reset synchronisers, and the tester holds every reset inactive while shifting"
 
 [[crossing]]
+scheme = "other"
+from = ["u_intake.*"]
+to = ["scan_out*"]
+modes = ["func"]
+reason = "the two adc_clk scan chains end on scan_out ports, which carry data only in shift mode, where each chain stays in its own clock"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_intake.u_fifo.wr_gray*", "u_intake.u_fifo.rd_gray*"]
 reason = "Gray-coded pointers of the sample FIFO, each into a two-flop synchroniser"
@@ -47,6 +54,16 @@ reason = "Gray-coded pointers of the sample FIFO, each into a two-flop synchroni
 scheme = "qualified"
 from = ["u_intake.u_fifo.storage*"]
 reason = "FIFO words are read on core_clk only behind the synchronised write pointer, after they have been stable for a read clock"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_awprot", "axi_arprot"]
+reason = "registers are 32-bit words at aligned addresses, and the slave ignores the protection type"
 
 [[inserted]]
 hold = { scan_en = 0 }

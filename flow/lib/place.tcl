@@ -16,10 +16,6 @@ set_routing_layers -signal $signal_layers
 say "place: global placement"
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
-# Put a buffer on every data port
-# Sign-off wants a buffer between each switching port and the logic.
-buffer_ports -inputs -outputs
-
 # Legalise, then add spare clusters within reach of every cell
 # The clusters stay fixed through this stage's legalisation, so that each
 # keeps the place that its reach was worked out for.
@@ -30,6 +26,10 @@ insert_spares $spare_pitch $spare_place_reach core_clk scan_en
 say "place: stitching $scan_chain_count chains"
 scan_stitch $scan_chain_count
 global_connect
+
+# Put a buffer on every data port, scan ports included
+# Sign-off wants a buffer between each switching port and the logic.
+buffer_ports -inputs -outputs
 
 # Buffer scan_en and the long chain wires
 # -case_ports builds the scan_en tree in whichever mode the SDC holds it constant.

@@ -260,6 +260,13 @@ proc scan_stitch {chain_count} {
     set old_net [$out_port getNet]
     if {$old_net ne "NULL"} {
       $out_port disconnect
+
+      # Rename a constant net that kept the port's name
+      # Synthesis can name the shared tie net after the port, and a netlist
+      # written later would then give the port two drivers.
+      if {[$old_net getName] eq [$out_port getName]} {
+        $old_net rename "[$out_port getName]_tie"
+      }
       remove_dead_tie $old_net
     }
     $out_port connect $previous
