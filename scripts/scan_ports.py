@@ -1,0 +1,44 @@
+#!/usr/bin/env python3
+"""Turn output ports of a flat netlist into internal wires."""
+
+import argparse
+import re
+import sys
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("netlist")
+    parser.add_argument("output")
+    parser.add_argument("--top", default="alp")
+    parser.add_argument("--port", action="append", required=True)
+    args = parser.parse_args()
+
+    text = open(args.netlist).read()
+    header = re.search(rf"^module\s+{re.escape(args.top)}\s*\((.*?)\);", text, re.M | re.S)
+    if not header:
+        sys.exit(f"scan_ports: no module {args.top} in {args.netlist}")
+    names = [name.strip() for name in header.group(1).split(",")]
+
+    for port in args.port:
+        if port not in names:
+            sys.exit(f"scan_ports: {port} is no port of {args.top}")
+        names.remove(port)
+
+        # Declare the port as a wire of the same width
+        declaration = re.compile(rf"^(\s*)output(\s+\[\d+:\d+\])?\s+{re.escape(port)}\s*;", re.M)
+        found = declaration.findall(text[header.end():])
+        if len(found) != 1:
+            sys.exit(f"scan_ports: {len(found)} output declarations of {port}")
+        body = declaration.sub(lambda match: f"{match.group(1)}wire{match.group(2) or ''} {port};",
+                               text[header.end():], count=1)
+        text = text[:header.end()] + body
+        print(f"scan_ports: {port} is now a wire of {args.top}")
+
+    ports = ",\n    ".join(names)
+    text = text[:header.start(1)] + ports + text[header.end(1):]
+    open(args.output, "w").write(text)
+
+
+if __name__ == "__main__":
+    main()
