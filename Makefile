@@ -28,7 +28,7 @@ early-place: place
 signoff:
 	$(MAKE) synth place cts route finish
 	signoff run signoff/alp.toml
-	$(MAKE) clock-report spare-report power-sources check-floorplan check-route bench-latency xcheck
+	$(MAKE) clock-report spare-report power-sources check-floorplan check-route scan-sim bench-latency xcheck
 
 # Continuous integration: the bench checks, the flow as far as it goes,
 # the early check, the floorplan check and the equivalence proof
@@ -40,6 +40,7 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) cts route finish
 	$(MAKE) check-route
+	$(MAKE) scan-sim
 	$(MAKE) bench-latency
 	$(MAKE) xcheck
 	$(MAKE) eqcheck

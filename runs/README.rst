@@ -50,3 +50,33 @@ file give the paths and the fix that followed.
      - 
      - 112,256
      - 3,224,218
+   * - r04
+     - 327afa8
+     - routed (clock tree closed)
+     - 0.187 (flow)
+     - 
+     - 0.118 (flow)
+     - 0
+     - 0
+     - 119,186
+     - 
+   * - r05
+     - 4a93eed
+     - routed, port buffers, sign-off full1
+     - 0.131 (sign-off)
+     - 
+     - 0.006 (sign-off)
+     - 0
+     - 0
+     - 
+     - 
+   * - r06
+     - 6340509
+     - routed, sign-off full2
+     - 0.201 (sign-off)
+     - 0
+     - 0.010 (sign-off)
+     - 0
+     - 0
+     - 119,629
+     - 1,815,600 (cells)

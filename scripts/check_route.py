@@ -23,8 +23,8 @@ with open(pending_path) as pending:
             listed.append(line.split()[0])
 
 
-def is_listed(check):
-    return any(key == f"alp:{check}" or key.startswith(f"alp:{check}:") for key in listed)
+def is_listed(name):
+    return f"route_{name}" in listed
 
 
 failures = 0
@@ -40,7 +40,7 @@ for name in expected:
         verdict = "PASS" if ok else "FAIL"
     else:
         ok = value >= 0
-        verdict = "PASS" if ok else ("LISTED" if is_listed("slack") else "FAIL")
+        verdict = "PASS" if ok else ("LISTED" if is_listed(name) else "FAIL")
     print(f"{verdict} {name} {value:g}")
     if verdict == "FAIL":
         failures += 1
