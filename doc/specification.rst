@@ -458,13 +458,35 @@ TopMetal1 straps 5 um wide at a pitch of 75.6 um that are the block's supply
 pins for the chip's TopMetal2 grid. Metal5 stripes 2 um wide at 20 um cross
 each SRAM's Metal4 supply pins. Signals route on Metal2 to TopMetal1.
 
+Clock tree
+----------
+
+The root buffer sits at the south-west ``core_clk`` pin. A trunk of four
+segments (about 2.0 mm) runs to the core centre and feeds an H-tree of four
+levels that ends in 16 taps, one per tile of about 604 x 483 um. The tree
+builder works only below the taps, with a fanout of 7 at most, and the taps
+are padded afterwards to even out their latency. The trunk has a non-default
+rule on Metal5 only, because any rule on TopMetal1 made the router move the
+whole trunk down to Metal4.
+
+Synthesis shares one clock gate between registers up to 500 um apart. The
+clock stage therefore splits every gate into copies over groups of at most five
+registers within 60 um, places each copy among its registers, and hangs the
+copy's clock pin on a leaf like a register with no tree below it. The
+``axi_clk`` gate becomes 16 such copies. Each SRAM clock pin sits on a light
+leaf beside the leaves of its read registers, which are not gated, and is
+trimmed so that it is never later than they are. ``adc_clk`` has a small tree
+of its own from the north pin.
+
 Spare cells
 -----------
 
-Spare clusters stand on a grid of 138 um, so that no logic cell is more than
-100 um from one (the corner of a grid square is 98 um from its centre). Each
+Spare clusters stand on a grid of 130 um, and placement adds a cluster
+wherever a cell still lies more than 95 um from one. This keeps 5 um in hand
+for cells that the clock tree and routing add later, against the limit of
+100 um. Each
 cluster holds a NAND2, a NOR2, an inverter, a MUX2, an XOR2, an AOI21, an
 OAI21, a buffer and two scan flops with reset. Their inputs are tied, the
 flops are clocked by ``core_clk`` before the tree is built and are stitched
-into the chains, and nothing is dont_touch. The clusters take about 2.5% of
+into the chains, and nothing is dont_touch. The 198 clusters take about 2.5% of
 the cell area, because the two flops of each cluster dominate it.
