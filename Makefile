@@ -43,7 +43,7 @@ ci:
 	$(MAKE) scan-sim
 	$(MAKE) bench-latency
 	$(MAKE) xcheck
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 
 # Hold the routed layout to no router marker and no unlisted negative slack
 check-route: $(BUILD)/final/alp.odb

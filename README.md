@@ -71,9 +71,9 @@ utilisation with macros gives.
   which the clock-gate copies and repair buffers add. At 5 lanes the routed
   count would come nearer 112,000 (an estimate from the synthesis counts).
 - The fast-corner hold slack is 10 ps.
-- The routed netlist's own equivalence proof (`make eqcheck-final`) gave no
+- The routed netlist's own equivalence proof (`make equivalence-final`) gave no
   verdict within 44 minutes. Sign-off's `equiv` and `rtl` checks prove the
-  routed netlist against the synthesized one and the RTL, and `make eqcheck`
+  routed netlist against the synthesized one and the RTL, and `make equivalence`
   proves the synthesized netlist.
 - The kit's extra DRC rules are left out of every run (`[decks] extra_rules =
   false`), as a release run of this size does.
