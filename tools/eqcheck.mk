@@ -7,12 +7,12 @@ EQ_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.l
 EQ_MACRO_LIBS := $(foreach size,512x64 512x32 256x64 256x32,\
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
 
-.PHONY: eqcheck
+.PHONY: equivalence
 
 # Write the reference and the job, then prove
 # eqcheck refuses paths through the build link and inputs in its own folder,
 # so it runs in the real folder with its inputs in in/.
-eqcheck: $(BUILD)/synth/alp.v
+equivalence: $(BUILD)/synth/alp.v
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	cp $(BUILD)/synth/alp.v $(EQ_DIR)/in/alp.v
 	cp -r $(BUILD)/synth/hints $(EQ_DIR)/in/hints
@@ -45,7 +45,7 @@ EQ_FINAL_DIR ?= $(BUILD)/eqcheck-final
 EQ_FINAL_NETLIST ?= $(BUILD)/final/alp.v
 EQ_THREADS ?= 4
 
-.PHONY: eqcheck-final
+.PHONY: equivalence-final
 
 # Take scan_out off the reference and off a copy of the netlist, then prove
 # The chains drive scan_out in the netlist and the RTL ties it low, so the
@@ -53,7 +53,7 @@ EQ_THREADS ?= 4
 # At six lanes the lane reads its three slots with a two-bit index, and the
 # reference has x past the end (SV-276), which only golden_x: dont_care lets
 # the netlist fill. Under free the proof ends with no answer (exit 2).
-eqcheck-final: $(EQ_FINAL_NETLIST)
+equivalence-final: $(EQ_FINAL_NETLIST)
 	rm -rf $(EQ_FINAL_DIR) && mkdir -p $(EQ_FINAL_DIR)/in
 	$(PYTHON) scripts/scan_ports.py $(EQ_FINAL_NETLIST) $(EQ_FINAL_DIR)/in/alp.v --port scan_out
 	cp -r $(BUILD)/synth/hints $(EQ_FINAL_DIR)/in/hints
