@@ -177,12 +177,13 @@ read-only register answers OKAY and changes nothing.
      - IRQ_STATUS
      - W1C
      - 0
-     - [0] result, [1] drop, [2] early_sos, [3] extra_beats, [4] residual, [5] invalid
+     - [0] result, [1] drop, [2] early_sos, [3] extra_beats, [4] residual, [5] invalid,
+       [6] abort
    * - 0x010
      - IRQ_ENABLE
      - RW
      - 0
-     - [5:0], one bit for each IRQ_STATUS bit
+     - [6:0], one bit for each IRQ_STATUS bit
    * - 0x014
      - SCAN_COUNT
      - RO
@@ -247,8 +248,10 @@ queue or its output register.
 
 ``irq`` is the registered OR of ``IRQ_STATUS & IRQ_ENABLE``. The ``result``
 bit is set when a result enters the queue, ``residual`` when that result has
-its residual flag, and ``invalid`` when it is not valid. ``RESULT_LO`` and
-``RESULT_HI`` are loaded at the same time.
+its residual flag, and ``invalid`` when it is not valid. ``abort`` is set
+when clearing ``CTRL.enable`` drops a scan that is still filling
+(specification, Scans and banks). ``RESULT_LO`` and ``RESULT_HI`` are loaded
+at the same time.
 
 Recipe access
 ~~~~~~~~~~~~~
@@ -285,9 +288,10 @@ To write a word, you write ``RECIPE_ADDR``, ``RECIPE_WDATA_LO`` and
 before any following AXI access can complete. A ``RECIPE_CMD`` write with both
 bits set writes. A ``RECIPE_CMD`` write answers SLVERR and does nothing unless
 ``CTRL.enable`` is 0 and ``STATUS.busy`` is 0. The host therefore never meets
-the demodulation controller on the recipe SRAM. Note that clearing
-``enable`` does not stop a scan that is already filling, so you wait for
-``busy`` to fall before you change the recipe.
+the demodulation controller on the recipe SRAM. To change the recipe you
+clear ``enable`` and wait for ``busy`` to fall. Clearing ``enable`` drops a
+scan that is still filling, so ``busy`` falls once the full banks and the
+back end have drained, even if the sample stream stopped in mid-scan.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -309,14 +313,25 @@ Where requests meet
      - the new scan is dropped whole and counted in ``DROP_COUNT``
    * - ``adc_sos`` with ``CTRL.enable`` at 0
      - the scan is ignored and not counted
+   * - ``CTRL.enable`` is 0 while a scan is filling
+     - the scan is dropped and ``abort`` is set, in the first ``core_clk``
+       cycle in which ``enable`` reads 0
+   * - ``CTRL.enable`` reads 0 in the cycle that writes a scan's 512th beat
+     - the scan completes and is counted, ``abort`` is not set
+   * - ``CTRL.enable`` reads 0 in the cycle of an ``adc_sos`` while a scan is filling
+     - the filling scan is dropped with ``early_sos`` only, the new scan is
+       ignored
    * - The queue is full when a result is ready
      - the back end waits, no result is lost
 
 Resets
 ------
 
-Each reset asserts asynchronously and is released through a two-flop
-synchroniser in its own domain. In ``test_mode`` the synchronisers are
+``rst_core_n`` asserts at once and is released through a two-flop
+synchroniser in each domain. ``rst_axi_n`` and ``rst_adc_n`` pass a two-flop
+synchroniser on both edges, so the logic behind them enters and leaves reset
+at an edge of its own clock, two or three cycles after the port changes
+(specification, Clocking and resets). In ``test_mode`` the synchronisers are
 bypassed. No port accepts a transfer while the logic behind it is in reset.
 
 .. list-table::
@@ -332,16 +347,25 @@ bypassed. No port accepts a transfer while the logic behind it is in reset.
        is out of reset. ``res_valid`` is low.
      - 160 ns
    * - ``rst_adc_n``
-     - the scan being filled is dropped, and both sides of the FIFO restart
-       empty. Registers, results and banks already full are kept.
+     - the scan being filled is dropped, the beats still in the FIFO are
+       discarded, and the FIFO restarts empty. Registers, results and banks
+       already full are kept. Beats are taken again from the third
+       ``adc_clk`` edge after the port rises.
      - 160 ns
    * - ``rst_axi_n``
-     - only the AXI slave returns to idle. Registers keep their values, and
-       a transaction in flight is lost.
+     - only the AXI slave returns to idle, at the second or third
+       ``axi_clk`` edge after the port falls. Registers keep their values. An
+       access that reached the registers before that edge acts whole, and a
+       transaction still in flight is lost.
      - 64 ns
 
 The minimum lengths cover three cycles of the slowest clock that each reset
 must clear (``adc_clk`` for the first two, ``axi_clk`` for the third) plus a
-margin. The first access after a reset ends can come in the next
+margin. For ``rst_adc_n`` the bound is also the drain of the FIFO: writes
+stop at the third ``adc_clk`` edge after the port falls (120 ns), the last
+word reaches the bank writer four ``core_clk`` cycles later (31 ns), and the
+bank writer's synchroniser holds ``intake_live`` low for at least one
+``core_clk`` cycle after the port rises, so any length above 144 ns discards
+every old beat. The first access after a reset ends can come in the next
 ``axi_clk`` cycle after the synchroniser has released, which is at most three
 cycles of its clock after the reset port rises.

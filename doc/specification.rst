@@ -70,15 +70,33 @@ time a scan completes. At each ``adc_sos`` beat:
 * If ``CTRL.enable`` is 0, the new scan is ignored and nothing is counted.
 * If the next bank is empty, the scan starts filling it. ``CTRL.mark_type``
   is sampled and stored with the bank.
-* Otherwise the scan is dropped whole, ``DROP_COUNT`` counts it and
-  ``IRQ_STATUS.drop`` is set. When the next bank is in the reading state, the
-  single-cycle signal ``bank_overrun`` also pulses. The A0 revision uses this
-  signal for nothing else. The B1 revision sets a sticky status bit on it.
+* Otherwise the next bank is full or being read, and the new scan is dropped
+  whole. ``DROP_COUNT`` counts it and ``IRQ_STATUS.drop`` is set. A full bank
+  that waits for the lanes is therefore never overwritten, and no scan is
+  ever read from a bank that another scan has begun to fill.
+
+When the next bank is in the reading state at that drop, the single-cycle
+signal ``bank_overrun`` also pulses. A full bank that has not started its
+read does not pulse it. The A0 revision uses this signal for nothing else,
+and the B1 revision sets a sticky status bit on it. Because a bank is read in
+far fewer cycles than a scan takes to fill, ``bank_overrun`` can only pulse
+after the lanes have been held by a full I/Q buffer, that is after
+backpressure on the result port.
 
 Beats without ``adc_sos`` are written while a scan is filling and ignored
 otherwise. After the 512th beat the bank becomes full and ``SCAN_COUNT``
 counts the scan. Later beats without ``adc_sos`` are ignored and set
 ``IRQ_STATUS.extra_beats``. Gaps in ``adc_valid`` are allowed anywhere.
+
+Clearing ``CTRL.enable`` drops a scan that is still filling. In every cycle
+in which ``enable`` is 0, a bank in the filling state returns to empty and
+``IRQ_STATUS.abort`` is set, unless that cycle writes the scan's 512th beat
+(the scan then completes) or carries an ``adc_sos`` (the rules above then
+apply, and ``early_sos`` is set instead). The remaining beats of the dropped
+scan are ignored without a flag, until an ``adc_sos`` arrives with ``enable``
+at 1. Full banks are still read, and their results are delivered, so
+``STATUS.busy`` falls once they have drained, even when the sample stream
+stopped in mid-scan.
 
 Demodulation
 ~~~~~~~~~~~~
@@ -117,8 +135,10 @@ the controller starts no new bank until the copy has been made.
 Phase and amplitude
 ~~~~~~~~~~~~~~~~~~~
 
-One pipelined CORDIC in vectoring mode takes the pairs in channel order 0 to
-15. For each pair:
+One pipelined CORDIC in vectoring mode takes the pairs in unwrap order: at
+position ``k`` (0 to 15) it takes channel ``c = 4 x (k mod 4) + k / 4``, so
+order 1 of wavelengths 0 to 3 comes first, then order 2 of each, up to order
+4. For each pair:
 
 1. ``x = I >>> 16`` and ``y = Q >>> 16`` (signed 24 bits), held in 27 bits.
 2. If ``x < 0``: ``x = -x``, ``y = -y``, ``z = 2^23``. Otherwise ``z = 0``.
@@ -145,25 +165,36 @@ Unwrapping
 ~~~~~~~~~~
 
 One running estimate ``E`` (signed 32 bits, turns of the order-1 fringe
-scaled by ``2^24``, so Q8.24) is carried through channels 0 to 15 in order,
-from order 1 of wavelength 0 upwards. ``E`` starts at 0. For each live channel,
-with ``m`` its order and ``phi = phase_c`` zero-extended to 32 bits:
+scaled by ``2^24``, so Q8.24) is carried through the live channels in unwrap
+order: order 1 of wavelengths 0 to 3, then order 2 of each, up to order 4.
+``E`` starts at 0. For each live channel, with ``m`` its order and ``phi =
+phase_c`` zero-extended to 32 bits:
 
 1. ``t = m x E - phi`` (32 bits, modulo ``2^32``).
-2. ``int = t >>> 24`` and ``up = t[23]``. In revision A0 the fringe order is
-   rounded half up. Revision B1 rounds half to even:
-   ``up = t[23] and (t[22:0] != 0 or int[0])``.
+2. ``int = t >>> 24``, ``up = t[23]`` and ``half = t[23] and (t[22:0] ==
+   0)``. ``half`` marks a fraction of exactly one half. In revision A0 the
+   fringe order is rounded half up, as given. Revision B1 rounds half to even,
+   with ``up = t[23] and not (half and not int[0])``.
 3. ``n = int + up`` and ``PHI = phi + n x 2^24`` (32 bits, modulo ``2^32``).
 4. ``r = PHI - m x E`` (signed 32 bits). If ``|r| > tol`` the result's
    residual flag is set, with ``tol`` from bits ``[23:0]`` of recipe word 20.
+   If ``half`` is 1 the result's tie flag is set.
 5. ``x_c = (PHI x RECIP[m]) >>> 24`` (signed 32 bits), with RECIP = 16777216,
    8388608, 5592405, 4194304 for ``m`` = 1 to 4.
 6. ``E = x_c``.
 
 Each iteration takes two cycles, and the next channel's step 1 uses the ``E``
-of step 6. With ``E = 0`` the first live channel is unwrapped into
-``[-0.5, 0.5)`` turns, so the capture range of a scan is half a period of the
-grating.
+of step 6. The integer part, ``up`` and ``half`` are registered at the end of
+the first cycle, and ``n`` is formed in the second, so that B1 changes only
+the logic in front of one register.
+
+With ``E = 0`` the first live channel is unwrapped into ``[-0.5, 0.5)`` of its
+own fringe. An order-``m`` fringe is ``1/m`` of the order-1 period, so only
+an order-1 channel fixes the position within the capture range of half a
+period. The order-1 channels of all four wavelengths therefore come first, and
+a scan without a live order-1 channel gives an invalid result. Once ``E``
+holds an order-1 position, each higher order is within a quarter of its own
+fringe of the estimate for any position error below ``1 / (4m)`` of a period.
 
 Solver
 ~~~~~~
@@ -186,8 +217,15 @@ The sums over live channels are ``S0 = sum w``, ``S1 = sum wa``,
 * ``nx = (S2 x T0 - S1 x T1) >>> 14``
 * ``na = S0 x T1 - ((S1 x T0) >>> 14)``
 
-The result is valid when ``S0 != 0`` and ``det > 0``. Otherwise position,
-asymmetry and the saturation flag are 0. Four wavelengths with one coefficient give ``det <= 0``.
+The result is valid when ``S0 != 0``, ``det > 0`` and some order-1 channel
+is live. Otherwise position, asymmetry and the saturation flag are 0.
+
+A scan whose live channels all share one coefficient ``a`` (one live
+wavelength, or several with equal coefficients) cannot separate position and
+asymmetry, and its exact determinant is 0. The truncations above keep it
+invalid: with ``f = a x a / 2^14``, each ``waa`` is ``floor(w x f)``, so
+``S2 <= floor(S0 x f)`` and ``S0 x S2 <= floor(S0 x S0 x f) = (S1 x S1) >>>
+14``, which gives ``det <= 0``.
 
 One reciprocal of the determinant serves both unknowns. With ``p`` the index
 of the most significant 1 of ``det``:
@@ -220,7 +258,7 @@ Result word
      - mark type of the scan
    * - 54
      - valid
-     - ``S0 != 0`` and ``det > 0``
+     - ``S0 != 0``, ``det > 0`` and an order-1 channel is live
    * - 55
      - residual
      - some live channel had ``|r| > tol``
@@ -230,7 +268,11 @@ Result word
    * - 61
      - saturated
      - ``X`` or ``A`` was clipped
-   * - 63:62
+   * - 62
+     - tie
+     - some live channel had ``half`` = 1, a fringe order rounded from
+       exactly half a fringe, where A0 and B1 differ
+   * - 63
      - reserved
      - 0
 
@@ -350,8 +392,16 @@ strobe that is high for one ``axi_clk`` cycle and acts at the one core edge
 where ``axi_clk_en`` is high, so each access acts exactly once. ``adc_clk``
 (40 ns) clocks the intake registers and the write side of the FIFO only.
 
-Each reset port is combined and synchronised as follows. Every synchroniser
-has two flops, clears asynchronously and is bypassed in ``test_mode``.
+A reset that asserts while a neighbouring domain keeps running must never
+clear the flops that feed that domain between two of its clock edges. Those
+flops would clear at slightly different times, so the neighbour could take a
+register access with the strobe still high and a half-cleared address, or a
+FIFO pointer that has lost some bits but not others. Timing analysis does not
+see that race, and a zero-delay simulation clears all the flops together.
+``rst_core_n`` resets every domain that it touches, so it asserts at once.
+``rst_axi_n`` and ``rst_adc_n`` reset only a part of the block, so they pass a
+two-flop synchroniser on both edges, and the flops that they clear change
+only at an edge of their own clock, where timing analysis covers the path.
 
 .. list-table::
    :header-rows: 1
@@ -359,21 +409,63 @@ has two flops, clears asynchronously and is bypassed in ``test_mode``.
    * - Internal reset
      - Clock
      - Asserted by
+     - Clears
    * - ``core_rst_n``
      - ``core_clk``
-     - ``rst_core_n``
+     - ``rst_core_n`` at once
+     - the core
    * - ``axi_rst_n``
      - ``axi_clk``
-     - ``rst_axi_n`` or ``rst_core_n``
+     - ``rst_core_n`` at once, ``rst_axi_n`` at an ``axi_clk`` edge
+     - the AXI slave and ``irq``
    * - ``adc_rst_n``
      - ``adc_clk``
-     - ``rst_adc_n`` or ``rst_core_n``
-   * - ``fifo_rd_rst_n``
-     - ``core_clk``
-     - ``rst_adc_n`` or ``rst_core_n``
+     - ``rst_core_n`` at once
+     - the FIFO's write side and its pointer synchroniser
+   * - ``intake_rst_n``
+     - ``adc_clk``
+     - ``rst_core_n`` at once, ``rst_adc_n`` at an ``adc_clk`` edge
+     - the intake's input register
 
-The bank writer synchronises ``fifo_rd_rst_n`` once more before it drops a
-filling scan, because that net asserts asynchronously.
+Every synchroniser has two flops and is bypassed in ``test_mode``, where the
+tester drives each reset. Releases always pass the synchroniser.
+
+``rst_adc_n`` alone therefore stops the writes into the FIFO at an
+``adc_clk`` edge and leaves both pointers as they are. The core side keeps
+reading, so the FIFO drains and restarts empty. The bank writer takes
+``rst_adc_n`` through a two-flop synchroniser of its own (``intake_live``),
+and while that is low it drops a filling scan and ignores every beat, the
+beats still in the FIFO included. The FIFO's pointers are cleared only by
+``rst_core_n``, which resets both sides of the FIFO and the bank writer
+together.
+
+``rst_axi_n`` alone puts the AXI slave into reset at the second or third
+``axi_clk`` edge after the port falls. Up to that edge the slave works on,
+and an access that it has passed to the registers acts whole. From that edge
+``acc_req`` is low, so no register is written in part.
+
+The following signals cross from one clock or reset domain into another. Each
+changes only just after an edge of its source clock, reset assertion
+included, and the testbench checks this in every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signals
+     - From
+     - To
+   * - ``u_axi.acc_req``, ``acc_write``, ``acc_addr``, ``acc_wdata``, ``acc_wstrb``
+     - ``axi_clk``, ``axi_rst_n``
+     - registers on ``core_clk``
+   * - ``u_regs.acc_rdata``, ``acc_err``, ``irq_request``
+     - ``core_clk``, ``core_rst_n``
+     - AXI slave on ``axi_clk``
+   * - ``u_intake.u_fifo.wr_gray``, ``storage``
+     - ``adc_clk``, ``adc_rst_n``
+     - FIFO read side on ``core_clk``
+   * - ``u_intake.u_fifo.rd_gray``
+     - ``core_clk``, ``core_rst_n``
+     - FIFO write side on ``adc_clk``
 
 Every SRAM read lands in flops beside its pins. At the slow corner the read
 takes 6.42 to 6.73 ns from the clock, which leaves at most 0.45 ns after 5%
