@@ -312,7 +312,11 @@ Where requests meet
    * - ``adc_sos`` while the next bank is full or being read
      - the new scan is dropped whole and counted in ``DROP_COUNT``
    * - ``adc_sos`` with ``CTRL.enable`` at 0
-     - the scan is ignored and not counted
+     - the scan is ignored and not counted, and its beats set no flag
+   * - beats without ``adc_sos`` after a completed scan
+     - ignored, ``extra_beats`` is set, until the next ``adc_sos``
+   * - beats without ``adc_sos`` after an ``adc_sos`` that started no scan, after an abort, or after ``rst_adc_n``
+     - ignored without a flag
    * - ``CTRL.enable`` is 0 while a scan is filling
      - the scan is dropped and ``abort`` is set, in the first ``core_clk``
        cycle in which ``enable`` reads 0
@@ -333,6 +337,9 @@ synchroniser on both edges, so the logic behind them enters and leaves reset
 at an edge of its own clock, two or three cycles after the port changes
 (specification, Clocking and resets). In ``test_mode`` the synchronisers are
 bypassed. No port accepts a transfer while the logic behind it is in reset.
+``axi_bvalid`` and ``axi_rvalid`` are low whenever ``rst_axi_n`` or
+``rst_core_n`` is low, from the moment the pin falls, and the host must hold
+its valid signals low while it drives either reset.
 
 .. list-table::
    :header-rows: 1
@@ -349,9 +356,9 @@ bypassed. No port accepts a transfer while the logic behind it is in reset.
    * - ``rst_adc_n``
      - the scan being filled is dropped, the beats still in the FIFO are
        discarded, and the FIFO restarts empty. Registers, results and banks
-       already full are kept. Beats are taken again from the third
+       already full are kept. Beats are taken again from the third or fourth
        ``adc_clk`` edge after the port rises.
-     - 160 ns
+     - 200 ns
    * - ``rst_axi_n``
      - only the AXI slave returns to idle, at the second or third
        ``axi_clk`` edge after the port falls. Registers keep their values. An
@@ -361,11 +368,13 @@ bypassed. No port accepts a transfer while the logic behind it is in reset.
 
 The minimum lengths cover three cycles of the slowest clock that each reset
 must clear (``adc_clk`` for the first two, ``axi_clk`` for the third) plus a
-margin. For ``rst_adc_n`` the bound is also the drain of the FIFO: writes
-stop at the third ``adc_clk`` edge after the port falls (120 ns), the last
-word reaches the bank writer four ``core_clk`` cycles later (31 ns), and the
-bank writer's synchroniser holds ``intake_live`` low for at least one
-``core_clk`` cycle after the port rises, so any length above 144 ns discards
-every old beat. The first access after a reset ends can come in the next
-``axi_clk`` cycle after the synchroniser has released, which is at most three
-cycles of its clock after the reset port rises.
+margin. For ``rst_adc_n`` the bound is the drain of the FIFO. Writes stop by
+the third ``adc_clk`` edge after the port falls (120 ns). The last word then
+takes up to seven ``core_clk`` cycles (55 ns) to reach the bank writer,
+counting a synchroniser flop that resolves late, and the bank writer's own
+synchroniser keeps ``intake_live`` low for at least one ``core_clk`` cycle
+(7.8 ns) after the port rises. Any length above 167 ns therefore discards
+every old beat, and 200 ns leaves a margin. The first access after a reset
+ends can come in the next ``axi_clk`` cycle after the synchroniser has
+released, which is at most three cycles of its clock after the reset port
+rises.

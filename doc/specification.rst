@@ -86,7 +86,10 @@ backpressure on the result port.
 Beats without ``adc_sos`` are written while a scan is filling and ignored
 otherwise. After the 512th beat the bank becomes full and ``SCAN_COUNT``
 counts the scan. Later beats without ``adc_sos`` are ignored and set
-``IRQ_STATUS.extra_beats``. Gaps in ``adc_valid`` are allowed anywhere.
+``IRQ_STATUS.extra_beats``, up to the next ``adc_sos``. Every ``adc_sos``,
+whether it starts a scan or not, an abort and ``rst_adc_n`` end that window,
+so the beats of an ignored, dropped or aborted scan set no flag. Gaps in
+``adc_valid`` are allowed anywhere.
 
 Clearing ``CTRL.enable`` drops a scan that is still filling. In every cycle
 in which ``enable`` is 0, a bank in the filling state returns to empty and
@@ -135,10 +138,11 @@ the controller starts no new bank until the copy has been made.
 Phase and amplitude
 ~~~~~~~~~~~~~~~~~~~
 
-One pipelined CORDIC in vectoring mode takes the pairs in unwrap order: at
-position ``k`` (0 to 15) it takes channel ``c = 4 x (k mod 4) + k / 4``, so
-order 1 of wavelengths 0 to 3 comes first, then order 2 of each, up to order
-4. For each pair:
+One pipelined CORDIC in vectoring mode takes the pairs in unwrap order:
+order 1 of wavelengths 0 to 3 first, then orders 2 to 4 of wavelength 0,
+orders 2 to 4 of wavelength 1, and so on. By position ``k`` (0 to 15) that is
+channels 0, 4, 8, 12, 1, 2, 3, 5, 6, 7, 9, 10, 11, 13, 14 and 15. For each
+pair:
 
 1. ``x = I >>> 16`` and ``y = Q >>> 16`` (signed 24 bits), held in 27 bits.
 2. If ``x < 0``: ``x = -x``, ``y = -y``, ``z = 2^23``. Otherwise ``z = 0``.
@@ -164,37 +168,48 @@ The channel weight follows from the recipe word of the channel, which holds
 Unwrapping
 ~~~~~~~~~~
 
-One running estimate ``E`` (signed 32 bits, turns of the order-1 fringe
-scaled by ``2^24``, so Q8.24) is carried through the live channels in unwrap
-order: order 1 of wavelengths 0 to 3, then order 2 of each, up to order 4.
-``E`` starts at 0. For each live channel, with ``m`` its order and ``phi =
-phase_c`` zero-extended to 32 bits:
+The estimate ``E`` (signed 32 bits, turns of the order-1 fringe scaled by
+``2^24``, so Q8.24) is carried through the live channels in unwrap order.
+``E`` starts at 0. The order-1 channels of the four wavelengths are unwrapped
+first with one running estimate, so that they agree with each other. The
+orders 2 to 4 of wavelength ``L`` then start from ``E_L``, the ``x_c`` of
+that wavelength's order-1 channel, or from the last order-1 ``x_c`` of the
+scan if that channel is dead, and carry the estimate on within the
+wavelength. For each live channel, with ``m`` its order and ``phi = phase_c``
+zero-extended to 32 bits:
 
 1. ``t = m x E - phi`` (32 bits, modulo ``2^32``).
-2. ``int = t >>> 24``, ``up = t[23]`` and ``half = t[23] and (t[22:0] ==
-   0)``. ``half`` marks a fraction of exactly one half. In revision A0 the
-   fringe order is rounded half up, as given. Revision B1 rounds half to even,
-   with ``up = t[23] and not (half and not int[0])``.
+2. ``int = t >>> 24``, ``up = t[23]`` and ``tie = t[23] and (t[22:0] == 0)
+   and not int[0]``. ``tie`` marks a fraction of exactly one half above an
+   even integer part, the one case in which the two roundings differ. In
+   revision A0 the fringe order is rounded half up, as given. Revision B1
+   rounds half to even, with ``up = t[23] and not tie``.
 3. ``n = int + up`` and ``PHI = phi + n x 2^24`` (32 bits, modulo ``2^32``).
 4. ``r = PHI - m x E`` (signed 32 bits). If ``|r| > tol`` the result's
-   residual flag is set, with ``tol`` from bits ``[23:0]`` of recipe word 20.
-   If ``half`` is 1 the result's tie flag is set.
+   residual flag is set, with ``tol`` from bits ``[23:0]`` of recipe word 20,
+   except on the scan's first live channel, which has no estimate to agree
+   with. If ``tie`` is 1 the result's tie flag is set.
 5. ``x_c = (PHI x RECIP[m]) >>> 24`` (signed 32 bits), with RECIP = 16777216,
    8388608, 5592405, 4194304 for ``m`` = 1 to 4.
 6. ``E = x_c``.
 
 Each iteration takes two cycles, and the next channel's step 1 uses the ``E``
-of step 6. The integer part, ``up`` and ``half`` are registered at the end of
-the first cycle, and ``n`` is formed in the second, so that B1 changes only
-the logic in front of one register.
+of step 6, or ``E_L`` where a wavelength's orders 2 to 4 begin. The integer
+part, ``up`` and ``tie`` are registered at the end of the first cycle and
+``n`` is formed in the second, so that B1 changes only the logic in front of
+one register.
 
-With ``E = 0`` the first live channel is unwrapped into ``[-0.5, 0.5)`` of its
+With ``E = 0`` the first live channel is unwrapped into ``(-0.5, 0.5]`` of its
 own fringe. An order-``m`` fringe is ``1/m`` of the order-1 period, so only
 an order-1 channel fixes the position within the capture range of half a
-period. The order-1 channels of all four wavelengths therefore come first, and
-a scan without a live order-1 channel gives an invalid result. Once ``E``
-holds an order-1 position, each higher order is within a quarter of its own
-fringe of the estimate for any position error below ``1 / (4m)`` of a period.
+period, and a scan without a live order-1 channel gives an invalid result.
+Across wavelengths the channels differ by ``(a_L - a_L') x A``, which the
+order-1 pass tolerates up to half a period. Within a wavelength that
+difference is absent, so an order-``m`` channel picks its fringe correctly
+while the estimate's error stays below ``1 / (2m)`` of a period, less noise.
+Where a wavelength's order-1 channel is dead, its higher orders start from
+another wavelength's estimate, and ``|(a_L - a_L') x A|`` must stay below
+``1 / 4`` of a period at order 2.
 
 Solver
 ~~~~~~
@@ -205,27 +220,28 @@ word ``16 + L`` (signed, Q2.14). The model of a channel is
 (unsigned 16), ``a`` its coefficient and ``x = x_c``:
 
 * ``wa = w x a`` (signed 32 bits)
-* ``waa = (wa x a) >>> 14`` (signed 34 bits)
+* ``waa = wa x a`` (signed 48 bits, exact)
 * ``wx = w x x`` (signed 48 bits)
 * ``wax = (wa x x) >>> 14`` (signed 50 bits)
 
 The sums over live channels are ``S0 = sum w``, ``S1 = sum wa``,
 ``S2 = sum waa``, ``T0 = sum wx`` and ``T1 = sum wax``, held without loss
-(22, 36, 38, 52 and 54 bits). Then:
+(22, 36, 52, 52 and 54 bits). Then:
 
-* ``det = S0 x S2 - ((S1 x S1) >>> 14)``
-* ``nx = (S2 x T0 - S1 x T1) >>> 14``
+* ``det = (S0 x S2 - S1 x S1) >>> 14``
+* ``nx = (S2 x T0 - ((S1 x T1) << 14)) >>> 28``
 * ``na = S0 x T1 - ((S1 x T0) >>> 14)``
 
 The result is valid when ``S0 != 0``, ``det > 0`` and some order-1 channel
 is live. Otherwise position, asymmetry and the saturation flag are 0.
 
-A scan whose live channels all share one coefficient ``a`` (one live
-wavelength, or several with equal coefficients) cannot separate position and
-asymmetry, and its exact determinant is 0. The truncations above keep it
-invalid: with ``f = a x a / 2^14``, each ``waa`` is ``floor(w x f)``, so
-``S2 <= floor(S0 x f)`` and ``S0 x S2 <= floor(S0 x S0 x f) = (S1 x S1) >>>
-14``, which gives ``det <= 0``.
+``S0 x S2 - S1 x S1`` is exact, and by the Cauchy-Schwarz inequality it is
+never negative. It is 0 exactly when every live channel has one coefficient
+(one live wavelength, or several with equal coefficients), where position and
+asymmetry cannot be separated, so such a scan is always invalid. Near that
+case the determinant stays exact up to its final shift, so a small
+determinant gives the true least-squares solution of the unwrapped positions,
+however poorly conditioned, and never one that rounding has made up.
 
 One reciprocal of the determinant serves both unknowns. With ``p`` the index
 of the most significant 1 of ``det``:
@@ -261,7 +277,7 @@ Result word
      - ``S0 != 0``, ``det > 0`` and an order-1 channel is live
    * - 55
      - residual
-     - some live channel had ``|r| > tol``
+     - some live channel after the first had ``|r| > tol``
    * - 60:56
      - live
      - number of live channels, 0 to 16
@@ -270,8 +286,8 @@ Result word
      - ``X`` or ``A`` was clipped
    * - 62
      - tie
-     - some live channel had ``half`` = 1, a fringe order rounded from
-       exactly half a fringe, where A0 and B1 differ
+     - some live channel had ``tie`` = 1, a fringe order that B1 rounds
+       differently from A0
    * - 63
      - reserved
      - 0
@@ -379,6 +395,7 @@ little more. 6 lanes give 112,244 cells as placed, the nearest to 112,000, so
 The throughput figure at 6 lanes is 1,663 cycles (bench run
 ``test=workload``), against the locked goal of 1,180 that was written for 8
 lanes. The requirements' own bound at 6 lanes is 16 + 1,536 + 140 = 1,692.
+The miss stands in the sign-off's pending list with that figure and reason.
 
 Clocking and resets
 -------------------
@@ -442,11 +459,17 @@ together.
 ``rst_axi_n`` alone puts the AXI slave into reset at the second or third
 ``axi_clk`` edge after the port falls. Up to that edge the slave works on,
 and an access that it has passed to the registers acts whole. From that edge
-``acc_req`` is low, so no register is written in part.
+``acc_req`` is low, so no register is written in part. The AXI protocol
+wants a slave's ``BVALID`` and ``RVALID`` low throughout reset, so those two
+outputs are also gated by the ``rst_axi_n`` pin itself and fall at once.
+``rst_core_n`` clears them at once anyway. The host holds its own valid signals low while
+it drives the reset, as the protocol requires of a master.
 
 The following signals cross from one clock or reset domain into another. Each
-changes only just after an edge of its source clock, reset assertion
-included, and the testbench checks this in every run.
+changes only just after an edge of its source clock, the assertion of
+``rst_axi_n`` and ``rst_adc_n`` included, and the testbench checks this in
+every run. Only ``rst_core_n`` clears them between edges, and it resets both
+ends of every crossing together.
 
 .. list-table::
    :header-rows: 1
@@ -466,6 +489,9 @@ included, and the testbench checks this in every run.
    * - ``u_intake.u_fifo.rd_gray``
      - ``core_clk``, ``core_rst_n``
      - FIFO write side on ``adc_clk``
+   * - ports ``rst_axi_n``, ``rst_adc_n``, ``rst_core_n``
+     - asynchronous
+     - the first flop of each reset synchroniser, and of ``intake_live``
 
 Every SRAM read lands in flops beside its pins. At the slow corner the read
 takes 6.42 to 6.73 ns from the clock, which leaves at most 0.45 ns after 5%
