@@ -5,6 +5,7 @@
     "rtl/alp_clock_gate.sv",
     "rtl/alp_sync.sv",
     "rtl/alp_reset_sync.sv",
+    "rtl/alp_reset_local.sv",
     "rtl/alp_clk_rst.sv",
     "rtl/alp_sram_512x64.sv",
     "rtl/alp_sram_512x32.sv",

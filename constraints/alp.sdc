@@ -128,6 +128,12 @@ if {$mode eq "shift"} {
 set_max_delay $core_period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
+# Response valids in reset
+# axi_bvalid and axi_rvalid are also gated by the rst_axi_n pin itself, so that
+# they fall as soon as the host asserts that reset. The path has no clock, and
+# the host, which drives the reset, ignores both signals while it is low.
+set_false_path -from [get_ports rst_axi_n] -to [get_ports {axi_bvalid axi_rvalid}]
+
 # Sample FIFO crossing
 # The Gray pointers pass two-flop synchronisers, and the FIFO words are read
 # only behind the synchronised write pointer. Bound both directions to one
@@ -138,9 +144,10 @@ set_false_path -hold -from [get_clocks adc_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks adc_clk]
 
 # Unwrap rounding reserve
-# The rounding stage keeps 1.0 ns of setup slack for a later metal-only
-# change. The bound is set through the adder and rounding nets rather than to
-# the registers, so that the enable path to u_backend.u_unwrap.n_held stays
-# free of exceptions and keeps its clock gate.
-set rounding_nets [get_nets {u_backend.u_unwrap.n[*] u_backend.u_unwrap.round_up}]
+# The rounding bits of the first unwrap cycle keep 1.0 ns of setup slack for
+# the B1 metal-only change, which puts a few spare gates between the tie net
+# and the round-up register. The bound is set through the nets rather than
+# to the registers, so that the enable path of the unwrap registers stays free
+# of exceptions and keeps its clock gate.
+set rounding_nets [get_nets {u_backend.u_unwrap.tie_now u_backend.u_unwrap.round_up}]
 set_max_delay [expr {$core_period - 1.0}] -through $rounding_nets

@@ -58,7 +58,7 @@ module alp
   logic core_rst_n;
   logic axi_rst_n;
   logic adc_rst_n;
-  logic fifo_rd_rst_n;
+  logic intake_rst_n;
 
   alp_clk_rst u_clk_rst (
     .core_clk      (core_clk),
@@ -72,7 +72,7 @@ module alp
     .core_rst_n    (core_rst_n),
     .axi_rst_n     (axi_rst_n),
     .adc_rst_n     (adc_rst_n),
-    .fifo_rd_rst_n (fifo_rd_rst_n)
+    .intake_rst_n  (intake_rst_n)
   );
 
   // Intake and clock crossing
@@ -84,12 +84,13 @@ module alp
   alp_intake u_intake (
     .adc_clk       (adc_clk),
     .adc_rst_n     (adc_rst_n),
+    .intake_rst_n  (intake_rst_n),
     .adc_valid     (adc_valid),
     .adc_sos       (adc_sos),
     .adc_data      (adc_data),
     .adc_pos       (adc_pos),
     .core_clk      (core_clk),
-    .fifo_rd_rst_n (fifo_rd_rst_n),
+    .core_rst_n    (core_rst_n),
     .beat_valid    (beat_valid),
     .beat_sos      (beat_sos),
     .beat_data     (beat_data),
@@ -114,12 +115,13 @@ module alp
   logic                 ev_drop;
   logic                 ev_early_sos;
   logic                 ev_extra_beats;
+  logic                 ev_abort;
   logic                 bank_overrun;
 
   alp_bank_writer u_bank_writer (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
-    .intake_rst_n   (fifo_rd_rst_n),
+    .rst_adc_n      (rst_adc_n),
     .beat_valid     (beat_valid),
     .beat_sos       (beat_sos),
     .beat_data      (beat_data),
@@ -141,6 +143,7 @@ module alp
     .ev_drop        (ev_drop),
     .ev_early_sos   (ev_early_sos),
     .ev_extra_beats (ev_extra_beats),
+    .ev_abort       (ev_abort),
     .bank_overrun   (bank_overrun)
   );
 
@@ -285,36 +288,37 @@ module alp
   logic        irq_request;
 
   alp_axi_slave u_axi (
-    .axi_clk     (axi_clk),
-    .axi_rst_n   (axi_rst_n),
-    .axi_awvalid (axi_awvalid),
-    .axi_awready (axi_awready),
-    .axi_awaddr  (axi_awaddr),
-    .axi_awprot  (axi_awprot),
-    .axi_wvalid  (axi_wvalid),
-    .axi_wready  (axi_wready),
-    .axi_wdata   (axi_wdata),
-    .axi_wstrb   (axi_wstrb),
-    .axi_bvalid  (axi_bvalid),
-    .axi_bready  (axi_bready),
-    .axi_bresp   (axi_bresp),
-    .axi_arvalid (axi_arvalid),
-    .axi_arready (axi_arready),
-    .axi_araddr  (axi_araddr),
-    .axi_arprot  (axi_arprot),
-    .axi_rvalid  (axi_rvalid),
-    .axi_rready  (axi_rready),
-    .axi_rdata   (axi_rdata),
-    .axi_rresp   (axi_rresp),
-    .acc_req     (acc_req),
-    .acc_write   (acc_write),
-    .acc_addr    (acc_addr),
-    .acc_wdata   (acc_wdata),
-    .acc_wstrb   (acc_wstrb),
-    .acc_rdata   (acc_rdata),
-    .acc_err     (acc_err),
-    .irq_request (irq_request),
-    .irq         (irq)
+    .axi_clk       (axi_clk),
+    .axi_rst_n     (axi_rst_n),
+    .rst_axi_pin_n (rst_axi_n),
+    .axi_awvalid   (axi_awvalid),
+    .axi_awready   (axi_awready),
+    .axi_awaddr    (axi_awaddr),
+    .axi_awprot    (axi_awprot),
+    .axi_wvalid    (axi_wvalid),
+    .axi_wready    (axi_wready),
+    .axi_wdata     (axi_wdata),
+    .axi_wstrb     (axi_wstrb),
+    .axi_bvalid    (axi_bvalid),
+    .axi_bready    (axi_bready),
+    .axi_bresp     (axi_bresp),
+    .axi_arvalid   (axi_arvalid),
+    .axi_arready   (axi_arready),
+    .axi_araddr    (axi_araddr),
+    .axi_arprot    (axi_arprot),
+    .axi_rvalid    (axi_rvalid),
+    .axi_rready    (axi_rready),
+    .axi_rdata     (axi_rdata),
+    .axi_rresp     (axi_rresp),
+    .acc_req       (acc_req),
+    .acc_write     (acc_write),
+    .acc_addr      (acc_addr),
+    .acc_wdata     (acc_wdata),
+    .acc_wstrb     (acc_wstrb),
+    .acc_rdata     (acc_rdata),
+    .acc_err       (acc_err),
+    .irq_request   (irq_request),
+    .irq           (irq)
   );
 
   alp_regs u_regs (
@@ -335,6 +339,7 @@ module alp
     .ev_drop        (ev_drop),
     .ev_early_sos   (ev_early_sos),
     .ev_extra_beats (ev_extra_beats),
+    .ev_abort       (ev_abort),
     .ev_result      (result_valid & result_ready),
     .result_data    (result_data),
     .queue_level    (queue_level),

@@ -3,6 +3,7 @@
 module alp_axi_slave (
   input  logic        axi_clk,
   input  logic        axi_rst_n,
+  input  logic        rst_axi_pin_n,
 
   // Write address and data
   input  logic        axi_awvalid,
@@ -48,6 +49,8 @@ module alp_axi_slave (
 );
 
   logic        running;
+  logic        b_valid;
+  logic        r_valid;
   logic        aw_held;
   logic        w_held;
   logic        ar_held;
@@ -68,14 +71,19 @@ module alp_axi_slave (
   assign axi_arready = running & ~ar_held;
 
   // Arbitrate, writes first
-  assign write_pending = aw_held & w_held & ~axi_bvalid & ~(acc_write & (acc_req | acc_wait));
-  assign read_pending = ar_held & ~axi_rvalid & ~(~acc_write & (acc_req | acc_wait));
+  assign write_pending = aw_held & w_held & ~b_valid & ~(acc_write & (acc_req | acc_wait));
+  assign read_pending = ar_held & ~r_valid & ~(~acc_write & (acc_req | acc_wait));
   assign engine_idle = ~acc_req & ~acc_wait;
   assign issue_write = engine_idle & write_pending;
   assign issue_read = engine_idle & read_pending & ~write_pending;
 
   // Take access fields from the holding registers
   assign acc_addr = acc_write ? aw_addr : ar_addr;
+
+  // Drop the response valids as soon as the reset pin falls, as the AXI protocol
+  // asks of a slave in reset. The rest of the slave follows at an axi_clk edge.
+  assign axi_bvalid = b_valid & rst_axi_pin_n;
+  assign axi_rvalid = r_valid & rst_axi_pin_n;
 
   // Encode the responses
   assign axi_bresp = b_err ? alp_pkg::RESP_SLVERR : alp_pkg::RESP_OKAY;
@@ -91,25 +99,25 @@ module alp_axi_slave (
       acc_req <= 1'b0;
       acc_wait <= 1'b0;
       acc_write <= 1'b0;
-      axi_bvalid <= 1'b0;
-      axi_rvalid <= 1'b0;
+      b_valid <= 1'b0;
+      r_valid <= 1'b0;
     end else begin
       running <= 1'b1;
 
       // Hold each channel until its response is taken
       if (axi_awvalid && axi_awready) begin
         aw_held <= 1'b1;
-      end else if (axi_bvalid && axi_bready) begin
+      end else if (b_valid && axi_bready) begin
         aw_held <= 1'b0;
       end
       if (axi_wvalid && axi_wready) begin
         w_held <= 1'b1;
-      end else if (axi_bvalid && axi_bready) begin
+      end else if (b_valid && axi_bready) begin
         w_held <= 1'b0;
       end
       if (axi_arvalid && axi_arready) begin
         ar_held <= 1'b1;
-      end else if (axi_rvalid && axi_rready) begin
+      end else if (r_valid && axi_rready) begin
         ar_held <= 1'b0;
       end
 
@@ -124,14 +132,14 @@ module alp_axi_slave (
 
       // Raise the response
       if (acc_wait && acc_write) begin
-        axi_bvalid <= 1'b1;
+        b_valid <= 1'b1;
       end else if (axi_bready) begin
-        axi_bvalid <= 1'b0;
+        b_valid <= 1'b0;
       end
       if (acc_wait && !acc_write) begin
-        axi_rvalid <= 1'b1;
+        r_valid <= 1'b1;
       end else if (axi_rready) begin
-        axi_rvalid <= 1'b0;
+        r_valid <= 1'b0;
       end
     end
   end

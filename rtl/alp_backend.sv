@@ -20,9 +20,11 @@ module alp_backend
   output logic                               busy
 );
 
-  // Schedule, in cycles after the buffer is taken. Channel c enters the CORDIC
-  // at step 2c and is held there for two steps, so every pipeline register
-  // carries the same channel for two cycles and the unwrap can use both.
+  // Schedule, in cycles after the buffer is taken. The channel in unwrap position k
+  // enters the CORDIC at step 2k and is held there for two steps, so every pipeline
+  // register carries the same channel for two cycles and the unwrap can use both.
+  // Positions 0 to 3 hold the order-1 channels of the four wavelengths, and the
+  // orders 2 to 4 of each wavelength follow in turn.
   localparam logic [6:0] PIPE_LAST_STEP = 7'd44;
   localparam logic [6:0] UNWRAP_FIRST_STEP = 7'd14;
   localparam logic [6:0] UNWRAP_LAST_STEP = 7'd45;
@@ -81,12 +83,14 @@ module alp_backend
 
   // Feed the CORDIC
   logic                  pipe_enable;
+  logic [3:0]            feed_position;
   logic [3:0]            feed_channel;
   logic [PHASE_BITS-1:0] phase;
   logic [AMP_BITS-1:0]   amp;
 
   assign pipe_enable = start || (running && step <= PIPE_LAST_STEP);
-  assign feed_channel = step[4:1];
+  assign feed_position = step[4:1];
+  assign feed_channel = unwrap_channel(feed_position);
 
   alp_phase u_phase (
     .clk    (clk),
@@ -98,15 +102,19 @@ module alp_backend
   );
 
   // Channel weight
+  logic [3:0]             weight_position;
   logic [3:0]             weight_channel;
+  logic [3:0]             floor_position;
   logic [3:0]             floor_channel;
   logic [WEIGHT_BITS-1:0] weight_selected;
   logic [AMP_BITS+15:0]   weight_product;
   logic [WEIGHT_BITS-1:0] weighted;
   logic [PHASE_BITS-1:0]  weighted_phase;
 
-  assign weight_channel = 4'((step - 7'd11) >> 1);
-  assign floor_channel = 4'((step - 7'd13) >> 1);
+  assign weight_position = 4'((step - 7'd11) >> 1);
+  assign weight_channel = unwrap_channel(weight_position);
+  assign floor_position = 4'((step - 7'd13) >> 1);
+  assign floor_channel = unwrap_channel(floor_position);
   assign weight_product = amp * (AMP_BITS + 16)'(weight_selected);
 
   always_ff @(posedge clk) begin
@@ -142,30 +150,34 @@ module alp_backend
   end
 
   // Unwrap, two steps per channel
-  logic [1:0]                 unwrap_order;
+  logic [3:0]                 unwrap_position;
   logic                       unwrap_window;
   logic                       round_step;
   logic                       scale_step;
-  logic signed [EST_BITS-1:0] estimate;
+  logic signed [EST_BITS-1:0] channel_position;
   logic                       residual;
+  logic                       tie;
+  logic                       anchored;
 
-  assign unwrap_order = 2'(step[6:1] - 6'd7);
+  assign unwrap_position = 4'(step[6:1] - 6'd7);
   assign unwrap_window = running && step >= UNWRAP_FIRST_STEP && step <= UNWRAP_LAST_STEP;
   assign round_step = unwrap_window && !step[0];
   assign scale_step = unwrap_window && step[0];
 
   alp_unwrap u_unwrap (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .clear      (start),
-    .round_step (round_step),
-    .scale_step (scale_step),
-    .order      (unwrap_order),
-    .phase      (channel_phase),
-    .live       (channel_live),
-    .tol        (tol_held),
-    .estimate   (estimate),
-    .residual   (residual)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .clear           (start),
+    .round_step      (round_step),
+    .scale_step      (scale_step),
+    .unwrap_position (unwrap_position),
+    .phase           (channel_phase),
+    .live            (channel_live),
+    .tol             (tol_held),
+    .channel_position (channel_position),
+    .residual        (residual),
+    .tie             (tie),
+    .anchored        (anchored)
   );
 
   // Count live channels
@@ -181,7 +193,7 @@ module alp_backend
     end
   end
 
-  // Hold the weights beside the estimate
+  // Hold the weights beside the channel position
   logic [WEIGHT_BITS-1:0] held_weight;
   logic signed [31:0]     held_weight_coef;
 
@@ -193,6 +205,7 @@ module alp_backend
   end
 
   // Sums and solve
+  logic [3:0]                  product_channel;
   logic [1:0]                  product_wavelength;
   logic                        product_window;
   logic signed [COEF_BITS-1:0] product_coef;
@@ -201,7 +214,8 @@ module alp_backend
   logic                        solution_valid;
   logic                        saturated;
 
-  assign product_wavelength = 2'((step[6:1] - 6'd8) >> 2);
+  assign product_channel = unwrap_channel(4'(step[6:1] - 6'd8));
+  assign product_wavelength = product_channel[3:2];
   assign product_window = running && step >= PRODUCT_FIRST_STEP && step <= PRODUCT_LAST_STEP;
   assign product_coef = coef_held[COEF_BITS*product_wavelength +: COEF_BITS];
 
@@ -211,7 +225,7 @@ module alp_backend
     .clear        (start),
     .product_low  (product_window && !step[0]),
     .product_high (product_window && step[0]),
-    .estimate     (estimate),
+    .estimate     (channel_position),
     .weight       (held_weight),
     .weight_coef  (held_weight_coef),
     .coef         (product_coef),
@@ -224,7 +238,12 @@ module alp_backend
   );
 
   // Result word
-  assign result_data = {2'b00, saturated, live_count, residual, solution_valid, mark_held,
-                        asymmetry, position};
+  // Without a live order-1 channel the estimate started on a higher order, whose fringe
+  // fixes the position only to a fraction of the capture range, so the result is invalid.
+  logic result_ok;
+
+  assign result_ok = solution_valid & anchored;
+  assign result_data = {1'b0, tie, result_ok ? saturated : 1'b0, live_count, residual, result_ok,
+                        mark_held, result_ok ? asymmetry : 20'd0, result_ok ? position : 32'd0};
 
 endmodule

@@ -5,7 +5,7 @@ module alp_bank_writer
 (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 intake_rst_n,
+  input  logic                 rst_adc_n,
   input  logic                 beat_valid,
   input  logic                 beat_sos,
   input  logic [BEAT_BITS-1:0] beat_data,
@@ -27,6 +27,7 @@ module alp_bank_writer
   output logic                 ev_drop,
   output logic                 ev_early_sos,
   output logic                 ev_extra_beats,
+  output logic                 ev_abort,
   output logic                 bank_overrun
 );
 
@@ -53,13 +54,14 @@ module alp_bank_writer
   logic              scan_drop;
   logic              fill_write;
   logic              scan_end;
+  logic              scan_abort;
 
-  // The intake reset asserts asynchronously, so it is synchronised before it steers the bank
-  // states. Beats stop at once anyway, because the intake's beat register shares that reset.
+  // Follow the sample-side reset port. Beats still in the FIFO when it asserts are
+  // discarded here, so the FIFO itself is never cleared under a running core.
   alp_sync u_intake_rst_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (intake_rst_n),
+    .d     (rst_adc_n),
     .q     (intake_live)
   );
 
@@ -76,11 +78,16 @@ module alp_bank_writer
   assign fill_write = data_beat & filling;
   assign scan_end = fill_write & (fill_addr == 9'd511);
 
+  // Drop a filling scan once the host clears enable, so that busy can fall
+  // even when the sample stream stops in mid-scan
+  assign scan_abort = ~enable & filling & ~sos & ~scan_end;
+
   // Events
   assign ev_early_sos = sos & filling;
   assign ev_drop = scan_drop;
   assign ev_scan_done = scan_end;
   assign ev_extra_beats = data_beat & ~filling & scan_complete;
+  assign ev_abort = scan_abort;
 
   assign bank_overrun = scan_drop & (state[next_bank] == READING);
 
@@ -106,6 +113,10 @@ module alp_bank_writer
         if (filling) begin
           state[next_bank] <= EMPTY;
         end
+      end
+
+      if (scan_abort) begin
+        state[next_bank] <= EMPTY;
       end
 
       if (sos) begin

@@ -12,7 +12,7 @@ module alp_clk_rst (
   output logic core_rst_n,
   output logic axi_rst_n,
   output logic adc_rst_n,
-  output logic fifo_rd_rst_n
+  output logic intake_rst_n
 );
 
   // Register clock
@@ -32,27 +32,29 @@ module alp_clk_rst (
   );
 
   // Register interface reset
-  alp_reset_sync u_axi_rst (
-    .clk       (axi_clk),
-    .rst_in_n  (rst_axi_n & rst_core_n),
-    .test_mode (test_mode),
-    .rst_out_n (axi_rst_n)
+  alp_reset_local u_axi_rst (
+    .clk          (axi_clk),
+    .parent_rst_n (rst_core_n),
+    .local_rst_n  (rst_axi_n),
+    .test_mode    (test_mode),
+    .rst_out_n    (axi_rst_n)
   );
 
-  // Sample clock reset
+  // FIFO write side reset, cleared only with the core
   alp_reset_sync u_adc_rst (
     .clk       (adc_clk),
-    .rst_in_n  (rst_adc_n & rst_core_n),
+    .rst_in_n  (rst_core_n),
     .test_mode (test_mode),
     .rst_out_n (adc_rst_n)
   );
 
-  // FIFO read side reset
-  alp_reset_sync u_fifo_rd_rst (
-    .clk       (core_clk),
-    .rst_in_n  (rst_adc_n & rst_core_n),
-    .test_mode (test_mode),
-    .rst_out_n (fifo_rd_rst_n)
+  // Sample input reset
+  alp_reset_local u_intake_rst (
+    .clk          (adc_clk),
+    .parent_rst_n (rst_core_n),
+    .local_rst_n  (rst_adc_n),
+    .test_mode    (test_mode),
+    .rst_out_n    (intake_rst_n)
   );
 
 endmodule

@@ -5,12 +5,13 @@ module alp_intake
 (
   input  logic                 adc_clk,
   input  logic                 adc_rst_n,
+  input  logic                 intake_rst_n,
   input  logic                 adc_valid,
   input  logic                 adc_sos,
   input  logic [BEAT_BITS-1:0] adc_data,
   input  logic [POS_BITS-1:0]  adc_pos,
   input  logic                 core_clk,
-  input  logic                 fifo_rd_rst_n,
+  input  logic                 core_rst_n,
   output logic                 beat_valid,
   output logic                 beat_sos,
   output logic [BEAT_BITS-1:0] beat_data,
@@ -25,8 +26,9 @@ module alp_intake
   logic [WORD_BITS-1:0] fifo_word;
 
   // Input register
-  always_ff @(posedge adc_clk or negedge adc_rst_n) begin
-    if (!adc_rst_n) begin
+  // Its reset is taken at an adc_clk edge, so the FIFO write either happens whole or not at all.
+  always_ff @(posedge adc_clk or negedge intake_rst_n) begin
+    if (!intake_rst_n) begin
       in_valid <= 1'b0;
     end else begin
       in_valid <= adc_valid;
@@ -49,14 +51,14 @@ module alp_intake
     .wr_en    (in_valid),
     .wr_data  (in_word),
     .rd_clk   (core_clk),
-    .rd_rst_n (fifo_rd_rst_n),
+    .rd_rst_n (core_rst_n),
     .rd_valid (fifo_valid),
     .rd_data  (fifo_word)
   );
 
   // Beat register
-  always_ff @(posedge core_clk or negedge fifo_rd_rst_n) begin
-    if (!fifo_rd_rst_n) begin
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       beat_valid <= 1'b0;
     end else begin
       beat_valid <= fifo_valid;

@@ -34,6 +34,7 @@ package alp_pkg;
   localparam int RES_RESIDUAL_BIT = 55;
   localparam int RES_LIVE_LSB = 56;
   localparam int RES_SATURATED_BIT = 61;
+  localparam int RES_TIE_BIT = 62;
 
   // Register byte offsets
   localparam logic [11:0] REG_ID = 12'h000;
@@ -62,13 +63,36 @@ package alp_pkg;
   localparam int IRQ_EXTRA_BEATS = 3;
   localparam int IRQ_RESIDUAL = 4;
   localparam int IRQ_INVALID = 5;
-  localparam int IRQ_BITS = 6;
+  localparam int IRQ_ABORT = 6;
+  localparam int IRQ_BITS = 7;
 
   // Status bits
   localparam int STATUS_BUSY = 0;
   localparam int STATUS_QUEUE_EMPTY = 1;
   localparam int STATUS_QUEUE_FULL = 2;
   localparam int STATUS_OVERRUN = 8;
+
+  // Unwrap order: order 1 of every wavelength, then orders 2 to 4 of each wavelength
+  function automatic logic [3:0] unwrap_channel(input logic [3:0] position);
+    case (position)
+      4'd0:    return 4'd0;
+      4'd1:    return 4'd4;
+      4'd2:    return 4'd8;
+      4'd3:    return 4'd12;
+      4'd4:    return 4'd1;
+      4'd5:    return 4'd2;
+      4'd6:    return 4'd3;
+      4'd7:    return 4'd5;
+      4'd8:    return 4'd6;
+      4'd9:    return 4'd7;
+      4'd10:   return 4'd9;
+      4'd11:   return 4'd10;
+      4'd12:   return 4'd11;
+      4'd13:   return 4'd13;
+      4'd14:   return 4'd14;
+      default: return 4'd15;
+    endcase
+  endfunction
 
   // AXI responses
   localparam logic [1:0] RESP_OKAY = 2'b00;

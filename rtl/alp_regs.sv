@@ -26,6 +26,7 @@ module alp_regs
   input  logic        ev_drop,
   input  logic        ev_early_sos,
   input  logic        ev_extra_beats,
+  input  logic        ev_abort,
   input  logic        ev_result,
   input  logic [63:0] result_data,
   input  logic [7:0]  queue_level,
@@ -121,6 +122,7 @@ module alp_regs
     irq_set[IRQ_EXTRA_BEATS] = ev_extra_beats;
     irq_set[IRQ_RESIDUAL] = ev_result & result_data[RES_RESIDUAL_BIT];
     irq_set[IRQ_INVALID] = ev_result & ~result_data[RES_VALID_BIT];
+    irq_set[IRQ_ABORT] = ev_abort;
   end
 
   assign irq_clear = (write_access && offset == REG_IRQ_STATUS && acc_wstrb[0]) ? acc_wdata[IRQ_BITS-1:0] : '0;

@@ -69,7 +69,7 @@ module alp_solver
   logic                add_high;
   logic [21:0]         sum_w;
   logic signed [35:0]  sum_wa;
-  logic signed [37:0]  sum_waa;
+  logic signed [51:0]  sum_waa;
   logic signed [51:0]  sum_wx;
   logic signed [53:0]  sum_wax;
 
@@ -98,7 +98,7 @@ module alp_solver
       sum_wx <= sum_wx + 52'(product_a);
       sum_wax <= sum_wax + 54'(product_b >>> 14);
     end else if (add_high) begin
-      sum_waa <= sum_waa + 38'(product_a >>> 14);
+      sum_waa <= sum_waa + 52'(product_a);
       sum_wax <= sum_wax + (54'(product_b) <<< 2);
     end
   end
@@ -124,9 +124,9 @@ module alp_solver
 
   // Multiply program
   typedef enum logic [2:0] {U_WA, U_WAA, U_WX, U_WAX, U_RECIP} u_select_e;
-  typedef enum logic [2:0] {V_W, V_WA, V_WAA, V_NX, V_NA} v_select_e;
+  typedef enum logic [2:0] {V_W, V_WA, V_WA_SCALED, V_WAA, V_NX, V_NA} v_select_e;
   typedef enum logic [1:0] {ACC_START, ACC_SHIFT, ACC_HOLD} acc_mode_e;
-  typedef enum logic [1:0] {INIT_ZERO, INIT_ROUND, INIT_CHAIN} init_e;
+  typedef enum logic [1:0] {INIT_ZERO, INIT_ROUND, INIT_CHAIN, INIT_FULL} init_e;
 
   typedef struct packed {
     logic       valid;
@@ -150,16 +150,17 @@ module alp_solver
 
   // Each product is U x V with V taken in 17-bit limbs from the bottom. ROUND
   // with negate gives 16383 - P, so that its chained >>> 14 equals -(P >>> 14).
+  // FULL starts from the whole three-limb result before, without a shift.
   always_comb begin
     op = '0;
     if (active) begin
       case (cycle)
-        // S1 x S1
-        6'd0:  op = '{1'b1, U_WA,    V_WA,  3'd0, 1'b0, ACC_START, INIT_ROUND, 1'b1};
+        // -(S1 x S1)
+        6'd0:  op = '{1'b1, U_WA,    V_WA,  3'd0, 1'b0, ACC_START, INIT_ZERO,  1'b1};
         6'd1:  op = '{1'b1, U_WA,    V_WA,  3'd1, 1'b0, ACC_SHIFT, INIT_ZERO,  1'b1};
         6'd2:  op = '{1'b1, U_WA,    V_WA,  3'd2, 1'b1, ACC_SHIFT, INIT_ZERO,  1'b1};
-        // det = S0 x S2 - ((S1 x S1) >>> 14)
-        6'd3:  op = '{1'b1, U_WAA,   V_W,   3'd0, 1'b0, ACC_START, INIT_CHAIN, 1'b0};
+        // det = (S0 x S2 - S1 x S1) >>> 14, with S2 complete from here on
+        6'd3:  op = '{1'b1, U_WAA,   V_W,   3'd0, 1'b0, ACC_START, INIT_FULL,  1'b0};
         6'd4:  op = '{1'b1, U_WAA,   V_W,   3'd1, 1'b1, ACC_SHIFT, INIT_ZERO,  1'b0};
         // S1 x T0
         6'd5:  op = '{1'b1, U_WX,    V_WA,  3'd0, 1'b0, ACC_START, INIT_ROUND, 1'b1};
@@ -168,13 +169,13 @@ module alp_solver
         // na = S0 x T1 - ((S1 x T0) >>> 14)
         6'd8:  op = '{1'b1, U_WAX,   V_W,   3'd0, 1'b0, ACC_START, INIT_CHAIN, 1'b0};
         6'd9:  op = '{1'b1, U_WAX,   V_W,   3'd1, 1'b1, ACC_SHIFT, INIT_ZERO,  1'b0};
-        // S2 x T0 - S1 x T1
-        6'd10: op = '{1'b1, U_WX,    V_WAA, 3'd0, 1'b0, ACC_START, INIT_ZERO,  1'b0};
-        6'd11: op = '{1'b1, U_WAX,   V_WA,  3'd0, 1'b0, ACC_HOLD,  INIT_ZERO,  1'b1};
-        6'd12: op = '{1'b1, U_WX,    V_WAA, 3'd1, 1'b0, ACC_SHIFT, INIT_ZERO,  1'b0};
-        6'd13: op = '{1'b1, U_WAX,   V_WA,  3'd1, 1'b0, ACC_HOLD,  INIT_ZERO,  1'b1};
-        6'd14: op = '{1'b1, U_WX,    V_WAA, 3'd2, 1'b1, ACC_SHIFT, INIT_ZERO,  1'b0};
-        6'd15: op = '{1'b1, U_WAX,   V_WA,  3'd2, 1'b1, ACC_HOLD,  INIT_ZERO,  1'b1};
+        // S2 x T0 - (S1 << 14) x T1
+        6'd10: op = '{1'b1, U_WX,    V_WAA,       3'd0, 1'b0, ACC_START, INIT_ZERO,  1'b0};
+        6'd11: op = '{1'b1, U_WAX,   V_WA_SCALED, 3'd0, 1'b0, ACC_HOLD,  INIT_ZERO,  1'b1};
+        6'd12: op = '{1'b1, U_WX,    V_WAA,       3'd1, 1'b0, ACC_SHIFT, INIT_ZERO,  1'b0};
+        6'd13: op = '{1'b1, U_WAX,   V_WA_SCALED, 3'd1, 1'b0, ACC_HOLD,  INIT_ZERO,  1'b1};
+        6'd14: op = '{1'b1, U_WX,    V_WAA,       3'd2, 1'b1, ACC_SHIFT, INIT_ZERO,  1'b0};
+        6'd15: op = '{1'b1, U_WAX,   V_WA_SCALED, 3'd2, 1'b1, ACC_HOLD,  INIT_ZERO,  1'b1};
         // nx x R
         6'd28: op = '{1'b1, U_RECIP, V_NX,  3'd0, 1'b0, ACC_START, INIT_ZERO,  1'b0};
         6'd29: op = '{1'b1, U_RECIP, V_NX,  3'd1, 1'b0, ACC_SHIFT, INIT_ZERO,  1'b0};
@@ -214,6 +215,7 @@ module alp_solver
     case (op.v_select)
       V_W:     v_value = V_BITS'(sum_w);
       V_WA:    v_value = V_BITS'(sum_wa);
+      V_WA_SCALED: v_value = V_BITS'(sum_wa) <<< 14;
       V_WAA:   v_value = V_BITS'(sum_waa);
       V_NX:    v_value = V_BITS'(nx);
       default: v_value = V_BITS'(na);
@@ -260,10 +262,12 @@ module alp_solver
   logic signed [ACCUM_BITS-1:0] accum;
   logic [LOW_BITS-1:0]          low;
   logic signed [ACCUM_BITS-1:0] chain;
+  logic signed [ACCUM_BITS-1:0] whole;
   logic signed [ACCUM_BITS-1:0] base;
   logic [ACCUM_BITS-1:0]        addend;
 
   assign chain = {accum[55:0], low[LOW_BITS-1:LOW_BITS-20]};
+  assign whole = {accum[41:0], low[LOW_BITS-1:LOW_BITS-34]};
 
   always_comb begin
     case (op_multiplied.mode)
@@ -271,6 +275,7 @@ module alp_solver
         case (op_multiplied.init)
           INIT_ROUND: base = ACCUM_BITS'(16383);
           INIT_CHAIN: base = chain;
+          INIT_FULL:  base = whole;
           default:    base = '0;
         endcase
       end
@@ -294,7 +299,7 @@ module alp_solver
   logic signed [63:0] det_value;
   logic signed [63:0] det;
 
-  assign det_value = {accum[46:0], low[LOW_BITS-1:LOW_BITS-17]};
+  assign det_value = {accum[60:0], low[LOW_BITS-1:LOW_BITS-3]};
 
   always_ff @(posedge clk) begin
     if (active && cycle == DET_CYCLE) begin
@@ -305,7 +310,7 @@ module alp_solver
       na <= {accum[59:0], low[LOW_BITS-1:LOW_BITS-17]};
     end
     if (active && cycle == NX_CYCLE) begin
-      nx <= {accum[56:0], low[LOW_BITS-1:LOW_BITS-20]};
+      nx <= {accum[70:0], low[LOW_BITS-1:LOW_BITS-6]};
     end
   end
 
