@@ -96,6 +96,8 @@ module alp_unwrap
   assign out_of_tol = round_up_held ? !fraction_plus_tol[PHASE_BITS] : fraction_held > tol;
 
   // Flag residuals after the first live channel, which has no estimate to agree with
+  logic seen_live;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       residual <= 1'b0;
@@ -209,8 +211,6 @@ module alp_unwrap
   end
 
   // Note the first live channel, and whether any order-1 channel is live
-  logic seen_live;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seen_live <= 1'b0;
