@@ -70,6 +70,10 @@ unset_path_exceptions -from $reset_pins
 set_input_delay 0.0 -clock core_clk $reset_pins
 set_input_delay 0.0 -clock core_clk [get_ports test_mode]
 
+# Keep the constraints' exception on the response valids, which the reset pin
+# gates without a clock
+set_false_path -from [get_ports rst_axi_n] -to [get_ports {axi_bvalid axi_rvalid}]
+
 # Keep the stages and hints for the equivalence proof
 if {$layout eq "flat"} {
   synthesize -stages $out_dir/stages
