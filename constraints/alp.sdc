@@ -143,6 +143,15 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to
 set_false_path -hold -from [get_clocks adc_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks adc_clk]
 
+# Shift enable into the sample registers
+# In the flow's view scan_en is free, so its paths to the adc_clk registers
+# would meet the one-period crossing bound above. Those paths exist only while
+# shifting, where every clock runs at 50 ns and sign-off's shift mode times
+# them, so the flow keeps only their hold check.
+if {$mode eq "flow"} {
+  set_false_path -setup -from [get_ports scan_en] -to [get_clocks adc_clk]
+}
+
 # Unwrap rounding reserve
 # The rounding bits of the first unwrap cycle keep 1.0 ns of setup slack for
 # the B1 metal-only change, which puts a few spare gates between the tie net

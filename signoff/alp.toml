@@ -30,7 +30,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 scheme = "reset"
 from = ["rst_core_n", "rst_adc_n", "rst_axi_n"]
 modes = ["func"]
-reason = "each reset asserts asynchronously and is released through its own synchroniser"
+reason = "rst_core_n asserts at once and is released through a synchroniser in each domain; rst_axi_n and rst_adc_n pass two-flop synchronisers on both edges, and rst_axi_n also gates the two response valids at the port"
 
 [[crossing]]
 scheme = "other"
