@@ -5,8 +5,18 @@ The plan of ``alp`` was reviewed before design work by reviewers who had
 only the requirements and the plan, each working concrete cases through it.
 Each finding below was checked against the requirements and the kit's
 figures, and the plan was fixed. The last column names the test or run of
-this project that covers the fix. Findings DR11 onwards were found while the
+this project that covers the fix. Findings DR11 and DR12 were found while the
 specification was written and were handled the same way.
+
+A second review of the plan, after the first layout, worked six further cases
+through it. Four held and are DR13 to DR16. Two did not: a singular fit is
+already invalid, because the truncated sums give ``det <= 0`` whenever every
+live channel has one coefficient, and a full bank that waits for the lanes
+was already protected, because a scan that starts on a full bank is dropped
+whole. Both now have directed tests (the ``singular`` case kinds and the
+``stall`` bench run). The plan revised for DR13 to DR16 was then reviewed
+again by a reviewer with only the requirements and that revision, and its
+findings are DR17 onwards. DR12 was superseded by DR15.
 
 .. list-table::
    :header-rows: 1
@@ -124,3 +134,122 @@ specification was written and were handled the same way.
      - The FIFO's core-side reset also drops a filling scan in the bank
        writer.
      - Bench run with ``rst_adc_n`` asserted alone in mid-scan.
+   * - DR13
+     - High
+     - Unwrapping ran in channel order from order 1 of wavelength 0. With that
+       channel dead and the position at 0.6 of a period, the first live
+       channel was order 2 (phase 0.2), which put the estimate at 0.1, half
+       a period off, and order 3 then sat exactly half a fringe away. Three
+       live order-1 channels of the other wavelengths were not used to start.
+     - The order-1 channels of all four wavelengths are unwrapped first, and
+       a scan without a live order-1 channel gives an invalid result.
+     - Generated scans with order 1 of wavelength 0 dead at 0.6 of a period,
+       and with every order-1 channel dead, compared with the reference model.
+   * - DR14
+     - Medium
+     - Half-to-even rounding needs a test of 23 fraction bits for zero, which
+       A0 did not form, so B1 would need about 24 spare gates from several
+       clusters inside the two-cycle unwrap loop.
+     - A0 forms the tie bit (a fraction of exactly one half above an even
+       integer part), registers it beside the round-up bit, and reports it as
+       result bit 62. B1 then changes one register input with two gates.
+       The tie and round-up nets keep 1.0 ns of setup slack by constraint.
+     - Generated scans with an exact tie, the result's tie bit in every
+       comparison, and sign-off setup on the constrained nets.
+   * - DR15
+     - High
+     - ``rst_axi_n`` and ``rst_adc_n`` cleared flops that feed a running
+       domain (the access strobe and address, the FIFO's Gray pointers, the
+       beat register) between its clock edges, so the neighbour could take a
+       torn register write or a false beat. Timing analysis and zero-delay
+       simulation both miss it.
+     - Both resets pass a two-flop synchroniser on assertion as well as
+       release, so the flops behind them clear at an edge of their own clock.
+       The FIFO pointers are cleared only with the core, the FIFO drains,
+       and the bank writer discards beats while its own synchroniser of
+       ``rst_adc_n`` is low.
+     - Bench monitors on every crossing signal in every run, and the
+       ``reset_crossing`` run with resets at random sub-cycle offsets.
+   * - DR16
+     - High
+     - A sample stream that stopped in mid-scan kept the scan filling, so
+       ``busy`` stayed high and every recipe access answered SLVERR until
+       another ``adc_sos`` or a reset.
+     - Clearing ``enable`` drops a filling scan and sets ``abort``. Full
+       banks still drain, and the rest of the scan's beats are ignored.
+     - The ``abort`` bench run.
+   * - DR17
+     - Medium
+     - In an order-major unwrap every step changes wavelength, so an
+       asymmetry difference is multiplied by the order. With coefficients of
+       -0.5 and +0.5 and an asymmetry of 0.15 period, order 4 of wavelength 0
+       was one fringe off, and the valid result was 0.031 period wrong.
+     - Orders 2 to 4 of each wavelength start from that wavelength's own
+       order-1 estimate.
+     - Generated scans with large asymmetry offsets between wavelengths.
+   * - DR18
+     - Medium
+     - The first live channel was tested against the starting estimate of 0,
+       so every consistent scan more than ``tol`` from zero set the residual
+       flag.
+     - The residual test skips the scan's first live channel.
+     - Every generated case, compared with the reference model.
+   * - DR19
+     - Medium
+     - Truncating ``waa`` per channel made the determinant of a nearly
+       singular fit up to ``S0`` per live channel too small. Coefficients 32
+       LSB apart gave a valid, unsaturated result 0.016 period wrong.
+     - ``S2`` is summed without loss, so the determinant is exact up to its
+       final shift and is 0 for every singular fit.
+     - A generated near-singular case, compared bit for bit with the model.
+   * - DR20
+     - Medium
+     - The plan did not say whether the beats of an ignored, dropped or
+       aborted scan set ``extra_beats``.
+     - Only beats after a completed scan set it, up to the next
+       ``adc_sos``. The interface document lists each case.
+     - The ``abort`` and ``malformed`` bench runs.
+   * - DR21
+     - Medium
+     - With ``rst_axi_n`` taken at an ``axi_clk`` edge, ``BVALID`` and
+       ``RVALID`` stayed high for up to three cycles into reset, which the
+       AXI protocol forbids.
+     - Both outputs are also gated by the reset pin, with a written timing
+       exception.
+     - Port checks in the ``reset_crossing`` run.
+   * - DR22
+     - Medium
+     - The drain bound for ``rst_adc_n`` assumed four core cycles from the
+       last FIFO write to the bank writer, where a late synchroniser flop
+       gives seven, so a 160 ns reset could let an old beat through.
+     - The bound counts seven cycles (167 ns), and the minimum length is
+       200 ns.
+     - ``reset_crossing`` and ``reset_min`` runs at the minimum length.
+   * - DR23
+     - Low
+     - The tie flag as first written also marked ties above an odd integer
+       part, where both roundings agree, and the capture interval was given
+       as ``[-0.5, 0.5)`` where it is ``(-0.5, 0.5]``.
+     - The tie bit requires an even integer part, and the interval is
+       corrected.
+     - Generated tie cases.
+   * - DR24
+     - Low
+     - The crossing rule (changes only at a source clock edge, reset
+       included) is broken by ``rst_core_n`` by design, and the reset pins'
+       own synchronisers were missing from the table.
+     - ``rst_core_n`` is exempt, as it resets both ends together, and the
+       synchroniser inputs are listed.
+     - The crossing monitors of the bench.
+   * - DR25
+     - Low
+     - The size table's lane range and 8-lane estimate did not add up with
+       its totals.
+     - Restated from the synthesis of this revision.
+     - The cell counts of ``make synth``.
+   * - DR26
+     - Low
+     - Six lanes miss the locked throughput goal of 1,180 cycles.
+     - None in the design: the requirements ask for the lane count nearest
+       112,000 cells. The miss stands in the pending list with its figure.
+     - ``FIGURE scan_cycles`` of the workload run.

@@ -284,8 +284,9 @@ mark type ``t`` is at address ``64t + i``.
 To write a word, you write ``RECIPE_ADDR``, ``RECIPE_WDATA_LO`` and
 ``RECIPE_WDATA_HI``, then write 1 to ``RECIPE_CMD``. To read one, you write
 ``RECIPE_ADDR`` and then 2 to ``RECIPE_CMD``. The word is in
-``RECIPE_RDATA_LO`` and ``RECIPE_RDATA_HI`` two ``core_clk`` cycles later,
-before any following AXI access can complete. A ``RECIPE_CMD`` write with both
+``RECIPE_RDATA_LO`` and ``RECIPE_RDATA_HI`` three ``core_clk`` cycles later,
+before any following AXI access can act, because the slave leaves six
+``core_clk`` cycles between two accesses to the registers. A ``RECIPE_CMD`` write with both
 bits set writes. A ``RECIPE_CMD`` write answers SLVERR and does nothing unless
 ``CTRL.enable`` is 0 and ``STATUS.busy`` is 0. The host therefore never meets
 the demodulation controller on the recipe SRAM. To change the recipe you

@@ -122,7 +122,7 @@ module alp_axi_slave (
       end
 
       // Issue one access and wait one cycle for its result.
-      // The idle cycle after the wait keeps accesses at least three core
+      // The idle cycle after the wait keeps accesses at least six core
       // cycles apart, so a recipe read lands before the next access.
       acc_req <= issue_write | issue_read;
       acc_wait <= acc_req;

@@ -31,29 +31,40 @@ module alp_recipe (
   );
 
   // Read tracking
+  logic host_copy;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       demod_read <= 1'b0;
       host_read <= 1'b0;
+      host_copy <= 1'b0;
     end else begin
       demod_read <= demod_en;
       host_read <= host_access & ~host_we;
+      host_copy <= host_read;
     end
   end
 
-  // Output registers
-  // The host copy is reset because the host reads it as RECIPE_RDATA.
+  // Read register beside the SRAM pins, shared by both ports
+  // The host reads only while the block is idle, so the demodulation controller
+  // never sees a host word here. A single register set keeps the SRAM's local
+  // clock tree as small as those of the other SRAMs.
+  logic [63:0] pin_data;
+
   always_ff @(posedge clk) begin
-    if (demod_read) begin
-      demod_rdata <= sram_rdata;
+    if (demod_read || host_read) begin
+      pin_data <= sram_rdata;
     end
   end
 
+  assign demod_rdata = pin_data;
+
+  // Host copy, reset because the host reads it as RECIPE_RDATA
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       host_rdata <= '0;
-    end else if (host_read) begin
-      host_rdata <= sram_rdata;
+    end else if (host_copy) begin
+      host_rdata <= pin_data;
     end
   end
 
