@@ -51,7 +51,7 @@ set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4
 # Keep the SRAM read registers on plain clocks
 # Their clock must hang on the same buffer as the SRAM clock pin, which a gate
 # in between would delay, and the read leaves at most 0.45 ns at the slow corner.
-set_clock_gating -except {u_banks.pin_data* u_banks.pin_pos* u_recipe.demod_rdata* u_recipe.host_rdata* u_queue.res_data*}
+set_clock_gating -except {u_banks.pin_data* u_banks.pin_pos* u_recipe.pin_data* u_queue.res_data*}
 
 # Aim 0.2 ns short of the period, which the scan multiplexers take later
 set_layout_estimate -figures {aim 0.975}
