@@ -58,6 +58,11 @@ set pad_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
 set pad_least 0.05
 set balance_rounds 8
 
+# Setup margin of timing repair
+# Sign-off's extracted parasitics read up to 0.07 ns worse than the flow's own
+# view on the lane multipliers, so repair aims above zero.
+set setup_margin 0.1
+
 # Hold margin of timing repair
 # The SRAM inputs need it: their hold times at the fast corner leave little
 # to the estimates of placement and global routing.

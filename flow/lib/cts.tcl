@@ -799,7 +799,7 @@ set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 say [format "cts: before repair setup %.3f ns, hold %.3f ns" $setup_before $hold_before]
 set_max_fanout $fanout_limit [current_design]
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 
 # Buffer the nets that the timing repair left over the fanout limit
 repair_design
