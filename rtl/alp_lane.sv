@@ -92,41 +92,49 @@ module alp_lane
     end
   end
 
-  // Window multiply and phase partial products
-  logic signed [32:0]  window_product;
+  // Window and phase partial products
+  // The window product is split by window byte and summed in the next stage,
+  // where the sample only waits for the table lookup.
+  logic signed [24:0]  window_low;
+  logic signed [24:0]  window_high;
   logic [15:0]         phase_low_low;
   logic [15:0]         phase_low_high;
   logic [15:0]         phase_high_low;
-  logic signed [15:0]  weighted2;
+  logic signed [24:0]  window_low2;
+  logic signed [24:0]  window_high2;
   logic [15:0]         phase_sum2;
   logic [15:0]         phase_cross2;
   logic [15:0]         phase_cross_high2;
 
-  assign window_product = sample1 * $signed({1'b0, window1});
+  assign window_low = sample1 * $signed({1'b0, window1[7:0]});
+  assign window_high = sample1 * $signed({1'b0, window1[15:8]});
   assign phase_low_low = 16'((32'(freq1[15:0]) * 32'(pos1[15:0])) >> 16);
   assign phase_low_high = freq1[15:0] * pos1[31:16];
   assign phase_high_low = freq1[31:16] * pos1[15:0];
 
   always_ff @(posedge clk) begin
     if (stage_valid[1]) begin
-      weighted2 <= 16'(window_product >>> 16);
+      window_low2 <= window_low;
+      window_high2 <= window_high;
       phase_sum2 <= phase_low_low;
       phase_cross2 <= phase_low_high;
       phase_cross_high2 <= phase_high_low;
     end
   end
 
-  // Table index from theta[31:22]
+  // Table index from theta[31:22], and the windowed sample
   logic [15:0]        theta_high;
+  logic signed [32:0] window_product;
   logic [9:0]         index3;
   logic signed [15:0] weighted3;
 
   assign theta_high = phase_sum2 + phase_cross2 + phase_cross_high2;
+  assign window_product = (33'(window_high2) <<< 8) + 33'(window_low2);
 
   always_ff @(posedge clk) begin
     if (stage_valid[2]) begin
       index3 <= 10'(theta_high >> 6);
-      weighted3 <= weighted2;
+      weighted3 <= 16'(window_product >>> 16);
     end
   end
 
