@@ -63,6 +63,12 @@ set balance_rounds 8
 # view on the lane multipliers, so repair aims above zero.
 set setup_margin 0.1
 
+# Margins of the repair on the routed layout
+# Sign-off's extraction read up to 0.07 ns less setup and 0.011 ns less hold
+# than the flow's own on the same layout.
+set eco_setup_margin 0.15
+set eco_hold_margin 0.05
+
 # Hold margin of timing repair
 # The SRAM inputs need it: their hold times at the fast corner leave little
 # to the estimates of placement and global routing.

@@ -19,8 +19,8 @@ foreach lib $fast_libs {
   read_liberty -corner fast $lib
 }
 
-# Read the routed stage
-read_db $build_dir/route/$design.odb
+# Read the repaired routed stage
+read_db $build_dir/eco/$design.odb
 set ::clock_tree_built 1
 read_constraints $flow_mode
 set_propagated_clock [all_clocks]
