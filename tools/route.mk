@@ -3,7 +3,8 @@
 ROUTE_SETTINGS := $(PNR_SETTINGS) flow/alp/clock.tcl
 PNR_CTS_INPUTS := $(ROUTE_SETTINGS) flow/lib/cts.tcl $(PNR_SDC) $(PNR_DIR)/place/alp.odb
 PNR_ROUTE_INPUTS := $(ROUTE_SETTINGS) flow/lib/route.tcl $(PNR_SDC) $(PNR_DIR)/cts/alp.odb
-PNR_FINISH_INPUTS := $(ROUTE_SETTINGS) flow/lib/finish.tcl $(PNR_SDC) $(PNR_DIR)/route/alp.odb
+PNR_ECO_INPUTS := $(ROUTE_SETTINGS) flow/lib/eco.tcl $(PNR_SDC) $(PNR_DIR)/route/alp.odb
+PNR_FINISH_INPUTS := $(ROUTE_SETTINGS) flow/lib/finish.tcl $(PNR_SDC) $(PNR_DIR)/eco/alp.odb
 CLOCK_CORNERS := slow typ fast
 CLOCK_STAGE ?= route
 
@@ -15,10 +16,11 @@ CTS_ARGS ?= -max_skew 0.06
 ROUTE_ARGS ?= -droute_time_limit 10800
 export CTS_ARGS ROUTE_ARGS
 
-.PHONY: cts route finish clock-report spare-report ir-report power-sources
+.PHONY: cts route eco finish clock-report spare-report ir-report power-sources
 
 $(eval $(call pnr_stamp,cts,CTS))
 $(eval $(call pnr_stamp,route,ROUTE))
+$(eval $(call pnr_stamp,eco,ECO))
 $(eval $(call pnr_stamp,final,FINISH))
 
 $(PNR_DIR)/cts/alp.odb: $(PNR_DIR)/cts/inputs.sha256
@@ -32,11 +34,15 @@ $(PNR_DIR)/route/alp.odb: $(PNR_DIR)/route/inputs.sha256
 	@grep -E '^Total|GRT-9010|GRT-9011' $(PNR_DIR)/route/congestion_table.rpt
 	@grep -E 'Number of violations|Total wire length =' $(PNR_DIR)/route/route.log | tail -n 2
 
+$(PNR_DIR)/eco/alp.odb: $(PNR_DIR)/eco/inputs.sha256
+	$(call pnr_run,eco,flow/lib/eco.tcl)
+
 $(PNR_DIR)/final/alp.odb: $(PNR_DIR)/final/inputs.sha256
 	$(call pnr_run,final,flow/lib/finish.tcl)
 
 cts: $(PNR_DIR)/cts/alp.odb
 route: $(PNR_DIR)/route/alp.odb
+eco: $(PNR_DIR)/eco/alp.odb
 finish: $(PNR_DIR)/final/alp.odb
 
 # Clock insertion and skew, one corner a session (CLOCK_STAGE=cts after the tree)
