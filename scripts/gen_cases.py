@@ -14,6 +14,13 @@ MAGIC = 0xA1BCA5E0
 ATAN = [2097152, 1238021, 654136, 332050, 166669, 83416, 41718, 20860,
         10430, 5215, 2608, 1304, 652, 326, 163, 81, 41, 20, 10, 5]
 RECIP = {1: 16777216, 2: 8388608, 3: 5592405, 4: 4194304}
+TIE_BIT = 62
+
+# Unwrap order: order 1 of every wavelength, then order 2, up to order 4. Plain channel
+# order serves only to check that a case tells the two apart.
+UNWRAP_ORDER = [4 * (k % 4) + k // 4 for k in range(16)]
+CHANNEL_ORDER = list(range(16))
+ORDER1_CHANNELS = (0, 4, 8, 12)
 
 KIND_ORDINARY = 1
 KIND_WRAP = 2
@@ -23,6 +30,9 @@ KIND_RESIDUAL = 5
 KIND_SINGULAR = 6
 KIND_HALF_FRINGE = 7
 KIND_SATURATED = 8
+KIND_WEAK_ORDER1 = 9
+KIND_NO_ORDER1 = 10
+KIND_ONE_COEF = 11
 
 # Physics tolerance for ordinary cases, in periods and asymmetry units. The table
 # index truncates theta, which biases every phase by about 1/2048 turn.
@@ -91,33 +101,37 @@ def channel_weight(amp, word):
     return we if we >= floor else 0
 
 
-def unwrap(phases, weights, tol, half_even=False, trace=None):
+def unwrap(phases, weights, tol, half_even=False, trace=None, order=UNWRAP_ORDER):
     estimate = 0
     residual = False
+    tie = False
     positions = [0] * CHANNELS
-    for c in range(CHANNELS):
+    for c in order:
         if weights[c] == 0:
             continue
         m = c % 4 + 1
         phi = phases[c]
         t = (m * estimate - phi) & 0xFFFFFFFF
         whole = wrap(t, 32) >> 24
+        half = (t >> 23) & 1 == 1 and t & 0x7FFFFF == 0
         up = (t >> 23) & 1
-        if half_even:
-            up = up and ((t & 0x7FFFFF) != 0 or (whole & 1) == 1)
+        if half_even and half and whole & 1 == 0:
+            up = 0
         n = whole + up
         big_phi = wrap(phi + n * (1 << 24), 32)
         r = wrap(big_phi - m * estimate, 32)
         if abs(r) > tol:
             residual = True
+        if half:
+            tie = True
         positions[c] = wrap((big_phi * RECIP[m]) >> 24, 32)
         if trace is not None:
             trace.append((c, t, whole, up))
         estimate = positions[c]
-    return positions, residual
+    return positions, residual, tie
 
 
-def solve(weights, coefs, positions):
+def solve(weights, coefs, positions, details=None):
     s0 = s1 = s2 = t0 = t1 = 0
     for c in range(CHANNELS):
         w = weights[c]
@@ -134,7 +148,10 @@ def solve(weights, coefs, positions):
     det = s0 * s2 - ((s1 * s1) >> 14)
     nx = (s2 * t0 - s1 * t1) >> 14
     na = s0 * t1 - ((s1 * t0) >> 14)
-    if s0 == 0 or det <= 0:
+    if details is not None:
+        details["det"] = det
+    order1_live = any(weights[c] != 0 for c in ORDER1_CHANNELS)
+    if s0 == 0 or det <= 0 or not order1_live:
         return 0, 0, False, False
     p = det.bit_length() - 1
     d32 = ((det << (63 - p)) >> 32) & 0xFFFFFFFF
@@ -151,7 +168,8 @@ def solve(weights, coefs, positions):
     return pos, asym, True, saturated
 
 
-def scan_result(beats, positions, recipe, mark, half_even=False, trace=None):
+def scan_result(beats, positions, recipe, mark, half_even=False, trace=None, order=UNWRAP_ORDER,
+                details=None):
     phases = []
     weights = []
     for c in range(CHANNELS):
@@ -162,8 +180,10 @@ def scan_result(beats, positions, recipe, mark, half_even=False, trace=None):
         weights.append(channel_weight(amp, recipe[c]))
     coefs = [wrap(recipe[16 + wl], 16) for wl in range(4)]
     tol = recipe[20] & 0xFFFFFF
-    xs, residual = unwrap(phases, weights, tol, half_even, trace)
-    pos, asym, valid, saturated = solve(weights, coefs, xs)
+    xs, residual, tie = unwrap(phases, weights, tol, half_even, trace, order)
+    pos, asym, valid, saturated = solve(weights, coefs, xs, details)
+    if details is not None:
+        details["weights"] = weights
     live = sum(1 for w in weights if w != 0)
     word = pos & 0xFFFFFFFF
     word |= (asym & 0xFFFFF) << 32
@@ -172,6 +192,7 @@ def scan_result(beats, positions, recipe, mark, half_even=False, trace=None):
     word |= int(residual) << 55
     word |= live << 56
     word |= int(saturated) << 61
+    word |= int(tie) << TIE_BIT
     return word
 
 
@@ -255,6 +276,17 @@ def synthesize(rng, recipe, positions, amps, phases, noise, extra_phase=None):
     return beats
 
 
+def asymmetry_range(coefs):
+    """Largest |A| within the capture range of the unwrap.
+
+    Each channel is unwrapped against the position of the wavelength before it in unwrap order,
+    and an order-4 channel sees the coefficient step between them times A four times over. Keep
+    that within a quarter of its fringe.
+    """
+    step = max(abs(coefs[wl] - coefs[wl - 1]) for wl in range(4))
+    return 1 / (16 * step)
+
+
 def physical_phases(x, asym, coefs):
     return [(c % 4 + 1) * (x + coefs[c // 4] * asym) for c in range(CHANNELS)]
 
@@ -286,10 +318,11 @@ def make_header(index, kind, recipe_set, mark, result, x_true, a_true):
     return header
 
 
-# Saturating recipe, set 2. Wavelengths 1 and 3 differ from 0 and 2 by 1/256 in their
+# Saturating recipe, set 2. Wavelengths 1 and 3 differ from 0 and 2 by 1/1024 in their
 # coefficient, so a small phase offset between the pairs gives an asymmetry far out of its
-# field, and the position that goes with it leaves its field too.
-SATURATING_COEFS = [1.75, 1.75 + 1 / 256, 1.75, 1.75 + 1 / 256]
+# field, and the position that goes with it leaves its field too. The offset stays within a
+# quarter of an order-4 fringe, so every channel unwraps against its neighbour.
+SATURATING_COEFS = [1.75, 1.75 + 1 / 1024, 1.75, 1.75 + 1 / 1024]
 
 
 def saturating_recipe():
@@ -298,6 +331,19 @@ def saturating_recipe():
     return dict(step=step, cycles=cycles, coefs=SATURATING_COEFS,
                 recipe=make_recipe(step, cycles, [0x8000] * CHANNELS, [100] * CHANNELS,
                                    SATURATING_COEFS, 1677722, "hann"))
+
+
+# Shared-coefficient recipe, set 2. Wavelengths 0 and 2 both take 5461 / 2^14, about 1/3,
+# whose square truncates in every waa term.
+SHARED_COEFS = [5461 / 16384, -0.5, 5461 / 16384, 0.75]
+
+
+def shared_recipe():
+    step = 1021
+    cycles = [(c % 4 + 1) * (6 + c // 4) for c in range(CHANNELS)]
+    return dict(step=step, cycles=cycles, coefs=SHARED_COEFS,
+                recipe=make_recipe(step, cycles, [0x8000] * CHANNELS, [100] * CHANNELS,
+                                   SHARED_COEFS, 1677722, "hann"))
 
 
 # Special recipes, set 1
@@ -325,8 +371,11 @@ def special_recipe(mark):
                 recipe=make_recipe(step, cycles, weights, floors, coefs, 1677722, window))
 
 
-def find_half_fringe(entry, positions):
-    """Pick phases of channels 0 and 2 so that channel 2's t has a fraction of exactly one half."""
+def find_half_fringe(entry, positions, phases):
+    """Pick phases of channels 8 and 2 so that channel 2's t has a fraction of exactly one half.
+
+    Channels 0, 4 and 8 are unwrapped first, and channel 2 meets the estimate of channel 8.
+    """
     recipe = entry["recipe"]
 
     def channel_phase(channel, turns):
@@ -343,9 +392,13 @@ def find_half_fringe(entry, positions):
 
     # Bisect on channel 2's phase, which rises with the output in steps of a few units
     for attempt in range(60):
-        first = 0.2 + attempt * 1.7e-6
-        phi0 = channel_phase(0, first)
-        estimate = wrap(phi0 << 8, 32) >> 8
+        eighth = phases[8] + attempt * 1.7e-6
+        chain = [0] * CHANNELS
+        live = [0] * CHANNELS
+        for channel, turns in ((0, phases[0]), (4, phases[4]), (8, eighth)):
+            chain[channel] = channel_phase(channel, turns)
+            live[channel] = 1
+        estimate = unwrap(chain, live, 0xFFFFFF)[0][8]
         target = (3 * estimate - (1 << 23)) & 0xFFFFFF
         centre = target / (1 << 24)
         centre -= offset(channel_phase(2, centre), target) / (1 << 24)
@@ -357,7 +410,7 @@ def find_half_fringe(entry, positions):
             middle = 0.5 * (low + high)
             diff = offset(channel_phase(2, middle), target)
             if diff == 0:
-                return first, middle
+                return eighth, middle
             if diff < 0:
                 low = middle
             else:
@@ -393,7 +446,7 @@ def build(out_dir, seed):
         mark = n % 4
         entry = standard[mark]
         x_true = rng.uniform(-0.35, 0.35)
-        a_true = rng.uniform(-0.08, 0.08)
+        a_true = rng.uniform(-0.08, 0.08) * min(1.0, asymmetry_range(entry["coefs"]) / 0.08)
         add("ordinary_%d" % n, KIND_ORDINARY, 0, mark, entry, ordinary_amps(rng),
             physical_phases(x_true, a_true, entry["coefs"]), rng.uniform(10, 150), x_true, a_true)
 
@@ -463,56 +516,112 @@ def build(out_dir, seed):
     entry = specials[2]
     start = rng.randrange(0, 1 << 32)
     positions = scan_positions(start, entry["step"])
-    first, third = find_half_fringe(entry, positions)
     amps = [0.0] * CHANNELS
     amps[0] = amps[2] = amps[4] = amps[8] = 9000.0
     phases = [0.0] * CHANNELS
-    phases[0] = first
-    phases[2] = third
+    phases[0] = 0.2
     phases[4] = 0.3
     phases[8] = 0.35
+    phases[8], phases[2] = find_half_fringe(entry, positions, phases)
     trace = []
     beats = synthesize(rng, entry["recipe"], positions, amps, phases, 0)
     scan_result(beats, positions, entry["recipe"], 2, trace=trace)
-    c, t, whole, up = trace[1]
+    c, t, whole, up = trace[3]
     if c != 2 or t & 0xFFFFFF != 0x800000 or whole & 1:
         fail("half_fringe construction")
-    add("half_fringe", KIND_HALF_FRINGE, 1, 2, entry, amps, phases, 0, 0.0, 0.0, start=start)
+    add("half_fringe", KIND_HALF_FRINGE, 1, 2, entry, amps, phases, 0, 0.0, 0.0, start=start,
+        expect=lambda r: (r >> TIE_BIT) & 1 == 1 or fail("half_fringe tie"))
     half_even = scan_result(beats, positions, entry["recipe"], 2, half_even=True)
+    if half_even == cases[-1][5]:
+        fail("half_fringe rounds alike in A0 and B1")
     print("half_fringe: channel 2 t = %08x, half up %016x, half even %016x"
           % (t, cases[-1][5], half_even), flush=True)
 
     entry = specials[3]
-    x_true, a_true = 0.05, 0.07
+    x_true, a_true = 0.05, 0.03
     add("full_weight", KIND_FULL_SCALE, 1, 3, entry, [32767.0] * CHANNELS,
         physical_phases(x_true, a_true, entry["coefs"]), 0, x_true, a_true)
 
     # Position and asymmetry clipped at both ends of their fields
     entry = saturating_recipe()
-    for name, offset, sign in (("saturate_low", 0.3125, 1), ("saturate_high", -0.3125, 0)):
+    for name, offset, sign in (("saturate_low", 0.1, 1), ("saturate_high", -0.1, 0)):
         phases = [(c % 4 + 1) * (offset if (c // 4) % 2 else 0.0) for c in range(CHANNELS)]
+        clipped = (0x80000000 if sign else 0x7FFFFFFF) | ((0x7FFFF if sign else 0x80000) << 32)
         add(name, KIND_SATURATED, 2, 0, entry, ordinary_amps(rng), phases, 40, 0.0, 0.0,
-            expect=lambda r, sign=sign: ((r >> 61) & 1 == 1 and (r >> 31) & 1 == sign
-                                         and (r >> 51) & 1 != sign) or fail("saturated"))
+            expect=lambda r, clipped=clipped: ((r >> 61) & 1 == 1 and r & 0xFFFFFFFFFFFFF == clipped)
+            or fail("saturated"))
+
+    # A dead order-1 channel of wavelength 0 at 0.6 of a period. Unwrapped from an order-2
+    # channel the position would land half a period off.
+    entry = standard[0]
+    x_true, a_true = 0.6, 0.03
+    amps = ordinary_amps(rng)
+    amps[0] = 40.0
+    add("weak_order1", KIND_WEAK_ORDER1, 0, 0, entry, amps,
+        physical_phases(x_true, a_true, entry["coefs"]), 20, x_true, a_true,
+        expect=lambda r: (r >> 54) & 1 == 1 and (r >> 56) & 31 == 15 or fail("weak_order1"))
+    check_old_order(cases[-1], lambda r: period_error(r, x_true) > 10 * TOL_X, "finds the true position")
+
+    # No live order-1 channel
+    entry = standard[1]
+    amps = ordinary_amps(rng)
+    for c in ORDER1_CHANNELS:
+        amps[c] = 0.0
+    add("no_order1", KIND_NO_ORDER1, 0, 1, entry, amps,
+        physical_phases(0.1, 0.02, entry["coefs"]), 30, 0.1, 0.02,
+        expect=lambda r: (r >> 54) & 1 == 0 and (r >> 56) & 31 == 12 or fail("no_order1"))
+    details = {}
+    scan_result(*cases[-1][8:10], entry["recipe"], 1, details=details)
+    if details["det"] <= 0:
+        fail("no_order1 is invalid by its determinant alone")
+
+    # One shared coefficient: one live wavelength, then two
+    entry = shared_recipe()
+    for name, wavelengths in (("shared_one", (0,)), ("shared_two", (0, 2))):
+        amps = [0.0] * CHANNELS
+        for wl in wavelengths:
+            for c in range(4 * wl, 4 * wl + 4):
+                amps[c] = 9000.0
+        add(name, KIND_ONE_COEF, 2, 1, entry, amps, physical_phases(0.25, 0.0, entry["coefs"]), 20,
+            0.25, 0.0, expect=lambda r, count=4 * len(wavelengths): (
+                (r >> 54) & 1 == 0 and (r >> 56) & 31 == count) or fail("shared coefficient"))
+        details = {}
+        scan_result(*cases[-1][8:10], entry["recipe"], 1, details=details)
+        if details["det"] > 0 or details["weights"][0] == 0:
+            fail("%s: det %d with channel 0 weight %d" % (name, details["det"], details["weights"][0]))
+        print("%s: det %d" % (name, details["det"]), flush=True)
 
     return cases
+
+
+def check_old_order(case, differs, what):
+    """Make sure that a case tells the unwrap order apart."""
+    index, name, _, _, mark, result, _, _, beats, positions, entry = case
+    old = scan_result(beats, positions, entry["recipe"], mark, order=CHANNEL_ORDER)
+    print("%s: in channel order %016x" % (name, old), flush=True)
+    if not differs(old):
+        fail("%s in channel order %s too" % (name, what))
 
 
 def fail(what):
     raise SystemExit("gen_cases: check failed: " + what)
 
 
+def period_error(result, x_true):
+    """Distance from the true position modulo one period, the capture range of a scan."""
+    return abs((wrap(result, 32) / (1 << 24) - x_true + 0.5) % 1.0 - 0.5)
+
+
 def check_physics(cases):
     worst_x = worst_a = 0.0
     for index, name, kind, recipe_set, mark, result, x_true, a_true, *_ in cases:
-        if kind not in (KIND_ORDINARY, KIND_DEAD, KIND_FULL_SCALE, KIND_WRAP):
+        if kind not in (KIND_ORDINARY, KIND_DEAD, KIND_FULL_SCALE, KIND_WRAP, KIND_WEAK_ORDER1):
             continue
         if not (result >> 54) & 1:
             continue
         x = wrap(result, 32) / (1 << 24)
         a = wrap(result >> 32, 20) / (1 << 16)
-        # Compare positions modulo one period, the capture range of a scan
-        err_x = abs((x - x_true + 0.5) % 1.0 - 0.5)
+        err_x = period_error(result, x_true)
         err_a = abs(a - a_true)
         print("physics %02d %-18s X %+.6f (true %+.6f) A %+.6f (true %+.6f)"
               % (index, name, x, x_true, a, a_true), flush=True)

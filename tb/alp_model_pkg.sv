@@ -4,6 +4,7 @@ package alp_model_pkg;
 
   localparam int MODEL_BEATS = 512;
   localparam int MODEL_CHANNELS = 16;
+  localparam int MODEL_TIE_BIT = 62;
 
   typedef logic [255:0] scan_data_t [MODEL_BEATS];
   typedef logic [31:0] scan_pos_t [MODEL_BEATS];
@@ -142,32 +143,44 @@ package alp_model_pkg;
     return (we >= word[63:48]) ? we : 16'd0;
   endfunction
 
+  // Channel at each unwrap position, order 1 of every wavelength first
+  function automatic int unwrap_channel(int position);
+    return 4 * (position % 4) + position / 4;
+  endfunction
+
   // Fringe unwrap over the live channels, A0 rounds half up
   function automatic void unwrap(input phase_array_t phases, input weight_array_t weights,
                                  input logic [23:0] tol, input bit half_even,
-                                 output position_array_t positions, output bit residual);
+                                 output position_array_t positions, output bit residual,
+                                 output bit tie);
     logic signed [31:0] estimate;
     logic [31:0] t;
     logic signed [7:0] whole;
     logic up;
+    logic half;
     logic [31:0] n;
     logic [31:0] big_phi;
     logic signed [31:0] r;
     logic signed [63:0] product;
     longint magnitude;
     int order;
+    int c;
     estimate = '0;
     residual = 0;
-    for (int c = 0; c < MODEL_CHANNELS; c++) begin
-      positions[c] = '0;
+    tie = 0;
+    for (int channel = 0; channel < MODEL_CHANNELS; channel++)
+      positions[channel] = '0;
+    for (int k = 0; k < MODEL_CHANNELS; k++) begin
+      c = unwrap_channel(k);
       if (weights[c] == 16'd0)
         continue;
       order = c % 4 + 1;
       t = 32'(order) * estimate - {8'd0, phases[c]};
       whole = t[31:24];
+      half = t[23] && t[22:0] == 23'd0;
       up = t[23];
       if (half_even)
-        up = t[23] & ((t[22:0] != 23'd0) | whole[0]);
+        up = t[23] & ~(half & ~whole[0]);
       n = 32'(whole) + 32'(up);
       big_phi = {8'd0, phases[c]} + (n << 24);
       r = big_phi - 32'(order) * estimate;
@@ -176,10 +189,20 @@ package alp_model_pkg;
         magnitude = -magnitude;
       if (magnitude > longint'({40'd0, tol}))
         residual = 1;
+      if (half)
+        tie = 1;
       product = 64'($signed(big_phi)) * $signed({39'd0, recip_entry(order)});
       positions[c] = 32'(product >>> 24);
       estimate = positions[c];
     end
+  endfunction
+
+  // Look for a live order-1 channel
+  function automatic bit order1_live(input weight_array_t weights);
+    for (int wl = 0; wl < 4; wl++)
+      if (weights[4 * wl] != 16'd0)
+        return 1;
+    return 0;
   endfunction
 
   // Weighted fit of position and asymmetry
@@ -231,7 +254,7 @@ package alp_model_pkg;
     position = '0;
     asymmetry = '0;
     saturated = 0;
-    valid = (s0 != 0) && (det > 0);
+    valid = (s0 != 0) && (det > 0) && order1_live(weights);
     if (!valid)
       return;
 
@@ -286,6 +309,7 @@ package alp_model_pkg;
     bit valid;
     bit saturated;
     bit residual;
+    bit tie;
     logic [4:0] live;
     demodulate(data, pos, recipe, acc_i, acc_q);
     live = '0;
@@ -297,9 +321,9 @@ package alp_model_pkg;
     end
     for (int wl = 0; wl < 4; wl++)
       coefs[16 * wl +: 16] = recipe[16 + wl][15:0];
-    unwrap(phases, weights, recipe[20][23:0], half_even, positions, residual);
+    unwrap(phases, weights, recipe[20][23:0], half_even, positions, residual, tie);
     fit_position(weights, coefs, positions, position, asymmetry, valid, saturated);
-    return {2'b00, saturated, live, residual, valid, mark, asymmetry, position};
+    return {1'b0, tie, saturated, live, residual, valid, mark, asymmetry, position};
   endfunction
 
   function automatic string field_name(int bit_index);
@@ -317,6 +341,8 @@ package alp_model_pkg;
       return "live";
     if (bit_index == 61)
       return "saturated";
+    if (bit_index == 62)
+      return "tie";
     return "reserved";
   endfunction
 

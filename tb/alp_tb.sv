@@ -6,11 +6,18 @@ module alp_tb;
   import alp_pkg::*;
   import alp_model_pkg::*;
 
-  localparam int NUM_CASES = 24;
+  localparam int NUM_CASES = 28;
   localparam int CASE_WORDS = 577;
   localparam int STANDARD_CASES = 18;
   localparam int SATURATING_CASES = 22;
   localparam int FULL_WEIGHT_CASE = 21;
+
+  // Case kinds from the generator's header
+  localparam int KIND_ORDINARY = 1;
+  localparam int KIND_HALF_FRINGE = 7;
+  localparam int KIND_WEAK_ORDER1 = 9;
+  localparam int KIND_NO_ORDER1 = 10;
+  localparam int KIND_ONE_COEF = 11;
   localparam int RANDOM_SCANS = 96;
   localparam int FIGURE_GOAL = 1180;
 
@@ -282,19 +289,30 @@ module alp_tb;
         fail($sformatf("model gives %016h for case %0d, generator %016h (differing: %s)", case_expect[n], n,
                        header[63:0], differing_fields(case_expect[n], header[63:0])));
 
-      // Check that ordinary scans recover the generator's position
-      if (case_kind(n) == 1 && case_expect[n][RES_VALID_BIT]) begin
+      // Check that ordinary scans recover the generator's position, modulo one period
+      if ((case_kind(n) == KIND_ORDINARY || case_kind(n) == KIND_WEAK_ORDER1) &&
+          case_expect[n][RES_VALID_BIT]) begin
         x = real'($signed(case_expect[n][31:0])) / 16777216.0;
         a = real'($signed(case_expect[n][51:32])) / 65536.0;
         x_true = real'($signed(header[95:64])) / 16777216.0;
         a_true = real'($signed(header[127:96])) / 65536.0;
-        err_x = x > x_true ? x - x_true : x_true - x;
+        err_x = x - x_true;
+        err_x = err_x - $floor(err_x + 0.5);
+        err_x = err_x < 0.0 ? -err_x : err_x;
         err_a = a > a_true ? a - a_true : a_true - a;
         if (err_x > worst_x)
           worst_x = err_x;
         if (err_a > worst_a)
           worst_a = err_a;
       end
+
+      // Check the flags that each special kind is made for
+      if (case_kind(n) == KIND_WEAK_ORDER1 && !case_expect[n][RES_VALID_BIT])
+        fail($sformatf("case %0d, a dead order-1 channel of wavelength 0, is invalid", n));
+      if ((case_kind(n) == KIND_NO_ORDER1 || case_kind(n) == KIND_ONE_COEF) && case_expect[n][RES_VALID_BIT])
+        fail($sformatf("case %0d of kind %0d is valid", n, case_kind(n)));
+      if (case_kind(n) == KIND_HALF_FRINGE && !case_expect[n][MODEL_TIE_BIT])
+        fail($sformatf("case %0d has no tie flag", n));
     end
     if (worst_x > 1.0e-3 || worst_a > 1.0e-3)
       fail($sformatf("model misses the true position: dX %.2e, dA %.2e", worst_x, worst_a));
@@ -749,24 +767,35 @@ module alp_tb;
              STANDARD_CASES, figure_max, figure_count, FIGURE_GOAL);
   endtask
 
+  // Cases past the standard ones, one recipe set at a time
+  task automatic play_special_set(input int set_id);
+    int first;
+    int last;
+    first = -1;
+    for (int n = STANDARD_CASES; n < NUM_CASES; n++)
+      if (case_set(n) == set_id) begin
+        if (first < 0)
+          first = n;
+        last = n;
+      end
+    if (ctrl_enable) begin
+      set_ctrl(1'b0, ctrl_mark);
+      wait_idle();
+    end
+    load_recipe_set(set_id);
+    set_ctrl(1'b1, case_mark(first));
+    for (int n = first; n <= last; n++)
+      if (case_set(n) == set_id)
+        send_scan(n, 512, 0, n == FULL_WEIGHT_CASE ? 20 : 0);
+    drain();
+  endtask
+
+  // Equal coefficients, half fringes, clipping, dead order-1 channels
   task automatic run_special();
     start_block();
-    load_recipe_set(1);
-    set_ctrl(1'b1, case_mark(STANDARD_CASES));
-    for (int n = STANDARD_CASES; n < SATURATING_CASES; n++)
-      send_scan(n, 512, 0, n == SATURATING_CASES - 1 ? 20 : 0);
-    drain();
-    check_counts(SATURATING_CASES - STANDARD_CASES, 0, "special");
-
-    // Reload the recipe once idle and clip position and asymmetry at both ends
-    set_ctrl(1'b0, case_mark(SATURATING_CASES));
-    wait_idle();
-    load_recipe_set(2);
-    set_ctrl(1'b1, case_mark(SATURATING_CASES));
-    for (int n = SATURATING_CASES; n < NUM_CASES; n++)
-      send_scan(n);
-    drain();
-    check_counts(NUM_CASES - STANDARD_CASES, 0, "saturation");
+    for (int set_id = 1; set_id <= 3; set_id++)
+      play_special_set(set_id % 3);
+    check_counts(NUM_CASES - STANDARD_CASES, 0, "special");
   endtask
 
   task automatic run_backpressure();
