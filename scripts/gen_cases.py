@@ -16,10 +16,6 @@ ATAN = [2097152, 1238021, 654136, 332050, 166669, 83416, 41718, 20860,
 RECIP = {1: 16777216, 2: 8388608, 3: 5592405, 4: 4194304}
 TIE_BIT = 62
 
-# Unwrap order: order 1 of every wavelength, then order 2, up to order 4. Plain channel
-# order serves only to check that a case tells the two apart.
-UNWRAP_ORDER = [4 * (k % 4) + k // 4 for k in range(16)]
-CHANNEL_ORDER = list(range(16))
 ORDER1_CHANNELS = (0, 4, 8, 12)
 
 KIND_ORDINARY = 1
@@ -101,34 +97,47 @@ def channel_weight(amp, word):
     return we if we >= floor else 0
 
 
-def unwrap(phases, weights, tol, half_even=False, trace=None, order=UNWRAP_ORDER):
-    estimate = 0
-    residual = False
-    tie = False
+def unwrap_step(phi, m, estimate, tol, half_even, first, flags, trace):
+    t = (m * estimate - phi) & 0xFFFFFFFF
+    whole = wrap(t, 32) >> 24
+    tie = (t >> 23) & 1 == 1 and t & 0x7FFFFF == 0 and whole & 1 == 0
+    up = (t >> 23) & 1
+    if half_even and tie:
+        up = 0
+    n = whole + up
+    big_phi = wrap(phi + n * (1 << 24), 32)
+    r = wrap(big_phi - m * estimate, 32)
+    if not first and abs(r) > tol:
+        flags["residual"] = True
+    if tie:
+        flags["tie"] = True
+    if trace is not None:
+        trace.append((m, t, whole, up))
+    return wrap((big_phi * RECIP[m]) >> 24, 32)
+
+
+def unwrap(phases, weights, tol, half_even=False, trace=None):
+    """Order 1 of every wavelength with one running estimate, then orders 2 to 4 of each
+    wavelength from its own order-1 position, or from the end of the order-1 pass."""
+    flags = {"residual": False, "tie": False}
     positions = [0] * CHANNELS
-    for c in order:
-        if weights[c] == 0:
-            continue
-        m = c % 4 + 1
-        phi = phases[c]
-        t = (m * estimate - phi) & 0xFFFFFFFF
-        whole = wrap(t, 32) >> 24
-        half = (t >> 23) & 1 == 1 and t & 0x7FFFFF == 0
-        up = (t >> 23) & 1
-        if half_even and half and whole & 1 == 0:
-            up = 0
-        n = whole + up
-        big_phi = wrap(phi + n * (1 << 24), 32)
-        r = wrap(big_phi - m * estimate, 32)
-        if abs(r) > tol:
-            residual = True
-        if half:
-            tie = True
-        positions[c] = wrap((big_phi * RECIP[m]) >> 24, 32)
-        if trace is not None:
-            trace.append((c, t, whole, up))
-        estimate = positions[c]
-    return positions, residual, tie
+    estimate = 0
+    first = True
+    for c in ORDER1_CHANNELS:
+        if weights[c]:
+            estimate = unwrap_step(phases[c], 1, estimate, tol, half_even, first, flags, trace)
+            positions[c] = estimate
+            first = False
+    pass_estimate = estimate
+    for wl in range(4):
+        estimate = positions[4 * wl] if weights[4 * wl] else pass_estimate
+        for c in range(4 * wl + 1, 4 * wl + 4):
+            if weights[c]:
+                estimate = unwrap_step(phases[c], c % 4 + 1, estimate, tol, half_even, first, flags,
+                                       trace)
+                positions[c] = estimate
+                first = False
+    return positions, flags["residual"], flags["tie"]
 
 
 def solve(weights, coefs, positions, details=None):
@@ -142,11 +151,11 @@ def solve(weights, coefs, positions, details=None):
         wa = w * a
         s0 += w
         s1 += wa
-        s2 += (wa * a) >> 14
+        s2 += wa * a
         t0 += w * x
         t1 += (wa * x) >> 14
-    det = s0 * s2 - ((s1 * s1) >> 14)
-    nx = (s2 * t0 - s1 * t1) >> 14
+    det = (s0 * s2 - s1 * s1) >> 14
+    nx = (s2 * t0 - ((s1 * t1) << 14)) >> 28
     na = s0 * t1 - ((s1 * t0) >> 14)
     if details is not None:
         details["det"] = det
@@ -168,22 +177,26 @@ def solve(weights, coefs, positions, details=None):
     return pos, asym, True, saturated
 
 
-def scan_result(beats, positions, recipe, mark, half_even=False, trace=None, order=UNWRAP_ORDER,
-                details=None):
+def scan_result(beats, positions, recipe, mark, half_even=False, trace=None, details=None):
     phases = []
     weights = []
+    amps = []
     for c in range(CHANNELS):
         samples = [wrap(beat >> (16 * c), 16) for beat in beats]
         acc_i, acc_q = demodulate(samples, positions, recipe, c)
         phase, amp = cordic(acc_i, acc_q)
         phases.append(phase)
+        amps.append(amp)
         weights.append(channel_weight(amp, recipe[c]))
     coefs = [wrap(recipe[16 + wl], 16) for wl in range(4)]
     tol = recipe[20] & 0xFFFFFF
-    xs, residual, tie = unwrap(phases, weights, tol, half_even, trace, order)
+    xs, residual, tie = unwrap(phases, weights, tol, half_even, trace)
     pos, asym, valid, saturated = solve(weights, coefs, xs, details)
     if details is not None:
         details["weights"] = weights
+        details["phases"] = phases
+        details["amps"] = amps
+        details["positions"] = xs
     live = sum(1 for w in weights if w != 0)
     word = pos & 0xFFFFFFFF
     word |= (asym & 0xFFFFF) << 32
@@ -276,17 +289,6 @@ def synthesize(rng, recipe, positions, amps, phases, noise, extra_phase=None):
     return beats
 
 
-def asymmetry_range(coefs):
-    """Largest |A| within the capture range of the unwrap.
-
-    Each channel is unwrapped against the position of the wavelength before it in unwrap order,
-    and an order-4 channel sees the coefficient step between them times A four times over. Keep
-    that within a quarter of its fringe.
-    """
-    step = max(abs(coefs[wl] - coefs[wl - 1]) for wl in range(4))
-    return 1 / (16 * step)
-
-
 def physical_phases(x, asym, coefs):
     return [(c % 4 + 1) * (x + coefs[c // 4] * asym) for c in range(CHANNELS)]
 
@@ -318,11 +320,10 @@ def make_header(index, kind, recipe_set, mark, result, x_true, a_true):
     return header
 
 
-# Saturating recipe, set 2. Wavelengths 1 and 3 differ from 0 and 2 by 1/1024 in their
+# Saturating recipe, set 2. Wavelengths 1 and 3 differ from 0 and 2 by 1/256 in their
 # coefficient, so a small phase offset between the pairs gives an asymmetry far out of its
-# field, and the position that goes with it leaves its field too. The offset stays within a
-# quarter of an order-4 fringe, so every channel unwraps against its neighbour.
-SATURATING_COEFS = [1.75, 1.75 + 1 / 1024, 1.75, 1.75 + 1 / 1024]
+# field, and the position that goes with it leaves its field too.
+SATURATING_COEFS = [1.75, 1.75 + 1 / 256, 1.75, 1.75 + 1 / 256]
 
 
 def saturating_recipe():
@@ -344,6 +345,18 @@ def shared_recipe():
     return dict(step=step, cycles=cycles, coefs=SHARED_COEFS,
                 recipe=make_recipe(step, cycles, [0x8000] * CHANNELS, [100] * CHANNELS,
                                    SHARED_COEFS, 1677722, "hann"))
+
+
+# Near-singular recipe, set 2. Wavelengths 0 and 1 differ by 32 LSB in their coefficient,
+# and the weight of each live channel is set from its amplitude.
+NEAR_COEFS = [-13187 / 16384, -13155 / 16384, 0.5, -0.5]
+
+
+def near_recipe(weights):
+    step = 1021
+    cycles = [(c % 4 + 1) * (6 + c // 4) for c in range(CHANNELS)]
+    return dict(step=step, cycles=cycles, coefs=NEAR_COEFS,
+                recipe=make_recipe(step, cycles, weights, [100] * CHANNELS, NEAR_COEFS, 1677722, "hann"))
 
 
 # Special recipes, set 1
@@ -372,9 +385,9 @@ def special_recipe(mark):
 
 
 def find_half_fringe(entry, positions, phases):
-    """Pick phases of channels 8 and 2 so that channel 2's t has a fraction of exactly one half.
+    """Pick phases of channels 0 and 2 so that channel 2's t has a fraction of exactly one half.
 
-    Channels 0, 4 and 8 are unwrapped first, and channel 2 meets the estimate of channel 8.
+    Channel 1 is dead, so channel 2 is unwrapped against the position of channel 0.
     """
     recipe = entry["recipe"]
 
@@ -392,13 +405,13 @@ def find_half_fringe(entry, positions, phases):
 
     # Bisect on channel 2's phase, which rises with the output in steps of a few units
     for attempt in range(60):
-        eighth = phases[8] + attempt * 1.7e-6
+        first = phases[0] + attempt * 1.7e-6
         chain = [0] * CHANNELS
         live = [0] * CHANNELS
-        for channel, turns in ((0, phases[0]), (4, phases[4]), (8, eighth)):
+        for channel, turns in ((0, first), (4, phases[4]), (8, phases[8])):
             chain[channel] = channel_phase(channel, turns)
             live[channel] = 1
-        estimate = unwrap(chain, live, 0xFFFFFF)[0][8]
+        estimate = unwrap(chain, live, 0xFFFFFF)[0][0]
         target = (3 * estimate - (1 << 23)) & 0xFFFFFF
         centre = target / (1 << 24)
         centre -= offset(channel_phase(2, centre), target) / (1 << 24)
@@ -410,7 +423,7 @@ def find_half_fringe(entry, positions, phases):
             middle = 0.5 * (low + high)
             diff = offset(channel_phase(2, middle), target)
             if diff == 0:
-                return eighth, middle
+                return first, middle
             if diff < 0:
                 low = middle
             else:
@@ -446,7 +459,7 @@ def build(out_dir, seed):
         mark = n % 4
         entry = standard[mark]
         x_true = rng.uniform(-0.35, 0.35)
-        a_true = rng.uniform(-0.08, 0.08) * min(1.0, asymmetry_range(entry["coefs"]) / 0.08)
+        a_true = rng.uniform(-0.08, 0.08)
         add("ordinary_%d" % n, KIND_ORDINARY, 0, mark, entry, ordinary_amps(rng),
             physical_phases(x_true, a_true, entry["coefs"]), rng.uniform(10, 150), x_true, a_true)
 
@@ -522,12 +535,12 @@ def build(out_dir, seed):
     phases[0] = 0.2
     phases[4] = 0.3
     phases[8] = 0.35
-    phases[8], phases[2] = find_half_fringe(entry, positions, phases)
+    phases[0], phases[2] = find_half_fringe(entry, positions, phases)
     trace = []
     beats = synthesize(rng, entry["recipe"], positions, amps, phases, 0)
     scan_result(beats, positions, entry["recipe"], 2, trace=trace)
-    c, t, whole, up = trace[3]
-    if c != 2 or t & 0xFFFFFF != 0x800000 or whole & 1:
+    m, t, whole, up = trace[3]
+    if m != 3 or t & 0xFFFFFF != 0x800000 or whole & 1:
         fail("half_fringe construction")
     add("half_fringe", KIND_HALF_FRINGE, 1, 2, entry, amps, phases, 0, 0.0, 0.0, start=start,
         expect=lambda r: (r >> TIE_BIT) & 1 == 1 or fail("half_fringe tie"))
@@ -538,13 +551,13 @@ def build(out_dir, seed):
           % (t, cases[-1][5], half_even), flush=True)
 
     entry = specials[3]
-    x_true, a_true = 0.05, 0.03
+    x_true, a_true = 0.05, 0.07
     add("full_weight", KIND_FULL_SCALE, 1, 3, entry, [32767.0] * CHANNELS,
         physical_phases(x_true, a_true, entry["coefs"]), 0, x_true, a_true)
 
     # Position and asymmetry clipped at both ends of their fields
     entry = saturating_recipe()
-    for name, offset, sign in (("saturate_low", 0.1, 1), ("saturate_high", -0.1, 0)):
+    for name, offset, sign in (("saturate_low", 0.3125, 1), ("saturate_high", -0.3125, 0)):
         phases = [(c % 4 + 1) * (offset if (c // 4) % 2 else 0.0) for c in range(CHANNELS)]
         clipped = (0x80000000 if sign else 0x7FFFFFFF) | ((0x7FFFF if sign else 0x80000) << 32)
         add(name, KIND_SATURATED, 2, 0, entry, ordinary_amps(rng), phases, 40, 0.0, 0.0,
@@ -560,7 +573,14 @@ def build(out_dir, seed):
     add("weak_order1", KIND_WEAK_ORDER1, 0, 0, entry, amps,
         physical_phases(x_true, a_true, entry["coefs"]), 20, x_true, a_true,
         expect=lambda r: (r >> 54) & 1 == 1 and (r >> 56) & 31 == 15 or fail("weak_order1"))
-    check_old_order(cases[-1], lambda r: period_error(r, x_true) > 10 * TOL_X, "finds the true position")
+    details = {}
+    scan_result(*cases[-1][8:10], entry["recipe"], 0, details=details)
+    if details["weights"][0] != 0:
+        fail("weak_order1 keeps channel 0 live")
+    start = order2_start(details["phases"][1])
+    print("weak_order1: order 2 of wavelength 0 alone gives X %+.6f" % (start / (1 << 24)), flush=True)
+    if period_error(start, x_true) < 0.4:
+        fail("weak_order1 is captured from order 2 too")
 
     # No live order-1 channel
     entry = standard[1]
@@ -587,20 +607,56 @@ def build(out_dir, seed):
                 (r >> 54) & 1 == 0 and (r >> 56) & 31 == count) or fail("shared coefficient"))
         details = {}
         scan_result(*cases[-1][8:10], entry["recipe"], 1, details=details)
-        if details["det"] > 0 or details["weights"][0] == 0:
+        if details["det"] != 0 or details["weights"][0] == 0:
             fail("%s: det %d with channel 0 weight %d" % (name, details["det"], details["weights"][0]))
         print("%s: det %d" % (name, details["det"]), flush=True)
+
+    # Near-singular fit from orders 1 and 2 of two wavelengths, each weighted about 1414
+    x_true, a_true = -0.111, -0.668
+    live = (0, 1, 4, 5)
+    entry = near_recipe([0x8000] * CHANNELS)
+    start = rng.randrange(0, 1 << 32)
+    positions = scan_positions(start, entry["step"])
+    amps = [9000.0 if c in live else 0.0 for c in range(CHANNELS)]
+    phases = physical_phases(x_true, a_true, NEAR_COEFS)
+    details = {}
+    beats = synthesize(rng, entry["recipe"], positions, amps, phases, 0)
+    scan_result(beats, positions, entry["recipe"], 2, details=details)
+    weights = [min(0xFFFF, round_half_away(1414 * (1 << 24) / details["amps"][c])) if c in live else 0x8000
+               for c in range(CHANNELS)]
+    entry = near_recipe(weights)
+    add("near_singular_exact", KIND_SINGULAR, 2, 2, entry, amps, phases, 0, x_true, a_true, start=start,
+        expect=lambda r: (r >> 54) & 1 == 1 and (r >> 56) & 31 == 4 or fail("near_singular_exact"))
+    details = {}
+    result = scan_result(beats, positions, entry["recipe"], 2, details=details)
+    fit_x, fit_a = least_squares(details, [wrap(entry["recipe"][16 + wl], 16) / 16384 for wl in range(4)])
+    err_x = abs(wrap(result, 32) / (1 << 24) - fit_x)
+    err_a = abs(wrap(result >> 32, 20) / (1 << 16) - fit_a)
+    print("near_singular_exact: det %d, X %+.6f, A %+.6f, least squares of its positions X %+.6f, A %+.6f"
+          % (details["det"], wrap(result, 32) / (1 << 24), wrap(result >> 32, 20) / (1 << 16), fit_x, fit_a),
+          flush=True)
+    if err_x > 1e-4 or err_a > 1e-4:
+        fail("near_singular_exact is %.1e, %.1e from the least-squares fit" % (err_x, err_a))
 
     return cases
 
 
-def check_old_order(case, differs, what):
-    """Make sure that a case tells the unwrap order apart."""
-    index, name, _, _, mark, result, _, _, beats, positions, entry = case
-    old = scan_result(beats, positions, entry["recipe"], mark, order=CHANNEL_ORDER)
-    print("%s: in channel order %016x" % (name, old), flush=True)
-    if not differs(old):
-        fail("%s in channel order %s too" % (name, what))
+def least_squares(details, coefs):
+    """Weighted least-squares fit of the unwrapped positions, in floating point."""
+    s0 = s1 = s2 = t0 = t1 = 0.0
+    for c in range(CHANNELS):
+        w = details["weights"][c]
+        if w:
+            a = coefs[c // 4]
+            x = wrap(details["positions"][c], 32) / (1 << 24)
+            s0, s1, s2, t0, t1 = s0 + w, s1 + w * a, s2 + w * a * a, t0 + w * x, t1 + w * a * x
+    det = s0 * s2 - s1 * s1
+    return (s2 * t0 - s1 * t1) / det, (s0 * t1 - s1 * t0) / det
+
+
+def order2_start(phi):
+    """Position from an order-2 channel unwrapped first, from an estimate of 0."""
+    return unwrap_step(phi, 2, 0, 0, False, True, {}, None)
 
 
 def fail(what):

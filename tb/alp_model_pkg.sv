@@ -143,57 +143,75 @@ package alp_model_pkg;
     return (we >= word[63:48]) ? we : 16'd0;
   endfunction
 
-  // Channel at each unwrap position, order 1 of every wavelength first
-  function automatic int unwrap_channel(int position);
-    return 4 * (position % 4) + position / 4;
-  endfunction
-
-  // Fringe unwrap over the live channels, A0 rounds half up
-  function automatic void unwrap(input phase_array_t phases, input weight_array_t weights,
-                                 input logic [23:0] tol, input bit half_even,
-                                 output position_array_t positions, output bit residual,
-                                 output bit tie);
-    logic signed [31:0] estimate;
+  // One unwrap step. The residual is not checked on the scan's first live channel.
+  function automatic void unwrap_step(input logic [23:0] phase, input int order,
+                                      inout logic signed [31:0] estimate, input logic [23:0] tol,
+                                      input bit half_even, inout bit first, inout bit residual,
+                                      inout bit tie);
     logic [31:0] t;
     logic signed [7:0] whole;
     logic up;
-    logic half;
+    logic tie_here;
     logic [31:0] n;
     logic [31:0] big_phi;
     logic signed [31:0] r;
     logic signed [63:0] product;
     longint magnitude;
-    int order;
+    t = 32'(order) * estimate - {8'd0, phase};
+    whole = t[31:24];
+    tie_here = t[23] && t[22:0] == 23'd0 && !whole[0];
+    up = half_even ? t[23] & ~tie_here : t[23];
+    n = 32'(whole) + 32'(up);
+    big_phi = {8'd0, phase} + (n << 24);
+    r = big_phi - 32'(order) * estimate;
+    magnitude = longint'(r);
+    if (magnitude < 0)
+      magnitude = -magnitude;
+    if (!first && magnitude > longint'({40'd0, tol}))
+      residual = 1;
+    if (tie_here)
+      tie = 1;
+    first = 0;
+    product = 64'($signed(big_phi)) * $signed({39'd0, recip_entry(order)});
+    estimate = 32'(product >>> 24);
+  endfunction
+
+  // Fringe unwrap, A0 rounds half up. The order-1 channels share one running estimate, then
+  // the orders 2 to 4 of each wavelength start from that wavelength's order-1 position, or
+  // from the end of the order-1 pass where that channel is dead.
+  function automatic void unwrap(input phase_array_t phases, input weight_array_t weights,
+                                 input logic [23:0] tol, input bit half_even,
+                                 output position_array_t positions, output bit residual,
+                                 output bit tie);
+    logic signed [31:0] estimate;
+    logic signed [31:0] pass_estimate;
+    bit first;
     int c;
     estimate = '0;
     residual = 0;
     tie = 0;
+    first = 1;
     for (int channel = 0; channel < MODEL_CHANNELS; channel++)
       positions[channel] = '0;
-    for (int k = 0; k < MODEL_CHANNELS; k++) begin
-      c = unwrap_channel(k);
-      if (weights[c] == 16'd0)
-        continue;
-      order = c % 4 + 1;
-      t = 32'(order) * estimate - {8'd0, phases[c]};
-      whole = t[31:24];
-      half = t[23] && t[22:0] == 23'd0;
-      up = t[23];
-      if (half_even)
-        up = t[23] & ~(half & ~whole[0]);
-      n = 32'(whole) + 32'(up);
-      big_phi = {8'd0, phases[c]} + (n << 24);
-      r = big_phi - 32'(order) * estimate;
-      magnitude = longint'(r);
-      if (magnitude < 0)
-        magnitude = -magnitude;
-      if (magnitude > longint'({40'd0, tol}))
-        residual = 1;
-      if (half)
-        tie = 1;
-      product = 64'($signed(big_phi)) * $signed({39'd0, recip_entry(order)});
-      positions[c] = 32'(product >>> 24);
-      estimate = positions[c];
+
+    // Order 1 of every wavelength
+    for (int wl = 0; wl < 4; wl++)
+      if (weights[4 * wl] != 16'd0) begin
+        unwrap_step(phases[4 * wl], 1, estimate, tol, half_even, first, residual, tie);
+        positions[4 * wl] = estimate;
+      end
+    pass_estimate = estimate;
+
+    // Orders 2 to 4 within each wavelength
+    for (int wl = 0; wl < 4; wl++) begin
+      estimate = weights[4 * wl] != 16'd0 ? positions[4 * wl] : pass_estimate;
+      for (int order = 2; order <= 4; order++) begin
+        c = 4 * wl + order - 1;
+        if (weights[c] == 16'd0)
+          continue;
+        unwrap_step(phases[c], order, estimate, tol, half_even, first, residual, tie);
+        positions[c] = estimate;
+      end
     end
   endfunction
 
@@ -244,12 +262,12 @@ package alp_model_pkg;
       wa = w * a;
       s0 = s0 + w;
       s1 = s1 + wa;
-      s2 = s2 + ((wa * a) >>> 14);
+      s2 = s2 + wa * a;
       t0 = t0 + w * x;
       t1 = t1 + ((wa * x) >>> 14);
     end
-    det = s0 * s2 - ((s1 * s1) >>> 14);
-    nx = (s2 * t0 - s1 * t1) >>> 14;
+    det = (s0 * s2 - s1 * s1) >>> 14;
+    nx = (s2 * t0 - ((s1 * t1) <<< 14)) >>> 28;
     na = s0 * t1 - ((s1 * t0) >>> 14);
     position = '0;
     asymmetry = '0;

@@ -6,7 +6,7 @@ module alp_tb;
   import alp_pkg::*;
   import alp_model_pkg::*;
 
-  localparam int NUM_CASES = 28;
+  localparam int NUM_CASES = 29;
   localparam int CASE_WORDS = 577;
   localparam int STANDARD_CASES = 18;
   localparam int SATURATING_CASES = 22;
