@@ -82,7 +82,11 @@
       "+test=reset_min +seed=1",
       "+test=reset_min +seed=2",
       "+test=reset_fifo",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=stall",
+      "+test=abort",
+      "+test=reset_crossing +seed=4",
+      "+test=reset_crossing +seed=5 +min_length"
     ],
     "timescale": "1ns/1ps"
   },

@@ -21,6 +21,20 @@ module alp_tb;
   localparam int RANDOM_SCANS = 96;
   localparam int FIGURE_GOAL = 1180;
 
+  // Interrupt status, seven bits with abort
+  localparam int IRQ_ABORT_BIT = 6;
+  localparam logic [31:0] IRQ_ALL = 32'h7F;
+
+  // Scans held with the link stalled: 128 in the queue, the output register, the back end,
+  // the I/Q buffer, the lanes and both banks
+  localparam int STALL_CAPACITY = 134;
+  localparam int STALL_RANDOM = 24;
+
+  // Source clocks of the crossing signals
+  localparam int CLOCK_CORE = 0;
+  localparam int CLOCK_AXI = 1;
+  localparam int CLOCK_ADC = 2;
+
   // Clocks and resets
   real core_period = 7.843;
   logic core_clk = 1'b0;
@@ -123,6 +137,7 @@ module alp_tb;
   // generated cases hold scans of random samples made during the run.
   logic [287:0] case_mem [(NUM_CASES + RANDOM_SCANS) * CASE_WORDS];
   logic [63:0]  case_expect [NUM_CASES + RANDOM_SCANS];
+  int           feed_cases [$];
   int           recipe_loaded [4];
 
   // Bench copy of the control register
@@ -150,13 +165,19 @@ module alp_tb;
   bit      track_figure = 1'b0;
   longint  figure_max = 0;
   int      figure_count = 0;
-  logic [5:0] irq_seen = '0;
+  logic [6:0] irq_seen = '0;
   logic [63:0] last_result = '0;
 
-  // Driver state visible to the tests
+  // Driver state visible to the tests. A test can abandon the scan in progress, fill the
+  // stream with beats that carry no start of scan, and hold back the next scan.
   bit      driver_busy = 1'b0;
   bit      driver_tail = 1'b0;
+  bit      driver_abandon = 1'b0;
+  bit      driver_filler = 1'b0;
+  bit      driver_hold = 1'b0;
+  bit      feed_scans = 1'b0;
   int      beat_index = 0;
+  int      scans_finished = 0;
   event    beat_sent;
   event    scan_half;
 
@@ -173,6 +194,24 @@ module alp_tb;
   bit      axi_owner = 1'b0;
   longint  write_accept_edge = 0;
   longint  read_accept_edge = 0;
+  longint  axi_edges = 0;
+  longint  write_accept_axi = 0;
+
+  // Background write for the reset runs
+  bit          host_go = 1'b0;
+  bit          host_busy = 1'b0;
+  logic [11:0] host_addr;
+  logic [31:0] host_data;
+  bit          host_answered;
+  logic [1:0]  host_resp;
+
+  // Edge times for the crossing monitors and the reset placement
+  realtime core_edge_time = -1.0;
+  realtime core_edge_before = -1.0;
+  realtime axi_edge_time = -1.0;
+  realtime adc_edge_time = -1.0;
+  int      crossing_changes = 0;
+  int      overrun_pulses = 0;
 
   // Failure reporting
   task automatic fail(input string message);
@@ -220,6 +259,87 @@ module alp_tb;
 
   always @(posedge adc_clk)
     adc_cycles = adc_cycles + 1;
+
+  // Record the edges of each clock
+  always @(posedge core_clk) begin
+    core_edge_before = core_edge_time;
+    core_edge_time = $realtime;
+  end
+
+  always @(posedge dut.axi_clk) begin
+    axi_edge_time = $realtime;
+    axi_edges = axi_edges + 1;
+  end
+
+  always @(posedge adc_clk)
+    adc_edge_time = $realtime;
+
+  // Crossing monitors. A signal that crosses into another clock domain may change only in the
+  // time step of a rising edge of its source clock, rst_axi_n and rst_adc_n included. Changes
+  // while rst_core_n is low are not checked, because that reset clears both ends at once. The
+  // check waits 1 ps so that the edge is recorded first.
+  task automatic check_crossing(input string name, input int source);
+    realtime changed;
+    realtime last_edge;
+    string clock_name;
+    if (rst_core_n !== 1'b1)
+      return;
+    changed = $realtime;
+    crossing_changes++;
+    #0.001;
+    last_edge = source == CLOCK_CORE ? core_edge_time : source == CLOCK_AXI ? axi_edge_time : adc_edge_time;
+    clock_name = source == CLOCK_CORE ? "core_clk" : source == CLOCK_AXI ? "axi_clk" : "adc_clk";
+    if (last_edge != changed)
+      fail($sformatf("crossing: %s changed at %.3f ns, %.3f ns after the last %s edge", name, changed,
+                     changed - last_edge, clock_name));
+  endtask
+
+  always @(dut.u_axi.acc_req) check_crossing("u_axi.acc_req", CLOCK_AXI);
+  always @(dut.u_axi.acc_write) check_crossing("u_axi.acc_write", CLOCK_AXI);
+  always @(dut.u_axi.acc_addr) check_crossing("u_axi.acc_addr", CLOCK_AXI);
+  always @(dut.u_axi.acc_wdata) check_crossing("u_axi.acc_wdata", CLOCK_AXI);
+  always @(dut.u_axi.acc_wstrb) check_crossing("u_axi.acc_wstrb", CLOCK_AXI);
+  always @(dut.u_regs.acc_rdata) check_crossing("u_regs.acc_rdata", CLOCK_CORE);
+  always @(dut.u_regs.acc_err) check_crossing("u_regs.acc_err", CLOCK_CORE);
+  always @(dut.u_regs.irq_request) check_crossing("u_regs.irq_request", CLOCK_CORE);
+  always @(dut.u_intake.u_fifo.wr_gray) check_crossing("u_intake.u_fifo.wr_gray", CLOCK_ADC);
+  always @(dut.u_intake.u_fifo.storage) check_crossing("u_intake.u_fifo.storage", CLOCK_ADC);
+  always @(dut.u_intake.u_fifo.rd_gray) check_crossing("u_intake.u_fifo.rd_gray", CLOCK_CORE);
+
+  // While a reset pin is low the slave's response valids are low from the moment it falls, and
+  // the host keeps its own valids low
+  always @(rst_axi_n or rst_core_n or axi_bvalid or axi_rvalid or axi_awvalid or axi_wvalid or axi_arvalid)
+    if (rst_axi_n === 1'b0 || rst_core_n === 1'b0) begin
+      #0.001;
+      if ((rst_axi_n === 1'b0 || rst_core_n === 1'b0) && (axi_bvalid === 1'b1 || axi_rvalid === 1'b1))
+        fail($sformatf("axi_bvalid %b, axi_rvalid %b with rst_axi_n %b, rst_core_n %b", axi_bvalid,
+                       axi_rvalid, rst_axi_n, rst_core_n));
+      if ((rst_axi_n === 1'b0 || rst_core_n === 1'b0) && (axi_awvalid || axi_wvalid || axi_arvalid))
+        fail("the bench drove an AXI valid during a reset");
+    end
+
+  // Once rst_axi_n has been low for three axi_clk edges the slave is in reset and takes nothing
+  initial begin : axi_reset_watch
+    int edges;
+    forever begin
+      @(negedge rst_axi_n);
+      edges = 0;
+      while (rst_axi_n === 1'b0) begin
+        @(posedge dut.axi_clk or posedge rst_axi_n);
+        if (rst_axi_n !== 1'b0)
+          break;
+        edges++;
+        #0.1;
+        if (edges >= 3 && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0))
+          fail($sformatf("AXI ready high %0d axi_clk edges into rst_axi_n", edges));
+      end
+    end
+  end
+
+  // Count bank_overrun pulses, the drops that met a bank being read
+  always @(negedge core_clk)
+    if (rst_core_n && dut.bank_overrun === 1'b1)
+      overrun_pulses++;
 
   task automatic tick();
     @(posedge core_clk);
@@ -536,7 +656,11 @@ module alp_tb;
         end
       end
       #1;
-      if (!driver_busy && cmd_case.size() != 0 && ctrl_mark == case_mark(cmd_case[0])) begin
+      if (driver_abandon) begin
+        driver_abandon = 1'b0;
+        driver_busy = 1'b0;
+      end
+      if (!driver_busy && !driver_hold && cmd_case.size() != 0 && ctrl_mark == case_mark(cmd_case[0])) begin
         index = cmd_case.pop_front();
         beats = cmd_beats.pop_front();
         extra = cmd_extra.pop_front();
@@ -559,6 +683,8 @@ module alp_tb;
           adc_data = case_word(index, 65 + beat_index)[255:0];
           adc_pos = case_word(index, 65 + beat_index)[287:256];
           last_beat = beat_index == 511;
+          if (last_beat)
+            scans_finished++;
         end else begin
           extra--;
         end
@@ -570,7 +696,18 @@ module alp_tb;
           driver_busy = 1'b0;
           driver_tail = 1'b1;
         end
+      end else if (driver_filler) begin
+        adc_valid = 1'b1;
       end
+    end
+  end
+
+  // Keep the driver fed with scans from a list while a run asks for it
+  initial begin : scan_feeder
+    forever begin
+      tick();
+      if (feed_scans && cmd_case.size() < 2)
+        send_scan(feed_cases[$urandom_range(feed_cases.size() - 1)]);
     end
   end
 
@@ -717,6 +854,7 @@ module alp_tb;
 
   // Reset control
   task automatic reset_all(input real length_ns);
+    axi_acquire();
     rst_core_n = 1'b0;
     rst_adc_n = 1'b0;
     rst_axi_n = 1'b0;
@@ -724,6 +862,7 @@ module alp_tb;
     rst_core_n = 1'b1;
     rst_adc_n = 1'b1;
     rst_axi_n = 1'b1;
+    axi_owner = 1'b0;
     ctrl_enable = 1'b0;
     ctrl_mark = 2'd0;
   endtask
@@ -734,7 +873,7 @@ module alp_tb;
   endtask
 
   task automatic clear_irq_status();
-    reg_write(REG_IRQ_STATUS, 32'h3F);
+    reg_write(REG_IRQ_STATUS, IRQ_ALL);
     irq_seen = '0;
   endtask
 
@@ -758,8 +897,8 @@ module alp_tb;
     track_figure = 1'b0;
     check_counts(STANDARD_CASES, 0, "workload");
     reg_read(REG_IRQ_STATUS, status);
-    if (status[5:0] !== irq_seen)
-      note_error($sformatf("IRQ_STATUS %02h after the workload, expected %02h", status[5:0], irq_seen));
+    if (status[6:0] !== irq_seen)
+      note_error($sformatf("IRQ_STATUS %02h after the workload, expected %02h", status[6:0], irq_seen));
     expect_reg(REG_RESULT_LO, last_result[31:0], "RESULT_LO");
     expect_reg(REG_RESULT_HI, last_result[63:32], "RESULT_HI");
     $display("FIGURE scan_cycles %0d", figure_max);
@@ -908,6 +1047,27 @@ module alp_tb;
     check_counts(2, 0, "extra beats");
     clear_irq_status();
 
+    // Beats after a whole scan set extra_beats until a sample reset ends that window
+    send_scan(2, 0, 3);
+    wait_driver_idle();
+    adc_ticks(4);
+    reg_read(REG_IRQ_STATUS, status);
+    if (status[IRQ_EXTRA_BEATS] !== 1'b1)
+      note_error($sformatf("extra beats before rst_adc_n: IRQ_STATUS %02h", status));
+    clear_irq_status();
+    axi_acquire();
+    rst_adc_n = 1'b0;
+    #200.0;
+    rst_adc_n = 1'b1;
+    axi_owner = 1'b0;
+    adc_ticks(4);
+    send_scan(2, 0, 5);
+    wait_driver_idle();
+    adc_ticks(4);
+    reg_read(REG_IRQ_STATUS, status);
+    if (status[6:0] !== 7'd0)
+      note_error($sformatf("beats after rst_adc_n: IRQ_STATUS %02h", status));
+
     // Gaps in adc_valid
     send_scan(3, 512, 0, 30);
     send_scan(12, 512, 0, 5);
@@ -925,7 +1085,7 @@ module alp_tb;
     drain();
     check_counts(6, 0, "repeated early starts");
 
-    // A start of scan while disabled still drops the filling scan, and starts none
+    // Clearing enable drops the filling scan, and a start of scan while disabled starts none
     clear_irq_status();
     send_scan(4, 300, 0, 0, 1'b0);
     while (!(driver_busy && beat_index > 100))
@@ -935,7 +1095,7 @@ module alp_tb;
     wait_driver_idle();
     adc_ticks(10);
     reg_read(REG_IRQ_STATUS, status);
-    if (status[IRQ_BITS-1:0] !== 6'(1 << IRQ_EARLY_SOS))
+    if (status[6:0] !== 7'(1 << IRQ_ABORT_BIT))
       note_error($sformatf("start of scan while disabled: IRQ_STATUS %02h", status));
     expect_reg(REG_STATUS, 32'h2, "STATUS after a disabled start of scan");
     check_counts(6, 0, "disabled start of scan");
@@ -1078,11 +1238,14 @@ module alp_tb;
     if (resp !== RESP_SLVERR)
       note_error("recipe read while enabled was not refused");
 
-    // Disabled but still busy with the scan: still refused
+    // Disabled once the scan is complete, but busy reading it: still refused. The wait
+    // lets the last beat reach its bank, because clearing enable earlier drops the scan.
+    wait_driver_idle();
+    ticks(40);
     set_ctrl(1'b0, case_mark(6));
     reg_read(REG_STATUS, data);
     if (!data[STATUS_BUSY])
-      note_error("STATUS.busy low while a scan is filling");
+      note_error("STATUS.busy low while a full bank waits to be read");
     axi_write(REG_RECIPE_CMD, 32'd1, 4'hF, resp);
     if (resp !== RESP_SLVERR)
       note_error("recipe write while busy was not refused");
@@ -1228,9 +1391,11 @@ module alp_tb;
     send_scan(0);
     send_scan(4);
     @(scan_half);
+    axi_acquire();
     rst_axi_n = 1'b0;
     #64.0;
     rst_axi_n = 1'b1;
+    axi_owner = 1'b0;
     #1;
     expect_reg(REG_IRQ_ENABLE, 32'h2A, "IRQ_ENABLE after rst_axi_n");
     expect_reg(REG_CTRL, {29'd0, ctrl_mark, 1'b1}, "CTRL after rst_axi_n");
@@ -1243,9 +1408,11 @@ module alp_tb;
     send_scan(8);
     while (!(driver_busy && cmd_case.size() == 1 && beat_index > 200))
       tick();
+    axi_acquire();
     rst_adc_n = 1'b0;
-    #160.0;
+    #200.0;
     rst_adc_n = 1'b1;
+    axi_owner = 1'b0;
     #1;
     expect_reg(REG_CTRL, {29'd0, ctrl_mark, 1'b1}, "CTRL after rst_adc_n");
     drain();
@@ -1254,6 +1421,7 @@ module alp_tb;
     // Core reset alone mid-scan: everything restarts, beats are ignored until enabled
     send_scan(0, 512, 0, 0, 1'b0);
     @(scan_half);
+    axi_acquire();
     rst_core_n = 1'b0;
     for (int step = 0; step < 16; step++) begin
       #10.0;
@@ -1261,6 +1429,7 @@ module alp_tb;
         note_error("AXI ready high while rst_core_n is low");
     end
     rst_core_n = 1'b1;
+    axi_owner = 1'b0;
     ctrl_enable = 1'b0;
     ctrl_mark = 2'd0;
     forget_pending();
@@ -1291,6 +1460,7 @@ module alp_tb;
 
       // Results of scans caught by the reset may be lost, never changed
       drops_allowed = 1'b1;
+      axi_acquire();
       case (round)
         0: begin
           rst_axi_n = 1'b0;
@@ -1299,7 +1469,7 @@ module alp_tb;
         end
         1: begin
           rst_adc_n = 1'b0;
-          #160.0;
+          #200.0;
           rst_adc_n = 1'b1;
         end
         default: begin
@@ -1308,7 +1478,7 @@ module alp_tb;
           rst_axi_n = 1'b0;
           #64.0;
           rst_axi_n = round == 2;
-          #96.0;
+          #136.0;
           rst_core_n = 1'b1;
           rst_adc_n = 1'b1;
           rst_axi_n = 1'b1;
@@ -1317,6 +1487,7 @@ module alp_tb;
           clear_commands();
         end
       endcase
+      axi_owner = 1'b0;
       $display("%0t: reset round %0d", $time, round);
       expect_reg(REG_ID, ID_VALUE, "ID right after a reset");
 
@@ -1355,6 +1526,7 @@ module alp_tb;
       for (int offset = 0; offset < 12; offset++) begin
         set_ctrl(1'b1, case_mark(offset));
         reg_read(REG_SCAN_COUNT, count_before);
+        axi_acquire();
         send_scan(offset, 3, 0, 0, 1'b0);
         @(beat_sent);
         @(beat_sent);
@@ -1366,9 +1538,10 @@ module alp_tb;
           rst_adc_n = 1'b0;
         else
           rst_core_n = 1'b0;
-        #160.0;
+        #(kind == 0 ? 200.0 : 160.0);
         rst_adc_n = 1'b1;
         rst_core_n = 1'b1;
+        axi_owner = 1'b0;
         if (kind == 1) begin
           ctrl_enable = 1'b0;
           ctrl_mark = 2'd0;
@@ -1417,6 +1590,617 @@ module alp_tb;
     check_counts(12 + RANDOM_SCANS, 0, "random samples");
   endtask
 
+  // Background host writes, abandoned when the bench resets the slave
+  initial begin : host_writer
+    forever begin
+      tick();
+      if (host_go) begin
+        host_go = 1'b0;
+        host_busy = 1'b1;
+        axi_write_resettable(host_addr, host_data, host_answered, host_resp);
+        host_busy = 1'b0;
+      end
+    end
+  end
+
+  task automatic start_host_write(input logic [11:0] addr, input logic [31:0] data);
+    while (host_busy || host_go)
+      tick();
+    host_addr = addr;
+    host_data = data;
+    host_answered = 1'b0;
+    host_go = 1'b1;
+  endtask
+
+  // AXI write that gives up once rst_axi_n is low, as a host does when it resets the slave
+  task automatic axi_write_resettable(input logic [11:0] addr, input logic [31:0] data,
+                                      output bit answered, output logic [1:0] resp);
+    bit aw_hit;
+    bit w_hit;
+    bit b_hit;
+    logic [1:0] b_resp;
+    int waited;
+    axi_acquire();
+    answered = 1'b0;
+    resp = 2'bxx;
+    waited = 0;
+    axi_awaddr = addr;
+    axi_awvalid = 1'b1;
+    axi_wdata = data;
+    axi_wstrb = 4'hF;
+    axi_wvalid = 1'b1;
+    axi_bready = 1'b1;
+    while (rst_axi_n === 1'b1) begin
+      aw_hit = axi_awvalid && axi_awready;
+      w_hit = axi_wvalid && axi_wready;
+      b_hit = axi_bvalid && axi_bready;
+      b_resp = axi_bresp;
+      tick();
+      if (edge_is_axi) begin
+        if (aw_hit)
+          axi_awvalid = 1'b0;
+        if (w_hit)
+          axi_wvalid = 1'b0;
+        if (aw_hit || w_hit) begin
+          write_accept_edge = core_cycles;
+          write_accept_axi = axi_edges;
+        end
+        if (b_hit) begin
+          answered = 1'b1;
+          resp = b_resp;
+          break;
+        end
+      end
+      waited++;
+      if (waited > 2000)
+        fail($sformatf("AXI write to %03h never answered", addr));
+    end
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_bready = 1'b0;
+    axi_owner = 1'b0;
+  endtask
+
+  // Tell whether a moment keeps 0.25 ns clear of every clock edge and of the bench's own
+  // drive times, 0.5 ns and 1 ns after a core_clk edge and 1 ns after an adc_clk edge
+  function automatic bit unaligned(input realtime moment);
+    real period;
+    real since;
+    period = core_edge_time - core_edge_before;
+    since = moment - core_edge_time;
+    since = since - period * $floor(since / period);
+    if (since < 0.25 || since > period - 0.25 || (since > 0.25 && since < 1.25) ||
+        (since > period / 2.0 - 0.25 && since < period / 2.0 + 0.25))
+      return 1'b0;
+    since = moment - adc_edge_time;
+    since = since - 20.0 * $floor(since / 20.0);
+    return since > 0.25 && since < 19.75 && !(since > 0.75 && since < 1.25);
+  endfunction
+
+  // Wait a random time below 8 ns after which both edges of a reset of the given length
+  // fall clear of every clock edge
+  task automatic wait_unaligned(input real length);
+    real delay;
+    forever begin
+      delay = $urandom_range(7999) / 1000.0;
+      if (unaligned($realtime + delay) && unaligned($realtime + delay + length))
+        break;
+    end
+    #(delay);
+  endtask
+
+  // Wait for an adc_clk edge from which a scan, queued at once, has the beat counted by
+  // target_beat in the stream sampled 2 to 3 ns after a core_clk edge, and that core edge
+  // followed by one that is an axi_clk edge or not, as asked. The sampling is then the same in
+  // every attempt, and ref_edge is the number of the first core edge after it.
+  task automatic wait_window(input int target_beat, input bit axi_next, output longint ref_edge,
+                             output realtime sample_time);
+    real period;
+    real since;
+    real phase;
+    longint ahead;
+    forever begin
+      @(posedge adc_clk);
+      #0.5;
+      period = core_edge_time - core_edge_before;
+      sample_time = $realtime - 0.5 + 40.0 + 40.0 * target_beat;
+      since = sample_time - core_edge_time;
+      ahead = longint'($floor(since / period));
+      phase = since - ahead * period;
+      if (phase >= 2.0 && phase <= 3.0 && (edge_is_axi ^ ((ahead + 1) % 2 == 1)) == axi_next)
+        break;
+    end
+    ref_edge = core_cycles + ahead + 1;
+  endtask
+
+  task automatic wait_until(input realtime moment, input longint ref_edge);
+    #(moment - $realtime + 0.1);
+    if (core_cycles + 1 != ref_edge)
+      fail($sformatf("sample edge expected before core edge %0d, now at %0d", ref_edge, core_cycles));
+  endtask
+
+  task automatic read_counts(output logic [31:0] scans, output logic [31:0] drops,
+                             output logic [31:0] status);
+    reg_read(REG_SCAN_COUNT, scans);
+    reg_read(REG_DROP_COUNT, drops);
+    reg_read(REG_IRQ_STATUS, status);
+  endtask
+
+  task automatic wait_serial(input int serial, input int beat);
+    while (!(driver_busy && scans_sent == serial && beat_index >= beat))
+      tick();
+  endtask
+
+  // Expect a result for a scan the driver sent without one
+  task automatic expect_result_of(input int index);
+    pend_expect.push_back(case_expect[index]);
+    pend_cycle.push_back(core_cycles);
+    pend_case.push_back(index);
+    pend_serial.push_back(0);
+  endtask
+
+  // Copy a case into a slot with one recipe word changed, and take the model's result for it
+  task automatic make_recipe_variant(input int slot, input int source, input int word,
+                                     input logic [63:0] value);
+    scan_data_t data;
+    scan_pos_t pos;
+    recipe_words_t recipe;
+    for (int w = 0; w < CASE_WORDS; w++)
+      case_mem[slot * CASE_WORDS + w] = case_word(source, w);
+    case_mem[slot * CASE_WORDS + 1 + word] = {224'd0, value};
+    for (int w = 0; w < 64; w++)
+      recipe[w] = case_word(slot, 1 + w)[63:0];
+    for (int b = 0; b < 512; b++) begin
+      data[b] = case_word(slot, 65 + b)[255:0];
+      pos[b] = case_word(slot, 65 + b)[287:256];
+    end
+    case_expect[slot] = scan_result(data, pos, recipe, case_mark(slot));
+  endtask
+
+  task automatic write_recipe_word(input logic [7:0] address, input logic [63:0] word);
+    logic [1:0] resp;
+    logic [31:0] low;
+    logic [31:0] high;
+    reg_write(REG_RECIPE_ADDR, {24'd0, address});
+    reg_write(REG_RECIPE_WDATA_LO, word[31:0]);
+    reg_write(REG_RECIPE_WDATA_HI, word[63:32]);
+    axi_write(REG_RECIPE_CMD, 32'd1, 4'hF, resp);
+    if (resp !== RESP_OKAY)
+      note_error($sformatf("recipe write of word %02h answered %02b", address, resp));
+    axi_write(REG_RECIPE_CMD, 32'd2, 4'hF, resp);
+    if (resp !== RESP_OKAY)
+      note_error($sformatf("recipe read of word %02h answered %02b", address, resp));
+    reg_read(REG_RECIPE_RDATA_LO, low);
+    reg_read(REG_RECIPE_RDATA_HI, high);
+    if ({high, low} !== word)
+      note_error($sformatf("recipe word %02h reads %016h, wrote %016h", address, {high, low}, word));
+  endtask
+
+  // Hold the link until every stage holds a scan, go on sending whole scans, and release the
+  // link while the last scan that meets a full bank fills. The next scan meets its bank being
+  // read, and the rest are taken. Each delivered result must be the model's for its own scan.
+  task automatic run_stall();
+    localparam int FULL_DROPS = 5;
+    localparam int LATE_SCANS = 4;
+    logic [31:0] scans;
+    logic [31:0] drops;
+    logic [31:0] status;
+    logic [31:0] level;
+    int total;
+    int first_random;
+    int accepted;
+    int index;
+    start_block();
+    load_recipe_set(0);
+    set_ctrl(1'b1, case_mark(0));
+    clear_irq_status();
+
+    // Random scans around the drops, each with a result of its own
+    total = STALL_CAPACITY + FULL_DROPS + 1 + LATE_SCANS;
+    first_random = total - STALL_RANDOM + 1;
+    for (int n = 0; n < STALL_RANDOM; n++) begin
+      make_random_scan(NUM_CASES + n, 0, 16);
+      for (int m = 0; m < n; m++)
+        if (case_expect[NUM_CASES + n] === case_expect[NUM_CASES + m])
+          fail("two random scans share a result");
+    end
+
+    // Queue every scan, with a result only for those the block takes
+    ready_mode = 0;
+    accepted = 0;
+    for (int serial = 1; serial <= total; serial++) begin
+      index = serial < first_random ? (serial - 1) % STANDARD_CASES : NUM_CASES + serial - first_random;
+      if (serial <= STALL_CAPACITY || serial > STALL_CAPACITY + FULL_DROPS + 1) begin
+        send_scan(index);
+        accepted++;
+      end else begin
+        send_scan(index, 512, 0, 0, 1'b0);
+      end
+    end
+
+    // Every stage full, the last bank filling
+    wait_serial(STALL_CAPACITY, 300);
+    reg_read(REG_QUEUE_LEVEL, level);
+    reg_read(REG_STATUS, status);
+    if (level !== 32'd128 || status !== 32'h5)
+      note_error($sformatf("stalled: QUEUE_LEVEL %0d, STATUS %03h", level, status));
+    read_counts(scans, drops, status);
+    if (scans !== STALL_CAPACITY - 1 || drops !== 32'd0 || status[IRQ_DROP] !== 1'b0)
+      note_error($sformatf("before the first drop: SCAN_COUNT %0d, DROP_COUNT %0d, IRQ_STATUS %02h",
+                           scans, drops, status));
+    $display("%0t: %0d scans held with the link stalled", $time, STALL_CAPACITY - 1);
+
+    // The next scan meets a full bank
+    wait_serial(STALL_CAPACITY + 1, 300);
+    read_counts(scans, drops, status);
+    if (scans !== STALL_CAPACITY || drops !== 32'd1 || status[IRQ_DROP] !== 1'b1)
+      note_error($sformatf("after the first drop: SCAN_COUNT %0d, DROP_COUNT %0d, IRQ_STATUS %02h",
+                           scans, drops, status));
+    if (overrun_pulses != 0)
+      note_error("bank_overrun pulsed for a full bank");
+
+    // Release the link late in the last scan to meet a full bank
+    wait_serial(STALL_CAPACITY + FULL_DROPS, 420);
+    ready_mode = 1;
+    $display("%0t: link released", $time);
+    drain(40000);
+
+    read_counts(scans, drops, status);
+    if (scans !== accepted || drops !== FULL_DROPS + 1 || status[6:0] !== (irq_seen | 7'(1 << IRQ_DROP)))
+      note_error($sformatf("after the stall: SCAN_COUNT %0d, DROP_COUNT %0d, IRQ_STATUS %02h, expected %0d, %0d",
+                           scans, drops, status, accepted, FULL_DROPS + 1));
+    if (results_seen != accepted)
+      note_error($sformatf("%0d results for %0d scans taken", results_seen, accepted));
+    if (overrun_pulses != 1)
+      note_error($sformatf("bank_overrun pulsed %0d times, expected once", overrun_pulses));
+    $display("stall: %0d scans, %0d taken, %0d dropped on a full bank, 1 on a bank being read",
+             total, accepted, FULL_DROPS);
+  endtask
+
+  // Clearing enable drops a filling scan. The sweeps at the end place the clear on the start
+  // of a scan that cuts a filling one short, and on the last beat of a scan. The bench cannot
+  // see the cycle in which the bank writer takes a beat, so each sweep takes every beat at the
+  // same phase of core_clk and moves the clear one core cycle at a time. The start-of-scan
+  // sweep gives a single offset at which only early_sos is set, which is where the clear meets
+  // the beat, and the last-beat sweep must complete its scan from that offset on.
+  task automatic run_abort();
+    logic [31:0] scans;
+    logic [31:0] drops;
+    logic [31:0] status;
+    logic [31:0] scans_before;
+    logic [63:0] word;
+    longint cleared;
+    longint ref_edge;
+    longint rel;
+    realtime sample_time;
+    int lanes;
+    int bound;
+    int index;
+    int variant;
+    int meet;
+    int meet_count;
+    int abort_last;
+    int both_first;
+    int completed_first;
+    int aborted_last;
+    start_block();
+    load_recipe_set(0);
+    index = 0;
+    variant = NUM_CASES;
+    lanes = dut.NUM_LANES;
+    reg_write(REG_IRQ_ENABLE, IRQ_ALL);
+    expect_reg(REG_IRQ_ENABLE, IRQ_ALL, "IRQ_ENABLE with abort");
+    set_ctrl(1'b1, case_mark(index));
+    clear_irq_status();
+
+    // A whole scan, then 300 beats of the next, and the stream stops
+    send_scan(index);
+    send_scan(4, 300, 0, 0, 1'b0);
+    wait_driver_idle();
+    ticks(20);
+    reg_read(REG_STATUS, status);
+    if (status[STATUS_BUSY] !== 1'b1)
+      note_error("STATUS.busy low while a scan is filling");
+    set_ctrl(1'b0, case_mark(index));
+    cleared = write_accept_edge;
+
+    // busy falls once the full bank has been read and its result has left the back end
+    bound = 16 + 19 + 512 * ((16 + lanes - 1) / lanes) + 140;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if (status[STATUS_BUSY] === 1'b0)
+        break;
+      if (read_accept_edge - cleared > bound)
+        fail($sformatf("STATUS.busy still high %0d cycles after enable was cleared", bound));
+    end
+    $display("abort: busy fell %0d cycles after the clear, bound %0d", read_accept_edge - cleared, bound);
+    drain();
+    read_counts(scans, drops, status);
+    if (scans !== 32'd1 || drops !== 32'd0 || status[6:0] !== (irq_seen | 7'(1 << IRQ_ABORT_BIT)))
+      note_error($sformatf("after the clear: SCAN_COUNT %0d, DROP_COUNT %0d, IRQ_STATUS %02h", scans,
+                           drops, status));
+    clear_irq_status();
+
+    // A scan alone that stops in mid-fill: busy falls at once
+    set_ctrl(1'b1, case_mark(index));
+    send_scan(4, 300, 0, 0, 1'b0);
+    wait_driver_idle();
+    ticks(20);
+    set_ctrl(1'b0, case_mark(index));
+    cleared = write_accept_edge;
+    reg_read(REG_STATUS, status);
+    if (status !== 32'h2)
+      note_error($sformatf("STATUS %03h %0d cycles after the clear", status, read_accept_edge - cleared));
+    reg_read(REG_IRQ_STATUS, status);
+    if (status[6:0] !== 7'(1 << IRQ_ABORT_BIT))
+      note_error($sformatf("IRQ_STATUS %02h after a clear in mid-fill", status));
+    clear_irq_status();
+
+    // The recipe answers OKAY once busy is low, and a tolerance of 0 shows in the result
+    word = case_word(index, 1 + 20)[63:0] & ~64'hFF_FFFF;
+    make_recipe_variant(variant, index, 20, word);
+    if (case_expect[variant] === case_expect[index])
+      fail("the changed tolerance does not change the result");
+    write_recipe_word({case_mark(index), 6'd20}, word);
+
+    // Beats without a start of scan are ignored without a flag, and so is a start of scan
+    // while disabled
+    send_scan(index, 0, 150);
+    wait_driver_idle();
+    send_scan(index, 40, 0, 0, 1'b0);
+    wait_driver_idle();
+    set_ctrl(1'b1, case_mark(index));
+    send_scan(index, 0, 60);
+    wait_driver_idle();
+    adc_ticks(4);
+    ticks(20);
+    read_counts(scans, drops, status);
+    if (scans !== 32'd1 || drops !== 32'd0 || status[6:0] !== 7'd0)
+      note_error($sformatf("ignored beats: SCAN_COUNT %0d, DROP_COUNT %0d, IRQ_STATUS %02h", scans, drops,
+                           status));
+    expect_reg(REG_STATUS, 32'h2, "STATUS after ignored beats");
+
+    // A whole scan under the changed recipe
+    send_scan(variant);
+    drain();
+    read_counts(scans, drops, status);
+    if (scans !== 32'd2 || drops !== 32'd0 || status[6:0] !== irq_seen)
+      note_error($sformatf("scan after the aborts: SCAN_COUNT %0d, DROP_COUNT %0d, IRQ_STATUS %02h", scans,
+                           drops, status));
+    set_ctrl(1'b0, case_mark(index));
+    wait_idle();
+    write_recipe_word({case_mark(index), 6'd20}, case_word(index, 1 + 20)[63:0]);
+
+    // Sweep the clear across a start of scan 20 beats into a filling scan
+    meet = -1000;
+    meet_count = 0;
+    abort_last = -1000;
+    both_first = 1000;
+    for (int attempt = 0; attempt < 36; attempt++) begin
+      set_ctrl(1'b1, case_mark(index));
+      clear_irq_status();
+      reg_read(REG_SCAN_COUNT, scans_before);
+      wait_driver_idle();
+      wait_window(20, attempt % 2, ref_edge, sample_time);
+      send_scan(index, 20, 0, 0, 1'b0);
+      send_scan(index, 10, 0, 0, 1'b0);
+      wait_until(sample_time, ref_edge);
+      ticks(attempt / 2);
+      set_ctrl(1'b0, case_mark(index));
+      rel = write_accept_edge - ref_edge;
+      wait_driver_idle();
+      adc_ticks(4);
+      ticks(20);
+      read_counts(scans, drops, status);
+      if (scans !== scans_before || drops !== 32'd0)
+        note_error($sformatf("start-of-scan sweep at %0d: SCAN_COUNT %0d, DROP_COUNT %0d", rel, scans,
+                             drops));
+      case (status[6:0])
+        7'(1 << IRQ_ABORT_BIT):
+          abort_last = rel > abort_last ? int'(rel) : abort_last;
+        7'(1 << IRQ_EARLY_SOS): begin
+          if (meet_count != 0 && meet != rel)
+            note_error($sformatf("early_sos alone at offsets %0d and %0d", meet, rel));
+          meet = rel;
+          meet_count++;
+        end
+        7'(1 << IRQ_EARLY_SOS | 1 << IRQ_ABORT_BIT):
+          both_first = rel < both_first ? int'(rel) : both_first;
+        default:
+          note_error($sformatf("start-of-scan sweep at %0d: IRQ_STATUS %02h", rel, status));
+      endcase
+    end
+    $display("abort: clear before the start of scan up to offset %0d, on it at %0d (%0d times), after it from %0d",
+             abort_last, meet, meet_count, both_first);
+    if (meet_count == 0)
+      note_error("no clear met the start of scan");
+    else if (!(abort_last < meet && meet < both_first))
+      note_error("the start-of-scan sweep is out of order");
+
+    // Sweep the clear across the last beat of a scan
+    completed_first = 1000;
+    aborted_last = -1000;
+    for (int attempt = 0; attempt < 24; attempt++) begin
+      set_ctrl(1'b1, case_mark(index));
+      clear_irq_status();
+      reg_read(REG_SCAN_COUNT, scans_before);
+      wait_driver_idle();
+      wait_window(511, attempt % 2, ref_edge, sample_time);
+      send_scan(index, 512, 0, 0, 1'b0);
+      wait_until(sample_time, ref_edge);
+      ticks(meet_count != 0 ? meet - 6 + attempt / 2 : attempt / 2);
+      set_ctrl(1'b0, case_mark(index));
+      rel = write_accept_edge - ref_edge;
+      ticks(20);
+      read_counts(scans, drops, status);
+      if (scans === scans_before + 1 && status[6:0] === 7'd0) begin
+        expect_result_of(index);
+        completed_first = rel < completed_first ? int'(rel) : completed_first;
+        drain();
+      end else if (scans === scans_before && status[6:0] === 7'(1 << IRQ_ABORT_BIT)) begin
+        aborted_last = rel > aborted_last ? int'(rel) : aborted_last;
+      end else begin
+        note_error($sformatf("last-beat sweep at %0d: SCAN_COUNT %0d after %0d, IRQ_STATUS %02h", rel,
+                             scans, scans_before, status));
+      end
+      if (drops !== 32'd0)
+        note_error($sformatf("last-beat sweep: DROP_COUNT %0d", drops));
+    end
+    $display("abort: last beat dropped up to offset %0d, completed from %0d", aborted_last, completed_first);
+    if (aborted_last != meet - 1 || completed_first != meet)
+      note_error($sformatf("the last beat is not completed exactly from offset %0d", meet));
+  endtask
+
+  // Partial resets at random moments between clock edges, in mid-traffic, with a register
+  // write in flight. Registers hold their old or new value whole, every scan that completes
+  // gives the model's result, and the first access after the reset is taken as specified.
+  task automatic run_reset_crossing();
+    localparam int REGISTERS = 4;
+    logic [11:0] address [REGISTERS];
+    logic [31:0] mask [REGISTERS];
+    logic [31:0] shadow [REGISTERS];
+    logic [31:0] data;
+    logic [31:0] scans;
+    logic [31:0] drops;
+    logic [31:0] status;
+    logic [31:0] fresh;
+    real length;
+    real minimum;
+    bit min_only;
+    bit adc_reset;
+    int events;
+    int target;
+    int first;
+    int exact;
+    int finished;
+    string outcome;
+    longint rise_edges;
+    longint accepted;
+    bit answered;
+    logic [1:0] resp;
+    address = '{REG_IRQ_ENABLE, REG_RECIPE_ADDR, REG_RECIPE_WDATA_LO, REG_RECIPE_WDATA_HI};
+    mask = '{IRQ_ALL, 32'hFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF};
+    min_only = $test$plusargs("min_length");
+    events = 32;
+    void'($value$plusargs("events=%d", events));
+    start_block();
+    load_recipe_set(0);
+    set_ctrl(1'b1, 2'd0);
+
+    // Distinct patterns in every register
+    for (int r = 0; r < REGISTERS; r++) begin
+      shadow[r] = $urandom() & mask[r];
+      reg_write(address[r], shadow[r]);
+    end
+
+    // Scans of mark type 0 flow from here on
+    for (int n = 0; n < NUM_CASES; n++)
+      if (case_set(n) == 0 && case_mark(n) == 2'd0)
+        feed_cases.push_back(n);
+    feed_scans = 1'b1;
+    exact = 0;
+    finished = 0;
+
+    for (int event_index = 0; event_index < events; event_index++) begin
+      adc_reset = event_index < 2 ? event_index == 1 : $urandom_range(1) == 1;
+      minimum = adc_reset ? 200.0 : 64.0;
+      length = min_only || event_index < 2 ? minimum : minimum + $urandom_range(4000) / 100.0;
+      if (length == minimum)
+        exact++;
+      target = $urandom_range(REGISTERS - 1);
+      ticks($urandom_range(400));
+
+      // A sample reset comes in the middle of a scan that follows a whole one
+      if (adc_reset) begin
+        while (!(driver_busy && beat_index >= 20 && beat_index <= 400 && scans_finished > finished))
+          tick();
+        finished = scans_finished;
+      end
+      start_host_write(address[target], ~shadow[target] & mask[target]);
+      ticks($urandom_range(14));
+      wait_unaligned(length);
+
+      if (adc_reset) begin
+        // Abandon the scan in flight, keep beats flowing, and start the next scan so that its
+        // first beat is sampled at the fourth adc_clk edge after the port rises
+        driver_hold = 1'b1;
+        driver_abandon = 1'b1;
+        driver_filler = 1'b1;
+        rst_adc_n = 1'b0;
+        #(length);
+        rst_adc_n = 1'b1;
+        repeat (3)
+          @(posedge adc_clk);
+        driver_filler = 1'b0;
+        driver_hold = 1'b0;
+        while (host_busy || host_go)
+          tick();
+        if (!host_answered || host_resp !== RESP_OKAY)
+          note_error($sformatf("write to %03h during rst_adc_n answered %0d, %02b", address[target],
+                               host_answered, host_resp));
+      end else begin
+        // The host lowers its valids as it drives the reset
+        axi_awvalid = 1'b0;
+        axi_wvalid = 1'b0;
+        axi_arvalid = 1'b0;
+        rst_axi_n = 1'b0;
+        #(length);
+        rst_axi_n = 1'b1;
+        rise_edges = axi_edges;
+        if (host_busy || host_go)
+          fail("the write in flight was not abandoned during rst_axi_n");
+
+        // Access at once after the reset ends. The synchroniser releases the slave at most
+        // three axi_clk edges after the port rises, and the access is taken at the next one.
+        first = (target + 1 + $urandom_range(REGISTERS - 2)) % REGISTERS;
+        fresh = ~shadow[first] & mask[first];
+        axi_write_resettable(address[first], fresh, answered, resp);
+        accepted = write_accept_axi - rise_edges;
+        if (!answered || resp !== RESP_OKAY)
+          note_error($sformatf("first write after rst_axi_n answered %0d, %02b", answered, resp));
+        if (accepted < 3 || accepted > 4)
+          note_error($sformatf("first write after rst_axi_n taken at axi_clk edge %0d after the rise",
+                               accepted));
+        reg_read(address[first], data);
+        if (data !== fresh)
+          note_error($sformatf("first write after rst_axi_n: %03h reads %08h, wrote %08h", address[first],
+                               data, fresh));
+        shadow[first] = fresh;
+      end
+
+      // Every register holds its old value or the written one, whole
+      outcome = "kept the old value";
+      for (int r = 0; r < REGISTERS; r++) begin
+        reg_read(address[r], data);
+        if (r == target && data === (~shadow[r] & mask[r])) begin
+          shadow[r] = data;
+          outcome = host_answered ? "answered" : "lost its answer but acted";
+        end else if (r == target && host_answered)
+          note_error($sformatf("event %0d: answered write to %03h lost, reads %08h", event_index,
+                               address[r], data));
+        if (data !== shadow[r])
+          note_error($sformatf("event %0d: %03h reads %08h, expected %08h or %08h", event_index,
+                               address[r], data, shadow[r], ~shadow[r] & mask[r]));
+      end
+      if (adc_reset)
+        $display("%0t: rst_adc_n for %.3f ns", $time, length);
+      else
+        $display("%0t: rst_axi_n for %.3f ns, write to %03h %s, first access taken at axi_clk edge %0d",
+                 $time, length, address[target], outcome, accepted);
+    end
+
+    // Let the stream end, then the counts must be exact
+    feed_scans = 1'b0;
+    drain(40000);
+    read_counts(scans, drops, status);
+    if (scans !== scans_finished || drops !== 32'd0)
+      note_error($sformatf("SCAN_COUNT %0d, DROP_COUNT %0d after %0d whole scans", scans, drops,
+                           scans_finished));
+    if (status[IRQ_DROP] || status[IRQ_EARLY_SOS] || status[IRQ_EXTRA_BEATS] || status[IRQ_ABORT_BIT])
+      note_error($sformatf("IRQ_STATUS %02h after the resets", status));
+    $display("reset_crossing: %0d resets, %0d at the minimum length, %0d scans", events, exact, scans_finished);
+  endtask
+
   // Watchdog
   initial begin
     #20ms;
@@ -1443,13 +2227,17 @@ module alp_tb;
       "reset_min": run_reset_min();
       "reset_fifo": run_reset_fifo();
       "random": run_random();
+      "stall": run_stall();
+      "abort": run_abort();
+      "reset_crossing": run_reset_crossing();
       default: fail({"unknown test ", test_name});
     endcase
     if (pend_expect.size() != 0)
       note_error($sformatf("%0d results never arrived", pend_expect.size()));
     if (errors != 0)
       fail($sformatf("%0d errors", errors));
-    $display("%s: %0d results checked at %0t", test_name, results_seen, $time);
+    $display("%s: %0d results checked at %0t, %0d crossing changes checked", test_name, results_seen, $time,
+             crossing_changes);
     $display("BENCH PASS");
     $finish;
   end
