@@ -2077,6 +2077,9 @@ module alp_tb;
     longint rise_edges;
     longint accepted;
     bit answered;
+    bit aw_hit;
+    bit w_hit;
+    bit ar_hit;
     logic [1:0] resp;
     address = '{REG_IRQ_ENABLE, REG_RECIPE_ADDR, REG_RECIPE_WDATA_LO, REG_RECIPE_WDATA_HI};
     mask = '{IRQ_ALL, 32'hFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF};
@@ -2086,6 +2089,43 @@ module alp_tb;
     start_block();
     load_recipe_set(0);
     set_ctrl(1'b1, 2'd0);
+
+    // A response that the host leaves waiting falls in the time step in which rst_axi_n falls
+    for (int channel = 0; channel < 2; channel++) begin
+      axi_acquire();
+      if (channel == 0) begin
+        axi_awaddr = REG_RECIPE_WDATA_LO;
+        axi_wdata = 32'h5A5A_A5A5;
+        axi_wstrb = 4'hF;
+        axi_awvalid = 1'b1;
+        axi_wvalid = 1'b1;
+      end else begin
+        axi_araddr = REG_ID;
+        axi_arvalid = 1'b1;
+      end
+      for (int waited = 0; (channel == 0 ? axi_bvalid : axi_rvalid) !== 1'b1; waited++) begin
+        aw_hit = axi_awvalid && axi_awready;
+        w_hit = axi_wvalid && axi_wready;
+        ar_hit = axi_arvalid && axi_arready;
+        tick();
+        if (edge_is_axi) begin
+          axi_awvalid = axi_awvalid && !aw_hit;
+          axi_wvalid = axi_wvalid && !w_hit;
+          axi_arvalid = axi_arvalid && !ar_hit;
+        end
+        if (waited > 100)
+          fail("no AXI response to hold");
+      end
+      wait_unaligned(64.0);
+      rst_axi_n = 1'b0;
+      #0.001;
+      if (axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0)
+        note_error($sformatf("axi_bvalid %b, axi_rvalid %b 1 ps after rst_axi_n fell", axi_bvalid, axi_rvalid));
+      #(64.0 - 0.001);
+      rst_axi_n = 1'b1;
+      axi_owner = 1'b0;
+      ticks(10);
+    end
 
     // Distinct patterns in every register
     for (int r = 0; r < REGISTERS; r++) begin
