@@ -14,6 +14,9 @@ MAGIC = 0xA1BCA5E0
 ATAN = [2097152, 1238021, 654136, 332050, 166669, 83416, 41718, 20860,
         10430, 5215, 2608, 1304, 652, 326, 163, 81, 41, 20, 10, 5]
 RECIP = {1: 16777216, 2: 8388608, 3: 5592405, 4: 4194304}
+TIE_BIT = 62
+
+ORDER1_CHANNELS = (0, 4, 8, 12)
 
 KIND_ORDINARY = 1
 KIND_WRAP = 2
@@ -23,6 +26,9 @@ KIND_RESIDUAL = 5
 KIND_SINGULAR = 6
 KIND_HALF_FRINGE = 7
 KIND_SATURATED = 8
+KIND_WEAK_ORDER1 = 9
+KIND_NO_ORDER1 = 10
+KIND_ONE_COEF = 11
 
 # Physics tolerance for ordinary cases, in periods and asymmetry units. The table
 # index truncates theta, which biases every phase by about 1/2048 turn.
@@ -91,33 +97,50 @@ def channel_weight(amp, word):
     return we if we >= floor else 0
 
 
+def unwrap_step(phi, m, estimate, tol, half_even, first, flags, trace):
+    t = (m * estimate - phi) & 0xFFFFFFFF
+    whole = wrap(t, 32) >> 24
+    tie = (t >> 23) & 1 == 1 and t & 0x7FFFFF == 0 and whole & 1 == 0
+    up = (t >> 23) & 1
+    if half_even and tie:
+        up = 0
+    n = whole + up
+    big_phi = wrap(phi + n * (1 << 24), 32)
+    r = wrap(big_phi - m * estimate, 32)
+    if not first and abs(r) > tol:
+        flags["residual"] = True
+    if tie:
+        flags["tie"] = True
+    if trace is not None:
+        trace.append((m, t, whole, up))
+    return wrap((big_phi * RECIP[m]) >> 24, 32)
+
+
 def unwrap(phases, weights, tol, half_even=False, trace=None):
-    estimate = 0
-    residual = False
+    """Order 1 of every wavelength with one running estimate, then orders 2 to 4 of each
+    wavelength from its own order-1 position, or from the end of the order-1 pass."""
+    flags = {"residual": False, "tie": False}
     positions = [0] * CHANNELS
-    for c in range(CHANNELS):
-        if weights[c] == 0:
-            continue
-        m = c % 4 + 1
-        phi = phases[c]
-        t = (m * estimate - phi) & 0xFFFFFFFF
-        whole = wrap(t, 32) >> 24
-        up = (t >> 23) & 1
-        if half_even:
-            up = up and ((t & 0x7FFFFF) != 0 or (whole & 1) == 1)
-        n = whole + up
-        big_phi = wrap(phi + n * (1 << 24), 32)
-        r = wrap(big_phi - m * estimate, 32)
-        if abs(r) > tol:
-            residual = True
-        positions[c] = wrap((big_phi * RECIP[m]) >> 24, 32)
-        if trace is not None:
-            trace.append((c, t, whole, up))
-        estimate = positions[c]
-    return positions, residual
+    estimate = 0
+    first = True
+    for c in ORDER1_CHANNELS:
+        if weights[c]:
+            estimate = unwrap_step(phases[c], 1, estimate, tol, half_even, first, flags, trace)
+            positions[c] = estimate
+            first = False
+    pass_estimate = estimate
+    for wl in range(4):
+        estimate = positions[4 * wl] if weights[4 * wl] else pass_estimate
+        for c in range(4 * wl + 1, 4 * wl + 4):
+            if weights[c]:
+                estimate = unwrap_step(phases[c], c % 4 + 1, estimate, tol, half_even, first, flags,
+                                       trace)
+                positions[c] = estimate
+                first = False
+    return positions, flags["residual"], flags["tie"]
 
 
-def solve(weights, coefs, positions):
+def solve(weights, coefs, positions, details=None):
     s0 = s1 = s2 = t0 = t1 = 0
     for c in range(CHANNELS):
         w = weights[c]
@@ -128,13 +151,16 @@ def solve(weights, coefs, positions):
         wa = w * a
         s0 += w
         s1 += wa
-        s2 += (wa * a) >> 14
+        s2 += wa * a
         t0 += w * x
         t1 += (wa * x) >> 14
-    det = s0 * s2 - ((s1 * s1) >> 14)
-    nx = (s2 * t0 - s1 * t1) >> 14
+    det = (s0 * s2 - s1 * s1) >> 14
+    nx = (s2 * t0 - ((s1 * t1) << 14)) >> 28
     na = s0 * t1 - ((s1 * t0) >> 14)
-    if s0 == 0 or det <= 0:
+    if details is not None:
+        details["det"] = det
+    order1_live = any(weights[c] != 0 for c in ORDER1_CHANNELS)
+    if s0 == 0 or det <= 0 or not order1_live:
         return 0, 0, False, False
     p = det.bit_length() - 1
     d32 = ((det << (63 - p)) >> 32) & 0xFFFFFFFF
@@ -151,19 +177,26 @@ def solve(weights, coefs, positions):
     return pos, asym, True, saturated
 
 
-def scan_result(beats, positions, recipe, mark, half_even=False, trace=None):
+def scan_result(beats, positions, recipe, mark, half_even=False, trace=None, details=None):
     phases = []
     weights = []
+    amps = []
     for c in range(CHANNELS):
         samples = [wrap(beat >> (16 * c), 16) for beat in beats]
         acc_i, acc_q = demodulate(samples, positions, recipe, c)
         phase, amp = cordic(acc_i, acc_q)
         phases.append(phase)
+        amps.append(amp)
         weights.append(channel_weight(amp, recipe[c]))
     coefs = [wrap(recipe[16 + wl], 16) for wl in range(4)]
     tol = recipe[20] & 0xFFFFFF
-    xs, residual = unwrap(phases, weights, tol, half_even, trace)
-    pos, asym, valid, saturated = solve(weights, coefs, xs)
+    xs, residual, tie = unwrap(phases, weights, tol, half_even, trace)
+    pos, asym, valid, saturated = solve(weights, coefs, xs, details)
+    if details is not None:
+        details["weights"] = weights
+        details["phases"] = phases
+        details["amps"] = amps
+        details["positions"] = xs
     live = sum(1 for w in weights if w != 0)
     word = pos & 0xFFFFFFFF
     word |= (asym & 0xFFFFF) << 32
@@ -172,6 +205,7 @@ def scan_result(beats, positions, recipe, mark, half_even=False, trace=None):
     word |= int(residual) << 55
     word |= live << 56
     word |= int(saturated) << 61
+    word |= int(tie) << TIE_BIT
     return word
 
 
@@ -300,6 +334,31 @@ def saturating_recipe():
                                    SATURATING_COEFS, 1677722, "hann"))
 
 
+# Shared-coefficient recipe, set 2. Wavelengths 0 and 2 both take 5461 / 2^14, about 1/3,
+# whose square truncates in every waa term.
+SHARED_COEFS = [5461 / 16384, -0.5, 5461 / 16384, 0.75]
+
+
+def shared_recipe():
+    step = 1021
+    cycles = [(c % 4 + 1) * (6 + c // 4) for c in range(CHANNELS)]
+    return dict(step=step, cycles=cycles, coefs=SHARED_COEFS,
+                recipe=make_recipe(step, cycles, [0x8000] * CHANNELS, [100] * CHANNELS,
+                                   SHARED_COEFS, 1677722, "hann"))
+
+
+# Near-singular recipe, set 2. Wavelengths 0 and 1 differ by 32 LSB in their coefficient,
+# and the weight of each live channel is set from its amplitude.
+NEAR_COEFS = [-13187 / 16384, -13155 / 16384, 0.5, -0.5]
+
+
+def near_recipe(weights):
+    step = 1021
+    cycles = [(c % 4 + 1) * (6 + c // 4) for c in range(CHANNELS)]
+    return dict(step=step, cycles=cycles, coefs=NEAR_COEFS,
+                recipe=make_recipe(step, cycles, weights, [100] * CHANNELS, NEAR_COEFS, 1677722, "hann"))
+
+
 # Special recipes, set 1
 
 def special_recipe(mark):
@@ -325,8 +384,11 @@ def special_recipe(mark):
                 recipe=make_recipe(step, cycles, weights, floors, coefs, 1677722, window))
 
 
-def find_half_fringe(entry, positions):
-    """Pick phases of channels 0 and 2 so that channel 2's t has a fraction of exactly one half."""
+def find_half_fringe(entry, positions, phases):
+    """Pick phases of channels 0 and 2 so that channel 2's t has a fraction of exactly one half.
+
+    Channel 1 is dead, so channel 2 is unwrapped against the position of channel 0.
+    """
     recipe = entry["recipe"]
 
     def channel_phase(channel, turns):
@@ -343,9 +405,13 @@ def find_half_fringe(entry, positions):
 
     # Bisect on channel 2's phase, which rises with the output in steps of a few units
     for attempt in range(60):
-        first = 0.2 + attempt * 1.7e-6
-        phi0 = channel_phase(0, first)
-        estimate = wrap(phi0 << 8, 32) >> 8
+        first = phases[0] + attempt * 1.7e-6
+        chain = [0] * CHANNELS
+        live = [0] * CHANNELS
+        for channel, turns in ((0, first), (4, phases[4]), (8, phases[8])):
+            chain[channel] = channel_phase(channel, turns)
+            live[channel] = 1
+        estimate = unwrap(chain, live, 0xFFFFFF)[0][0]
         target = (3 * estimate - (1 << 23)) & 0xFFFFFF
         centre = target / (1 << 24)
         centre -= offset(channel_phase(2, centre), target) / (1 << 24)
@@ -463,22 +529,24 @@ def build(out_dir, seed):
     entry = specials[2]
     start = rng.randrange(0, 1 << 32)
     positions = scan_positions(start, entry["step"])
-    first, third = find_half_fringe(entry, positions)
     amps = [0.0] * CHANNELS
     amps[0] = amps[2] = amps[4] = amps[8] = 9000.0
     phases = [0.0] * CHANNELS
-    phases[0] = first
-    phases[2] = third
+    phases[0] = 0.2
     phases[4] = 0.3
     phases[8] = 0.35
+    phases[0], phases[2] = find_half_fringe(entry, positions, phases)
     trace = []
     beats = synthesize(rng, entry["recipe"], positions, amps, phases, 0)
     scan_result(beats, positions, entry["recipe"], 2, trace=trace)
-    c, t, whole, up = trace[1]
-    if c != 2 or t & 0xFFFFFF != 0x800000 or whole & 1:
+    m, t, whole, up = trace[3]
+    if m != 3 or t & 0xFFFFFF != 0x800000 or whole & 1:
         fail("half_fringe construction")
-    add("half_fringe", KIND_HALF_FRINGE, 1, 2, entry, amps, phases, 0, 0.0, 0.0, start=start)
+    add("half_fringe", KIND_HALF_FRINGE, 1, 2, entry, amps, phases, 0, 0.0, 0.0, start=start,
+        expect=lambda r: (r >> TIE_BIT) & 1 == 1 or fail("half_fringe tie"))
     half_even = scan_result(beats, positions, entry["recipe"], 2, half_even=True)
+    if half_even == cases[-1][5]:
+        fail("half_fringe rounds alike in A0 and B1")
     print("half_fringe: channel 2 t = %08x, half up %016x, half even %016x"
           % (t, cases[-1][5], half_even), flush=True)
 
@@ -491,28 +559,125 @@ def build(out_dir, seed):
     entry = saturating_recipe()
     for name, offset, sign in (("saturate_low", 0.3125, 1), ("saturate_high", -0.3125, 0)):
         phases = [(c % 4 + 1) * (offset if (c // 4) % 2 else 0.0) for c in range(CHANNELS)]
+        clipped = (0x80000000 if sign else 0x7FFFFFFF) | ((0x7FFFF if sign else 0x80000) << 32)
         add(name, KIND_SATURATED, 2, 0, entry, ordinary_amps(rng), phases, 40, 0.0, 0.0,
-            expect=lambda r, sign=sign: ((r >> 61) & 1 == 1 and (r >> 31) & 1 == sign
-                                         and (r >> 51) & 1 != sign) or fail("saturated"))
+            expect=lambda r, clipped=clipped: ((r >> 61) & 1 == 1 and r & 0xFFFFFFFFFFFFF == clipped)
+            or fail("saturated"))
+
+    # A dead order-1 channel of wavelength 0 at 0.6 of a period. Unwrapped from an order-2
+    # channel the position would land half a period off.
+    entry = standard[0]
+    x_true, a_true = 0.6, 0.03
+    amps = ordinary_amps(rng)
+    amps[0] = 40.0
+    add("weak_order1", KIND_WEAK_ORDER1, 0, 0, entry, amps,
+        physical_phases(x_true, a_true, entry["coefs"]), 20, x_true, a_true,
+        expect=lambda r: (r >> 54) & 1 == 1 and (r >> 56) & 31 == 15 or fail("weak_order1"))
+    details = {}
+    scan_result(*cases[-1][8:10], entry["recipe"], 0, details=details)
+    if details["weights"][0] != 0:
+        fail("weak_order1 keeps channel 0 live")
+    start = order2_start(details["phases"][1])
+    print("weak_order1: order 2 of wavelength 0 alone gives X %+.6f" % (start / (1 << 24)), flush=True)
+    if period_error(start, x_true) < 0.4:
+        fail("weak_order1 is captured from order 2 too")
+
+    # No live order-1 channel
+    entry = standard[1]
+    amps = ordinary_amps(rng)
+    for c in ORDER1_CHANNELS:
+        amps[c] = 0.0
+    add("no_order1", KIND_NO_ORDER1, 0, 1, entry, amps,
+        physical_phases(0.1, 0.02, entry["coefs"]), 30, 0.1, 0.02,
+        expect=lambda r: (r >> 54) & 1 == 0 and (r >> 56) & 31 == 12 or fail("no_order1"))
+    details = {}
+    scan_result(*cases[-1][8:10], entry["recipe"], 1, details=details)
+    if details["det"] <= 0:
+        fail("no_order1 is invalid by its determinant alone")
+
+    # One shared coefficient: one live wavelength, then two
+    entry = shared_recipe()
+    for name, wavelengths in (("shared_one", (0,)), ("shared_two", (0, 2))):
+        amps = [0.0] * CHANNELS
+        for wl in wavelengths:
+            for c in range(4 * wl, 4 * wl + 4):
+                amps[c] = 9000.0
+        add(name, KIND_ONE_COEF, 2, 1, entry, amps, physical_phases(0.25, 0.0, entry["coefs"]), 20,
+            0.25, 0.0, expect=lambda r, count=4 * len(wavelengths): (
+                (r >> 54) & 1 == 0 and (r >> 56) & 31 == count) or fail("shared coefficient"))
+        details = {}
+        scan_result(*cases[-1][8:10], entry["recipe"], 1, details=details)
+        if details["det"] != 0 or details["weights"][0] == 0:
+            fail("%s: det %d with channel 0 weight %d" % (name, details["det"], details["weights"][0]))
+        print("%s: det %d" % (name, details["det"]), flush=True)
+
+    # Near-singular fit from orders 1 and 2 of two wavelengths, each weighted about 1414
+    x_true, a_true = -0.111, -0.668
+    live = (0, 1, 4, 5)
+    entry = near_recipe([0x8000] * CHANNELS)
+    start = rng.randrange(0, 1 << 32)
+    positions = scan_positions(start, entry["step"])
+    amps = [9000.0 if c in live else 0.0 for c in range(CHANNELS)]
+    phases = physical_phases(x_true, a_true, NEAR_COEFS)
+    details = {}
+    beats = synthesize(rng, entry["recipe"], positions, amps, phases, 0)
+    scan_result(beats, positions, entry["recipe"], 2, details=details)
+    weights = [min(0xFFFF, round_half_away(1414 * (1 << 24) / details["amps"][c])) if c in live else 0x8000
+               for c in range(CHANNELS)]
+    entry = near_recipe(weights)
+    add("near_singular_exact", KIND_SINGULAR, 2, 2, entry, amps, phases, 0, x_true, a_true, start=start,
+        expect=lambda r: (r >> 54) & 1 == 1 and (r >> 56) & 31 == 4 or fail("near_singular_exact"))
+    details = {}
+    result = scan_result(beats, positions, entry["recipe"], 2, details=details)
+    fit_x, fit_a = least_squares(details, [wrap(entry["recipe"][16 + wl], 16) / 16384 for wl in range(4)])
+    err_x = abs(wrap(result, 32) / (1 << 24) - fit_x)
+    err_a = abs(wrap(result >> 32, 20) / (1 << 16) - fit_a)
+    print("near_singular_exact: det %d, X %+.6f, A %+.6f, least squares of its positions X %+.6f, A %+.6f"
+          % (details["det"], wrap(result, 32) / (1 << 24), wrap(result >> 32, 20) / (1 << 16), fit_x, fit_a),
+          flush=True)
+    if err_x > 1e-4 or err_a > 1e-4:
+        fail("near_singular_exact is %.1e, %.1e from the least-squares fit" % (err_x, err_a))
 
     return cases
+
+
+def least_squares(details, coefs):
+    """Weighted least-squares fit of the unwrapped positions, in floating point."""
+    s0 = s1 = s2 = t0 = t1 = 0.0
+    for c in range(CHANNELS):
+        w = details["weights"][c]
+        if w:
+            a = coefs[c // 4]
+            x = wrap(details["positions"][c], 32) / (1 << 24)
+            s0, s1, s2, t0, t1 = s0 + w, s1 + w * a, s2 + w * a * a, t0 + w * x, t1 + w * a * x
+    det = s0 * s2 - s1 * s1
+    return (s2 * t0 - s1 * t1) / det, (s0 * t1 - s1 * t0) / det
+
+
+def order2_start(phi):
+    """Position from an order-2 channel unwrapped first, from an estimate of 0."""
+    return unwrap_step(phi, 2, 0, 0, False, True, {}, None)
 
 
 def fail(what):
     raise SystemExit("gen_cases: check failed: " + what)
 
 
+def period_error(result, x_true):
+    """Distance from the true position modulo one period, the capture range of a scan."""
+    return abs((wrap(result, 32) / (1 << 24) - x_true + 0.5) % 1.0 - 0.5)
+
+
 def check_physics(cases):
     worst_x = worst_a = 0.0
     for index, name, kind, recipe_set, mark, result, x_true, a_true, *_ in cases:
-        if kind not in (KIND_ORDINARY, KIND_DEAD, KIND_FULL_SCALE, KIND_WRAP):
+        if kind not in (KIND_ORDINARY, KIND_DEAD, KIND_FULL_SCALE, KIND_WRAP, KIND_WEAK_ORDER1):
             continue
         if not (result >> 54) & 1:
             continue
         x = wrap(result, 32) / (1 << 24)
         a = wrap(result >> 32, 20) / (1 << 16)
-        # Compare positions modulo one period, the capture range of a scan
-        err_x = abs((x - x_true + 0.5) % 1.0 - 0.5)
+        err_x = period_error(result, x_true)
         err_a = abs(a - a_true)
         print("physics %02d %-18s X %+.6f (true %+.6f) A %+.6f (true %+.6f)"
               % (index, name, x, x_true, a, a_true), flush=True)

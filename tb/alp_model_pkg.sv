@@ -4,6 +4,7 @@ package alp_model_pkg;
 
   localparam int MODEL_BEATS = 512;
   localparam int MODEL_CHANNELS = 16;
+  localparam int MODEL_TIE_BIT = 62;
 
   typedef logic [255:0] scan_data_t [MODEL_BEATS];
   typedef logic [31:0] scan_pos_t [MODEL_BEATS];
@@ -142,44 +143,84 @@ package alp_model_pkg;
     return (we >= word[63:48]) ? we : 16'd0;
   endfunction
 
-  // Fringe unwrap over the live channels, A0 rounds half up
-  function automatic void unwrap(input phase_array_t phases, input weight_array_t weights,
-                                 input logic [23:0] tol, input bit half_even,
-                                 output position_array_t positions, output bit residual);
-    logic signed [31:0] estimate;
+  // One unwrap step. The residual is not checked on the scan's first live channel.
+  function automatic void unwrap_step(input logic [23:0] phase, input int order,
+                                      inout logic signed [31:0] estimate, input logic [23:0] tol,
+                                      input bit half_even, inout bit first, inout bit residual,
+                                      inout bit tie);
     logic [31:0] t;
     logic signed [7:0] whole;
     logic up;
+    logic tie_here;
     logic [31:0] n;
     logic [31:0] big_phi;
     logic signed [31:0] r;
     logic signed [63:0] product;
     longint magnitude;
-    int order;
+    t = 32'(order) * estimate - {8'd0, phase};
+    whole = t[31:24];
+    tie_here = t[23] && t[22:0] == 23'd0 && !whole[0];
+    up = half_even ? t[23] & ~tie_here : t[23];
+    n = 32'(whole) + 32'(up);
+    big_phi = {8'd0, phase} + (n << 24);
+    r = big_phi - 32'(order) * estimate;
+    magnitude = longint'(r);
+    if (magnitude < 0)
+      magnitude = -magnitude;
+    if (!first && magnitude > longint'({40'd0, tol}))
+      residual = 1;
+    if (tie_here)
+      tie = 1;
+    first = 0;
+    product = 64'($signed(big_phi)) * $signed({39'd0, recip_entry(order)});
+    estimate = 32'(product >>> 24);
+  endfunction
+
+  // Fringe unwrap, A0 rounds half up. The order-1 channels share one running estimate, then
+  // the orders 2 to 4 of each wavelength start from that wavelength's order-1 position, or
+  // from the end of the order-1 pass where that channel is dead.
+  function automatic void unwrap(input phase_array_t phases, input weight_array_t weights,
+                                 input logic [23:0] tol, input bit half_even,
+                                 output position_array_t positions, output bit residual,
+                                 output bit tie);
+    logic signed [31:0] estimate;
+    logic signed [31:0] pass_estimate;
+    bit first;
+    int c;
     estimate = '0;
     residual = 0;
-    for (int c = 0; c < MODEL_CHANNELS; c++) begin
-      positions[c] = '0;
-      if (weights[c] == 16'd0)
-        continue;
-      order = c % 4 + 1;
-      t = 32'(order) * estimate - {8'd0, phases[c]};
-      whole = t[31:24];
-      up = t[23];
-      if (half_even)
-        up = t[23] & ((t[22:0] != 23'd0) | whole[0]);
-      n = 32'(whole) + 32'(up);
-      big_phi = {8'd0, phases[c]} + (n << 24);
-      r = big_phi - 32'(order) * estimate;
-      magnitude = longint'(r);
-      if (magnitude < 0)
-        magnitude = -magnitude;
-      if (magnitude > longint'({40'd0, tol}))
-        residual = 1;
-      product = 64'($signed(big_phi)) * $signed({39'd0, recip_entry(order)});
-      positions[c] = 32'(product >>> 24);
-      estimate = positions[c];
+    tie = 0;
+    first = 1;
+    for (int channel = 0; channel < MODEL_CHANNELS; channel++)
+      positions[channel] = '0;
+
+    // Order 1 of every wavelength
+    for (int wl = 0; wl < 4; wl++)
+      if (weights[4 * wl] != 16'd0) begin
+        unwrap_step(phases[4 * wl], 1, estimate, tol, half_even, first, residual, tie);
+        positions[4 * wl] = estimate;
+      end
+    pass_estimate = estimate;
+
+    // Orders 2 to 4 within each wavelength
+    for (int wl = 0; wl < 4; wl++) begin
+      estimate = weights[4 * wl] != 16'd0 ? positions[4 * wl] : pass_estimate;
+      for (int order = 2; order <= 4; order++) begin
+        c = 4 * wl + order - 1;
+        if (weights[c] == 16'd0)
+          continue;
+        unwrap_step(phases[c], order, estimate, tol, half_even, first, residual, tie);
+        positions[c] = estimate;
+      end
     end
+  endfunction
+
+  // Look for a live order-1 channel
+  function automatic bit order1_live(input weight_array_t weights);
+    for (int wl = 0; wl < 4; wl++)
+      if (weights[4 * wl] != 16'd0)
+        return 1;
+    return 0;
   endfunction
 
   // Weighted fit of position and asymmetry
@@ -221,17 +262,17 @@ package alp_model_pkg;
       wa = w * a;
       s0 = s0 + w;
       s1 = s1 + wa;
-      s2 = s2 + ((wa * a) >>> 14);
+      s2 = s2 + wa * a;
       t0 = t0 + w * x;
       t1 = t1 + ((wa * x) >>> 14);
     end
-    det = s0 * s2 - ((s1 * s1) >>> 14);
-    nx = (s2 * t0 - s1 * t1) >>> 14;
+    det = (s0 * s2 - s1 * s1) >>> 14;
+    nx = (s2 * t0 - ((s1 * t1) <<< 14)) >>> 28;
     na = s0 * t1 - ((s1 * t0) >>> 14);
     position = '0;
     asymmetry = '0;
     saturated = 0;
-    valid = (s0 != 0) && (det > 0);
+    valid = (s0 != 0) && (det > 0) && order1_live(weights);
     if (!valid)
       return;
 
@@ -286,6 +327,7 @@ package alp_model_pkg;
     bit valid;
     bit saturated;
     bit residual;
+    bit tie;
     logic [4:0] live;
     demodulate(data, pos, recipe, acc_i, acc_q);
     live = '0;
@@ -297,9 +339,9 @@ package alp_model_pkg;
     end
     for (int wl = 0; wl < 4; wl++)
       coefs[16 * wl +: 16] = recipe[16 + wl][15:0];
-    unwrap(phases, weights, recipe[20][23:0], half_even, positions, residual);
+    unwrap(phases, weights, recipe[20][23:0], half_even, positions, residual, tie);
     fit_position(weights, coefs, positions, position, asymmetry, valid, saturated);
-    return {2'b00, saturated, live, residual, valid, mark, asymmetry, position};
+    return {1'b0, tie, saturated, live, residual, valid, mark, asymmetry, position};
   endfunction
 
   function automatic string field_name(int bit_index);
@@ -317,6 +359,8 @@ package alp_model_pkg;
       return "live";
     if (bit_index == 61)
       return "saturated";
+    if (bit_index == 62)
+      return "tie";
     return "reserved";
   endfunction
 
