@@ -50,7 +50,7 @@ bench: $(SIM_DIR)/bench/Valp_tb
 	  status=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$begin" | bc); \
 	  last=$$(grep -v '^- ' $$log | tail -n 1); \
-	  grep -h '^FIGURE' $$log; \
+	  grep -h '^FIGURE' $$log || true; \
 	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	    printf 'sim: %-28s pass %6.2f s\n' "$$args" $$seconds; \
 	  else \
