@@ -344,11 +344,11 @@ Size
 
 The requirements ask for about 112,000 cells as placed and accept 4 to 8
 lanes. The first synthesis of the full design, at 8 lanes, gave 132,272
-cells: about 9,300 a lane and 57,800 for the rest. It inferred clock gates for
-only 289 bits, because the reset pins and ``test_mode`` on every clear were
-left untimed in synthesis, and the enable multiplexers stayed. Once they were
-timed, 1,904 gates replaced those multiplexers and the count fell by 17%. The
-synthesized counts with clock gating (slow corner, flat, before scan) are:
+cells. It inferred clock gates for only 289 bits, because the reset pins and
+``test_mode`` on every clear were left untimed in synthesis, and the enable
+multiplexers stayed. Once they were timed, about 1,900 gates replaced those
+multiplexers. The synthesized counts with clock gating (slow corner, flat,
+before scan) of that revision were:
 
 .. list-table::
    :header-rows: 1
@@ -365,32 +365,39 @@ synthesized counts with clock gating (slow corner, flat, before scan) are:
    * - 6
      - 99,563
      - 1,536
-   * - 8 (estimate)
-     - about 113,700
-     - 1,024
 
-Placement adds scan, repair buffers and the spare clusters, about 13% here
-(99,563 to 112,244 at 6 lanes), and the clock tree and hold repair add a
-little more. 6 lanes give 112,244 cells as placed, the nearest to 112,000, so
-``NUM_LANES`` is 6. At 6 lanes each unit has:
+A lane costs about 8,500 cells with two channels and about 9,240 with three,
+because each channel has its own frequency register and accumulators. At 8
+lanes every lane has two channels, so 8 lanes come to about the 6-lane count
+plus 14,000, not plus two whole 6-lane lanes.
+
+Placement adds scan, repair buffers and the spare clusters, and the clock
+tree and timing repair add more. The 6-lane netlist of that revision placed
+at 112,244 cells, the nearest to 112,000, so ``NUM_LANES`` is 6. The current
+revision synthesizes to 102,919 cells (flat) and places at 118,139, 121,399
+after the clock tree, routing and repair (12 macros and 2,400 spare cells
+included, fill excluded). By the same estimate 5 lanes would place at about
+110,000. At 6 lanes each unit has (synthesis with the units kept, 101,198 in
+all):
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
      - Cells at synthesis
-   * - Demodulation (lanes of 8,500 to 9,260, controller 277)
-     - 57,025
-   * - Back end (phase 11,060, solver 15,870, unwrap 1,632)
-     - 32,413
+   * - Demodulation: four lanes of three channels (9,228 to 9,251), two of
+       two (8,503 and 8,507), controller 276, I/Q buffer and lane feed 2,845
+     - 57,086
+   * - Back end (phase 11,047, solver 16,180, unwrap 2,529)
+     - 33,693
    * - Intake and FIFO
-     - 5,746
+     - 5,768
    * - Bank read registers and multiplexer
-     - 2,131
+     - 2,135
    * - Registers, AXI slave, recipe and queue control
-     - 2,007
+     - 2,196
    * - Bank writer, clocking and top
-     - 241
+     - 320
 
 The throughput figure at 6 lanes is 1,663 cycles (bench run
 ``test=workload``), against the locked goal of 1,180 that was written for 8
