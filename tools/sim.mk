@@ -27,7 +27,7 @@ BENCH_START ?= 2
 VERILATOR_SIM_FLAGS := --binary --timing -j $(SIM_JOBS) -Wno-fatal -Wno-lint -Wno-style \
   --timescale 1ns/1ps +define+FUNCTIONAL --x-assign unique --x-initial unique
 
-.PHONY: bench bench-latency xcheck cases
+.PHONY: bench bench-latency xcheck crossing-sim cases
 
 $(SIM_DIR)/bench/Valp_tb: $(SIM_RTL) $(SIM_MODELS) tb/alp_model_pkg.sv tb/alp_tb.sv design.json
 	@echo "sim: building alp_tb"
@@ -81,6 +81,17 @@ xcheck:
 	  $(addprefix $(CURDIR)/,$(SIM_RTL)) $(abspath $(SIM_MODELS)) $(CURDIR)/tb/alp_xcheck_tb.sv \
 	  > run.log 2>&1; status=$$?; tail -n 5 run.log; \
 	  [ $$status -eq 0 ] && [ "$$(tail -n 1 run.log)" = "XCHECK PASS" ]
+
+# Crossing monitors under partial resets at random moments, then a stalled link
+CROSSING_SEED ?= 1
+
+crossing-sim:
+	@echo "sim: crossing check with the simulator, seed $(CROSSING_SEED)"
+	@mkdir -p $(SIM_DIR)/crossing
+	cd $(SIM_DIR)/crossing && $(POPPY) sim +define+FUNCTIONAL --timescale 1ns/1ps --top alp_crossing_tb \
+	  $(abspath $(SIM_RTL)) $(abspath $(SIM_MODELS)) $(CURDIR)/tb/alp_crossing_tb.sv \
+	  +seed=$(CROSSING_SEED) +case=$(CURDIR)/tests/cases/case_00.hex +period_ns=$(BENCH_PERIOD) 2>&1 | tee run.log
+	@test "$$(tail -n 1 $(SIM_DIR)/crossing/run.log)" = "CROSSING PASS"
 
 cases:
 	@echo "sim: generating tests/cases"
