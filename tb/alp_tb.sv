@@ -30,10 +30,8 @@ module alp_tb;
   localparam int STALL_CAPACITY = 134;
   localparam int STALL_RANDOM = 24;
 
-  // Source clocks of the crossing signals
-  localparam int CLOCK_CORE = 0;
-  localparam int CLOCK_AXI = 1;
-  localparam int CLOCK_ADC = 2;
+  // Lane count of alp's default build, which the bench cannot read from the ports
+  localparam int NUM_LANES = 6;
 
   // Clocks and resets
   real core_period = 7.843;
@@ -205,13 +203,14 @@ module alp_tb;
   bit          host_answered;
   logic [1:0]  host_resp;
 
-  // Edge times for the crossing monitors and the reset placement
+  // Edge times for the reset placement
   realtime core_edge_time = -1.0;
   realtime core_edge_before = -1.0;
-  realtime axi_edge_time = -1.0;
   realtime adc_edge_time = -1.0;
-  int      crossing_changes = 0;
-  int      overrun_pulses = 0;
+
+  // axi_clk as the gate at the ports makes it
+  logic    axi_gate_open;
+  logic    axi_clk;
 
   // Failure reporting
   task automatic fail(input string message);
@@ -260,51 +259,25 @@ module alp_tb;
   always @(posedge adc_clk)
     adc_cycles = adc_cycles + 1;
 
+  // Rebuild axi_clk from core_clk, axi_clk_en and test_mode. The enable is latched while
+  // core_clk is low, as in the clock gate cell.
+  always_latch
+    if (!core_clk)
+      axi_gate_open = axi_clk_en | test_mode;
+
+  assign axi_clk = core_clk & axi_gate_open;
+
   // Record the edges of each clock
   always @(posedge core_clk) begin
     core_edge_before = core_edge_time;
     core_edge_time = $realtime;
   end
 
-  always @(posedge dut.axi_clk) begin
-    axi_edge_time = $realtime;
+  always @(posedge axi_clk)
     axi_edges = axi_edges + 1;
-  end
 
   always @(posedge adc_clk)
     adc_edge_time = $realtime;
-
-  // Crossing monitors. A signal that crosses into another clock domain may change only in the
-  // time step of a rising edge of its source clock, rst_axi_n and rst_adc_n included. Changes
-  // while rst_core_n is low are not checked, because that reset clears both ends at once. The
-  // check waits 1 ps so that the edge is recorded first.
-  task automatic check_crossing(input string name, input int source);
-    realtime changed;
-    realtime last_edge;
-    string clock_name;
-    if (rst_core_n !== 1'b1)
-      return;
-    changed = $realtime;
-    crossing_changes++;
-    #0.001;
-    last_edge = source == CLOCK_CORE ? core_edge_time : source == CLOCK_AXI ? axi_edge_time : adc_edge_time;
-    clock_name = source == CLOCK_CORE ? "core_clk" : source == CLOCK_AXI ? "axi_clk" : "adc_clk";
-    if (last_edge != changed)
-      fail($sformatf("crossing: %s changed at %.3f ns, %.3f ns after the last %s edge", name, changed,
-                     changed - last_edge, clock_name));
-  endtask
-
-  always @(dut.u_axi.acc_req) check_crossing("u_axi.acc_req", CLOCK_AXI);
-  always @(dut.u_axi.acc_write) check_crossing("u_axi.acc_write", CLOCK_AXI);
-  always @(dut.u_axi.acc_addr) check_crossing("u_axi.acc_addr", CLOCK_AXI);
-  always @(dut.u_axi.acc_wdata) check_crossing("u_axi.acc_wdata", CLOCK_AXI);
-  always @(dut.u_axi.acc_wstrb) check_crossing("u_axi.acc_wstrb", CLOCK_AXI);
-  always @(dut.u_regs.acc_rdata) check_crossing("u_regs.acc_rdata", CLOCK_CORE);
-  always @(dut.u_regs.acc_err) check_crossing("u_regs.acc_err", CLOCK_CORE);
-  always @(dut.u_regs.irq_request) check_crossing("u_regs.irq_request", CLOCK_CORE);
-  always @(dut.u_intake.u_fifo.wr_gray) check_crossing("u_intake.u_fifo.wr_gray", CLOCK_ADC);
-  always @(dut.u_intake.u_fifo.storage) check_crossing("u_intake.u_fifo.storage", CLOCK_ADC);
-  always @(dut.u_intake.u_fifo.rd_gray) check_crossing("u_intake.u_fifo.rd_gray", CLOCK_CORE);
 
   // While a reset pin is low the slave's response valids are low from the moment it falls, and
   // the host keeps its own valids low
@@ -325,7 +298,7 @@ module alp_tb;
       @(negedge rst_axi_n);
       edges = 0;
       while (rst_axi_n === 1'b0) begin
-        @(posedge dut.axi_clk or posedge rst_axi_n);
+        @(posedge axi_clk or posedge rst_axi_n);
         if (rst_axi_n !== 1'b0)
           break;
         edges++;
@@ -335,11 +308,6 @@ module alp_tb;
       end
     end
   end
-
-  // Count bank_overrun pulses, the drops that met a bank being read
-  always @(negedge core_clk)
-    if (rst_core_n && dut.bank_overrun === 1'b1)
-      overrun_pulses++;
 
   task automatic tick();
     @(posedge core_clk);
@@ -1836,8 +1804,6 @@ module alp_tb;
     if (scans !== STALL_CAPACITY || drops !== 32'd1 || status[IRQ_DROP] !== 1'b1)
       note_error($sformatf("after the first drop: SCAN_COUNT %0d, DROP_COUNT %0d, IRQ_STATUS %02h",
                            scans, drops, status));
-    if (overrun_pulses != 0)
-      note_error("bank_overrun pulsed for a full bank");
 
     // Release the link late in the last scan to meet a full bank
     wait_serial(STALL_CAPACITY + FULL_DROPS, 420);
@@ -1851,10 +1817,7 @@ module alp_tb;
                            scans, drops, status, accepted, FULL_DROPS + 1));
     if (results_seen != accepted)
       note_error($sformatf("%0d results for %0d scans taken", results_seen, accepted));
-    if (overrun_pulses != 1)
-      note_error($sformatf("bank_overrun pulsed %0d times, expected once", overrun_pulses));
-    $display("stall: %0d scans, %0d taken, %0d dropped on a full bank, 1 on a bank being read",
-             total, accepted, FULL_DROPS);
+    $display("stall: %0d scans, %0d taken, %0d dropped", total, accepted, FULL_DROPS + 1);
   endtask
 
   // Clearing enable drops a filling scan. The sweeps at the end place the clear on the start
@@ -1873,7 +1836,6 @@ module alp_tb;
     longint ref_edge;
     longint rel;
     realtime sample_time;
-    int lanes;
     int bound;
     int index;
     int variant;
@@ -1887,7 +1849,6 @@ module alp_tb;
     load_recipe_set(0);
     index = 0;
     variant = NUM_CASES;
-    lanes = dut.NUM_LANES;
     reg_write(REG_IRQ_ENABLE, IRQ_ALL);
     expect_reg(REG_IRQ_ENABLE, IRQ_ALL, "IRQ_ENABLE with abort");
     set_ctrl(1'b1, case_mark(index));
@@ -1905,7 +1866,7 @@ module alp_tb;
     cleared = write_accept_edge;
 
     // busy falls once the full bank has been read and its result has left the back end
-    bound = 16 + 19 + 512 * ((16 + lanes - 1) / lanes) + 140;
+    bound = 16 + 19 + 512 * ((16 + NUM_LANES - 1) / NUM_LANES) + 140;
     forever begin
       reg_read(REG_STATUS, status);
       if (status[STATUS_BUSY] === 1'b0)
@@ -2276,8 +2237,7 @@ module alp_tb;
       note_error($sformatf("%0d results never arrived", pend_expect.size()));
     if (errors != 0)
       fail($sformatf("%0d errors", errors));
-    $display("%s: %0d results checked at %0t, %0d crossing changes checked", test_name, results_seen, $time,
-             crossing_changes);
+    $display("%s: %0d results checked at %0t", test_name, results_seen, $time);
     $display("BENCH PASS");
     $finish;
   end
