@@ -74,20 +74,16 @@
     "plusargs": [
       "+test=workload",
       "+test=special",
-      "+test=backpressure",
       "+test=malformed",
       "+test=events",
       "+test=recipe_busy",
       "+test=axi_phase",
       "+test=reset_domains",
       "+test=reset_min +seed=1",
-      "+test=reset_min +seed=2",
-      "+test=reset_fifo",
       "+test=random +seed=3",
       "+test=stall",
       "+test=abort",
-      "+test=reset_crossing +seed=4",
-      "+test=reset_crossing +seed=5 +min_length"
+      "+test=reset_crossing +seed=4"
     ],
     "timescale": "1ns/1ps"
   },

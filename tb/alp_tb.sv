@@ -2015,7 +2015,7 @@ module alp_tb;
   // Partial resets at random moments between clock edges, in mid-traffic, with a register
   // write in flight. Registers hold their old or new value whole, every scan that completes
   // gives the model's result, and the first access after the reset is taken as specified.
-  task automatic run_reset_crossing();
+  task automatic run_reset_crossing(input bit min_only);
     localparam int REGISTERS = 4;
     logic [11:0] address [REGISTERS];
     logic [31:0] mask [REGISTERS];
@@ -2027,7 +2027,6 @@ module alp_tb;
     logic [31:0] fresh;
     real length;
     real minimum;
-    bit min_only;
     bit adc_reset;
     int events;
     int target;
@@ -2044,7 +2043,6 @@ module alp_tb;
     logic [1:0] resp;
     address = '{REG_IRQ_ENABLE, REG_RECIPE_ADDR, REG_RECIPE_WDATA_LO, REG_RECIPE_WDATA_HI};
     mask = '{IRQ_ALL, 32'hFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF};
-    min_only = $test$plusargs("min_length");
     events = 32;
     void'($value$plusargs("events=%d", events));
     start_block();
@@ -2208,30 +2206,88 @@ module alp_tb;
     fail("watchdog expired");
   end
 
+  // Close one part of a run and clear the bench state that the next part starts from
+  task automatic next_part(input string name);
+    wait_driver_idle();
+    if (pend_expect.size() != 0)
+      note_error($sformatf("%0d results never arrived", pend_expect.size()));
+    $display("%s: %0d results checked at %0t", test_name, results_seen, $time);
+    test_name = name;
+    forget_pending();
+    clear_commands();
+    skipped_serials.delete();
+    feed_cases.delete();
+    results_seen = 0;
+    results_skipped = 0;
+    scans_sent = 0;
+    scans_finished = 0;
+    irq_seen = '0;
+    last_result = '0;
+    drops_allowed = 1'b0;
+    track_figure = 1'b0;
+    feed_scans = 1'b0;
+    ready_mode = 1;
+    ready_percent = 50;
+  endtask
+
+  // Reseed the random draws of the next part
+  task automatic reseed(input int value);
+    void'($urandom(value));
+    $display("%s: seed %0d", test_name, value);
+  endtask
+
   initial begin
+    string run_name;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+    run_name = test_name;
     for (int m = 0; m < 4; m++)
       recipe_loaded[m] = -1;
     $display("run %s, seed %0d, core_clk %.3f ns", test_name, seed, core_period);
     load_cases();
-    case (test_name)
+    case (run_name)
       "workload": run_workload();
       "special": run_special();
-      "backpressure": run_backpressure();
       "malformed": run_malformed();
       "events": run_events();
       "recipe_busy": run_recipe_busy();
       "axi_phase": run_axi_phase();
-      "reset_domains": run_reset_domains();
-      "reset_min": run_reset_min();
-      "reset_fifo": run_reset_fifo();
       "random": run_random();
-      "stall": run_stall();
       "abort": run_abort();
-      "reset_crossing": run_reset_crossing();
-      default: fail({"unknown test ", test_name});
+
+      // Each reset alone at fixed moments, then swept across a beat's transfer
+      "reset_domains": begin
+        run_reset_domains();
+        next_part("reset_fifo");
+        run_reset_fifo();
+      end
+
+      // Resets at random moments under two seeds, the run's own and the next
+      "reset_min": begin
+        run_reset_min();
+        next_part("reset_min");
+        reseed(seed + 1);
+        run_reset_min();
+      end
+
+      // Queue full with a result held in the back end, then every stage full
+      "stall": begin
+        test_name = "backpressure";
+        run_backpressure();
+        next_part("stall");
+        run_stall();
+      end
+
+      // Random reset lengths, then every reset at its minimum length under the next seed
+      "reset_crossing": begin
+        run_reset_crossing(1'b0);
+        next_part("reset_crossing_min");
+        reseed(seed + 1);
+        run_reset_crossing(1'b1);
+      end
+
+      default: fail({"unknown test ", run_name});
     endcase
     if (pend_expect.size() != 0)
       note_error($sformatf("%0d results never arrived", pend_expect.size()));
