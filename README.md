@@ -49,8 +49,9 @@ utilisation with macros gives.
 ### Closed
 
 - Specification, interface, design review (DR1 to DR12) and the reference model.
-- Full RTL of every unit, the self-checking testbench (twelve runs), the latency
-  bench, the four-state check and the scan shift simulation through every chain.
+- Full RTL of every unit, the self-checking testbench (twelve runs, ports only),
+  the crossing bench, the latency bench, the four-state check and the scan shift
+  simulation through every chain.
 - Synthesis with clock gating, constraints by mode, floorplan, power grid,
   placement with scan and spare cells, the clock tree, routing, fill and GDS.
 - A whole sign-off in both modes at all three corners: every check passes but
@@ -92,11 +93,12 @@ at `$PDK_ROOT/ihp-sg13g2`, OpenROAD's flow platform at `$FLOW_HOME`, and the
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: bench, mutants, synthesis, placement, early sign-off, floorplan check, latency bench, four-state check, equivalence |
+| `make ci` | the test command: bench, mutants, synthesis, placement, early sign-off, floorplan check, latency bench, four-state check, crossing check, equivalence |
 | `make synth` | synthesis to `build/alp/synth/alp.v`, with cell counts per unit |
 | `make place` | floorplan, power grid, placement, scan chains and spare cells |
 | `make cts route finish` | clock tree, routing, fill, GDS and hand-off views |
 | `make bench` | the twelve testbench runs in the simulator |
+| `make crossing-sim` | the crossing monitors under partial resets at random moments, and the bank overrun count of a stalled link |
 | `make signoff` | every level from a clean checkout to GDS, then the whole sign-off |
 
 The test command is `make ci`. From a clean checkout it took about 8 minutes
