@@ -13,8 +13,8 @@ through it. Four held and are DR13 to DR16. Two did not: a singular fit is
 already invalid, because the truncated sums give ``det <= 0`` whenever every
 live channel has one coefficient, and a full bank that waits for the lanes
 was already protected, because a scan that starts on a full bank is dropped
-whole. Both now have directed tests (the ``singular`` case kinds and the
-``stall`` bench run). The plan revised for DR13 to DR16 was then reviewed
+whole. Both now have directed tests (the generated cases ``shared_one`` and
+``shared_two``, and the ``stall`` bench run). The plan revised for DR13 to DR16 was then reviewed
 again by a reviewer with only the requirements and that revision, and its
 findings are DR17 onwards. DR12 was superseded by DR15.
 
@@ -143,8 +143,8 @@ findings are DR17 onwards. DR12 was superseded by DR15.
        live order-1 channels of the other wavelengths were not used to start.
      - The order-1 channels of all four wavelengths are unwrapped first, and
        a scan without a live order-1 channel gives an invalid result.
-     - Generated scans with order 1 of wavelength 0 dead at 0.6 of a period,
-       and with every order-1 channel dead, compared with the reference model.
+     - Generated cases ``weak_order1`` (order 1 of wavelength 0 dead, 0.6 of
+       a period) and ``no_order1``, compared with the reference model.
    * - DR14
      - Medium
      - Half-to-even rounding needs a test of 23 fraction bits for zero, which
@@ -154,7 +154,7 @@ findings are DR17 onwards. DR12 was superseded by DR15.
        integer part), registers it beside the round-up bit, and reports it as
        result bit 62. B1 then changes one register input with two gates.
        The tie and round-up nets keep 1.0 ns of setup slack by constraint.
-     - Generated scans with an exact tie, the result's tie bit in every
+     - Generated case ``half_fringe``, the result's tie bit in every
        comparison, and sign-off setup on the constrained nets.
    * - DR15
      - High
@@ -168,8 +168,9 @@ findings are DR17 onwards. DR12 was superseded by DR15.
        The FIFO pointers are cleared only with the core, the FIFO drains,
        and the bank writer discards beats while its own synchroniser of
        ``rst_adc_n`` is low.
-     - Bench monitors on every crossing signal in every run, and the
-       ``reset_crossing`` run with resets at random sub-cycle offsets.
+     - ``make crossing-sim`` (``tb/alp_crossing_tb.sv``): monitors on every
+       crossing signal through 400 resets at random sub-cycle offsets, and
+       the bench run ``reset_crossing`` at the ports.
    * - DR16
      - High
      - A sample stream that stopped in mid-scan kept the scan filling, so
@@ -186,7 +187,8 @@ findings are DR17 onwards. DR12 was superseded by DR15.
        was one fringe off, and the valid result was 0.031 period wrong.
      - Orders 2 to 4 of each wavelength start from that wavelength's own
        order-1 estimate.
-     - Generated scans with large asymmetry offsets between wavelengths.
+     - The generated cases against their true positions: under the
+       order-major unwrap cases 3, 7 and 21 missed by up to 0.17 period.
    * - DR18
      - Medium
      - The first live channel was tested against the starting estimate of 0,
@@ -201,7 +203,8 @@ findings are DR17 onwards. DR12 was superseded by DR15.
        LSB apart gave a valid, unsaturated result 0.016 period wrong.
      - ``S2`` is summed without loss, so the determinant is exact up to its
        final shift and is 0 for every singular fit.
-     - A generated near-singular case, compared bit for bit with the model.
+     - Generated case ``near_singular_exact``, compared bit for bit with the
+       model.
    * - DR20
      - Medium
      - The plan did not say whether the beats of an ignored, dropped or
@@ -224,7 +227,8 @@ findings are DR17 onwards. DR12 was superseded by DR15.
        gives seven, so a 160 ns reset could let an old beat through.
      - The bound counts seven cycles (167 ns), and the minimum length is
        200 ns.
-     - ``reset_crossing`` and ``reset_min`` runs at the minimum length.
+     - ``make crossing-sim`` and the bench run ``reset_crossing``, with
+       resets at the minimum lengths.
    * - DR23
      - Low
      - The tie flag as first written also marked ties above an odd integer
