@@ -474,8 +474,9 @@ it drives the reset, as the protocol requires of a master.
 
 The following signals cross from one clock or reset domain into another. Each
 changes only just after an edge of its source clock, the assertion of
-``rst_axi_n`` and ``rst_adc_n`` included, and the testbench checks this in
-every run. Only ``rst_core_n`` clears them between edges, and it resets both
+``rst_axi_n`` and ``rst_adc_n`` included. The crossing testbench
+(``tb/alp_crossing_tb.sv``) checks this through 400 partial resets at random
+moments. Only ``rst_core_n`` clears them between edges, and it resets both
 ends of every crossing together.
 
 .. list-table::

@@ -80,3 +80,33 @@ file give the paths and the fix that followed.
      - 0
      - 119,629
      - 1,815,600 (cells)
+   * - r07a
+     - 7527136
+     - routed, reviewed revision, sign-off signoff-layout1
+     - -0.033 (sign-off)
+     - -0.03
+     - 
+     - 0
+     - 0
+     - 
+     - 
+   * - r07b
+     - 27eb7f2
+     - routed, lane product split, shared recipe read register
+     - 0.003 (sign-off)
+     - 
+     - -0.011 (sign-off)
+     - 0
+     - 0
+     - 121,294
+     - 
+   * - r07c
+     - ddd07a4
+     - routed and repaired, sign-off full4
+     - 0.085 (sign-off)
+     - 0
+     - 0.059 (sign-off)
+     - 0
+     - 0
+     - 121,399
+     - 1,847,400 (cells)

@@ -72,8 +72,8 @@ Diagnosis and fixes
      - 0.089
      - 118,139 and 121,399
 
-Slack is sign-off's, in mode ``func``; the skew is from the project's clock
-report. Cells include the 12 macros and the spare cells and exclude fill.
+Slack is sign-off's, worst over ``func`` and ``shift``; the skew is from the
+project's clock report. Cells include the 12 macros and the spare cells and exclude fill.
 
 Cell count
 ----------
@@ -84,3 +84,60 @@ same flow at 5 lanes, not committed, placed 109,973 cells and routed
 stage in lane 3's cosine table, and the outline was sized at RTL freeze for
 6 lanes, so the lane count stays 6 in this revision and the choice is listed
 as open in the README.
+
+Whole sign-off
+--------------
+
+The first whole run on the repaired layout (``full3``) passed every layout,
+timing and deck check but failed ``design``, because the bench had grown to 16
+runs (at most 12) and reached inside the design for its crossing monitors,
+and with it ``mutants``, ``gatesim``, ``power`` and ``ir``, whose builds of
+the bench on other netlists could not find those internal names. The
+monitors moved to a bench of their own (``tb/alp_crossing_tb.sv``, ``make
+crossing-sim``), the sign-off bench keeps to the ports, and runs that differ
+only by seed, length or topic were merged into twelve. The second run
+(``full4``, commit ddd07a4, recorded in runs/signoff.csv) gave::
+
+   SIGNOFF OPEN alp (not signed off): 28 passed; open: goals
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup slack (ns)
+     - Hold slack (ns)
+   * - func
+     - slow
+     - 0.085
+     - 0.296
+   * - func
+     - typical
+     - 1.874
+     - 0.168
+   * - func
+     - fast
+     - 2.547
+     - 0.059
+   * - shift
+     - slow
+     - 31.674
+     - 0.296
+   * - shift
+     - typical
+     - 32.889
+     - 0.168
+   * - shift
+     - fast
+     - 33.578
+     - 0.059
+
+Power on the workload is 72.0 mW, and the static drop is 0.099% on VDD and
+0.110% on VSS. The clock report on this layout gives insertion of 2.374,
+1.515 and 1.025 ns and skew of 0.500, 0.324 and 0.220 ns at the slow, typical
+and fast corners, and SRAM local skew of at most 0.089 ns. The spare report
+gives 2.49% of cell area, 400 spare flops on leaves and in chains, and 93.3 um
+of largest reach.
+
+Not run: the kit's extra DRC rules (``[decks] extra_rules = false``), and
+the routed netlist's own equivalence proof (``make equivalence-final``).

@@ -5,13 +5,13 @@ SG13G2 at 127.5 MHz. It takes 16 channels of 16-bit samples and a 32-bit
 encoder position per beat on `adc_clk`, stores each 512-beat scan in one of
 two SRAM banks, demodulates every channel against the encoder position in
 `NUM_LANES` lanes, converts the I/Q pairs to phase and amplitude with a
-pipelined CORDIC, unwraps the fringe orders with one running estimate, and
+pipelined CORDIC, unwraps the fringe orders from the order-1 channels up, and
 solves an amplitude-weighted least-squares fit for position and asymmetry.
 Results leave on a 64-bit valid/ready port. An AXI4-Lite port gives the host
 the registers and the recipe table. The block holds 12 SRAMs and is closed
 flat.
 
-![alp after placement](doc/images/alp_place.png)
+![alp after routing](doc/images/alp_routed.png)
 
 The documents are the specification (doc/specification.rst), the interface
 (doc/interface.rst), the design review (doc/design_review.rst) and the run
@@ -19,26 +19,29 @@ records (runs/). The tools and their versions are listed in tools/README.rst.
 
 ## Status
 
-The design is placed, routed and streamed to GDS at full size (6 lanes), and
-one whole sign-off run on it failed a single check, the locked throughput goal
-that was written for 8 lanes (see below). It is **not signed off**: only
-SIGNOFF PASS is. The figures below come from the sign-off run `full2` with
-`--record` on commit 6340509 (layout built by `make synth place cts route
-finish` at that commit), unless a row names another run. The RTL is frozen at
-commit ceb3f0c, with the outline of 2,434.56 x 1,954.26 um that 63% starting
-utilisation with macros gives.
+The design is placed, routed, repaired and streamed to GDS at full size (6
+lanes). The whole sign-off run `full4` on it gave SIGNOFF OPEN: 28 checks
+pass and the one open item is the locked throughput goal, written for 8 lanes
+and listed in signoff/pending (see below). It is **not signed off**: only
+SIGNOFF PASS is. The figures below come from run `full4` with `--record` on
+commit ddd07a4 (layout built by `make synth place cts route finish` at that
+commit), unless a row names another source. This revision follows the second
+design review (doc/design_review.rst, DR13 to DR26) and changed the RTL
+after the freeze of commit ceb3f0c; the outline of 2,434.56 x 1,954.26 um
+stayed as frozen. The records of the runs are in runs/ (r07 for this
+revision).
 
 | Target (requirements) | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock | 127.5 MHz (7.843 ns) | setup slack 0.201 ns, hold slack 0.010 ns, worst over func and shift at slow, typical and fast | sign-off `slack`, `full2` |
-| Cells as placed | about 112,000 | 112,244 at placement, 119,629 in the routed layout, 101,527 at synthesis | runs/r03, sign-off `placement` and `size` |
+| Core clock | 127.5 MHz (7.843 ns) | setup slack 0.085 ns, hold slack 0.059 ns, worst over func and shift at slow, typical and fast | sign-off `slack`, `full4` |
+| Cells as placed | about 112,000 | 118,139 at placement, 121,399 routed (fill excluded), 102,919 at synthesis; see Open | layout flow at ddd07a4 |
 | SRAMs | 12 | 12 | sign-off `macros` |
-| Outline | about 1.25:1, 63% starting use, under 7 mm2 | 2,434.56 x 1,954.26 um (4.76 mm2), core 2,414.40 x 1,931.58 um at 63.0% | doc/specification.rst, Floorplan |
-| Clock insertion | at most 3.0 ns | 2.43 / 1.55 / 1.05 ns (slow, typical, fast) | clock report on the `full2` layout |
-| Clock skew | at most 0.6 ns | 0.57 / 0.37 / 0.25 ns | clock report on the `full2` layout |
-| SRAM local skew | at most 0.1 ns | 0.150 ns at slow on the recipe SRAM, 0.082 ns at most on the others; 0.093 and 0.062 ns at typical and fast | clock report on the `full2` layout; listed in signoff/pending |
-| Static IR drop | at most 3% per rail | 0.08% at the workload's 71.6 mW (sign-off), 0.30% VDD and 0.32% VSS at 190 mW with 0.2 activity (flow report) | sign-off `ir`, `full2` |
-| Spare cells | about 2%, no cell over 100 um from a cluster | 2.51%, 198 clusters, 95.4 um, 396 spare flops all on leaves and in chains | spare report on the `full2` layout |
+| Outline | about 1.25:1, 63% starting use, under 7 mm2 | 2,434.56 x 1,954.26 um (4.76 mm2), core 2,414.40 x 1,931.58 um | doc/specification.rst, Floorplan |
+| Clock insertion | at most 3.0 ns | 2.37 / 1.52 / 1.03 ns (slow, typical, fast) | clock report on the `full4` layout |
+| Clock skew | at most 0.6 ns | 0.50 / 0.32 / 0.22 ns | clock report on the `full4` layout |
+| SRAM local skew | at most 0.1 ns | 0.089 / 0.058 / 0.039 ns | clock report on the `full4` layout |
+| Static IR drop | at most 3% per rail | 0.10% VDD, 0.11% VSS at the workload's 72.0 mW | sign-off `ir`, `full4` |
+| Spare cells | about 2%, no cell over 100 um from a cluster | 2.49%, 200 clusters, 93.3 um, 400 spare flops all on leaves and in chains | spare report on the `full4` layout |
 | Back end | at most 140 cycles | 101 cycles | latency bench |
 | Throughput goal | 1,180 cycles | 1,663 cycles | bench `test=workload`; listed in signoff/pending |
 | Layers | Metal1 to TopMetal1 | Metal1 to TopMetal1 | sign-off `routing` |
@@ -48,39 +51,48 @@ utilisation with macros gives.
 
 ### Closed
 
-- Specification, interface, design review (DR1 to DR12) and the reference model.
+- Specification, interface, design review (DR1 to DR26) and the reference model.
+- The second review's cases: unwrapping starts on the order-1 channels and
+  a scan without one is invalid; orders 2 to 4 start from their own
+  wavelength's estimate; the determinant is exact; the first live channel
+  sets no residual flag; result bit 62 flags an order that B1's rounding
+  would change; clearing `enable` drops a filling scan (`IRQ_STATUS.abort`);
+  `rst_axi_n` and `rst_adc_n` assert at a clock edge and `BVALID` and
+  `RVALID` fall with the reset pin. A singular fit and a full bank waiting
+  for the lanes were already handled and now have directed tests.
 - Full RTL of every unit, the self-checking testbench (twelve runs, ports only),
   the crossing bench, the latency bench, the four-state check and the scan shift
   simulation through every chain.
 - Synthesis with clock gating, constraints by mode, floorplan, power grid,
-  placement with scan and spare cells, the clock tree, routing, fill and GDS.
+  placement with scan and spare cells, the clock tree, routing, a timing
+  repair stage on the routed layout, fill and GDS.
 - A whole sign-off in both modes at all three corners: every check passes but
   the throughput goal.
 
 ### Open
 
-- The locked throughput goal of 1,180 cycles assumes 8 lanes. At the 6 lanes
-  that the cell count calls for, the requirements' own bound is 1,692 cycles and
-  the design gives 1,663. The item stays in signoff/pending.
-- The layout flow's own timing view reads -0.19 ns after routing on a scan
-  enable path that exists only while shifting (signoff/pending,
-  `route_setup_slack_slow`).
-- The recipe SRAM's local skew is 0.150 ns at the slow corner against 0.1 ns,
-  and the skew margin there is 29 ps (signoff/pending,
-  `clock_sram_local_skew_slow`). See runs/r06.
-- The cell count is 112,244 at placement but 119,629 in the routed layout,
-  which the clock-gate copies and repair buffers add. At 5 lanes the routed
-  count would come nearer 112,000 (an estimate from the synthesis counts).
-- The fast-corner hold slack is 10 ps.
+- The locked throughput goal of 1,180 cycles assumes 8 lanes. At 6 lanes the
+  requirements' own bound is 1,692 cycles and the design gives 1,663. The item
+  stays in signoff/pending.
+- The lane count. This revision places at 118,139 cells, 5.5% over about
+  112,000. A trial of the same flow at 5 lanes, not committed, placed 109,973
+  cells and routed 113,609, which is nearer, but it missed setup by 0.82 ns in
+  a lane's cosine table and would move the frozen outline's starting
+  utilisation from 63% to about 61%. See runs/r07.
 - The routed netlist's own equivalence proof (`make equivalence-final`) gave no
-  verdict within 44 minutes. Sign-off's `equiv` and `rtl` checks prove the
-  routed netlist against the synthesized one and the RTL, and `make equivalence`
-  proves the synthesized netlist.
+  verdict within 44 minutes in an earlier revision and was not run on this
+  one. Sign-off's `equiv` and `rtl` checks prove the routed netlist against
+  the synthesized one and the RTL, and `make equivalence` proves the
+  synthesized netlist.
 - The kit's extra DRC rules are left out of every run (`[decks] extra_rules =
   false`), as a release run of this size does.
 - Clock gating leaves the FIFO storage (1,156 bits on `adc_clk`) and a few
   small registers ungated. See runs/r01.
+- Two mutants survive: an inverted clock of bank SRAM s1, which no input can
+  show at 6 lanes, and a host-read flag without reset, which is equivalent at
+  the ports.
 - The B1 respin (unwrap rounding and the scan-overrun bit) is not yet built.
+  Its rounding change now needs only the registered tie bit (DR14).
 
 Sign-off report excerpts are in runs/signoff_excerpt.txt.
 
@@ -96,7 +108,7 @@ at `$PDK_ROOT/ihp-sg13g2`, OpenROAD's flow platform at `$FLOW_HOME`, and the
 | `make ci` | the test command: bench, mutants, synthesis, placement, early sign-off, floorplan check, latency bench, four-state check, crossing check, equivalence |
 | `make synth` | synthesis to `build/alp/synth/alp.v`, with cell counts per unit |
 | `make place` | floorplan, power grid, placement, scan chains and spare cells |
-| `make cts route finish` | clock tree, routing, fill, GDS and hand-off views |
+| `make cts route finish` | clock tree, routing, timing repair on the routed layout, fill, GDS and hand-off views |
 | `make bench` | the twelve testbench runs in the simulator |
 | `make crossing-sim` | the crossing monitors under partial resets at random moments, and the bank overrun count of a stalled link |
 | `make signoff` | every level from a clean checkout to GDS, then the whole sign-off |
