@@ -113,6 +113,7 @@ at `$PDK_ROOT/ihp-sg13g2`, OpenROAD's flow platform at `$FLOW_HOME`, and the
 | `make crossing-sim` | the crossing monitors under partial resets at random moments, and the bank overrun count of a stalled link |
 | `make signoff` | every level from a clean checkout to GDS, then the whole sign-off |
 
-The test command is `make ci`. From a clean checkout it took about 8 minutes
-here, and its rebuilt layout streamed a GDS of the same size (123,335,842
-bytes) as the one that run `full2` signed off.
+The test command is `make ci`. From a clean clone at commit ea98914, run as
+`.ci/run` with an empty `HOME`, it passed in 7.5 minutes here, and its
+rebuilt layout streamed a GDS of the same size (126,588,922 bytes) as the one
+that run `full4` signed off.
