@@ -86,8 +86,15 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-# Throughput at 8 lanes: last beat at the port to its result on res_data,
-# 16 cycles of intake + 1,024 of bank read + 140 from the last read to the result.
+# Throughput at the 6 lanes that the size calls for: last beat at the port to
+# its result on res_data, 16 cycles of intake + 512 x ceil(16 / 6) = 1,536 of
+# bank read + 140 from the last read to the result.
 [[goal]]
 figure = "bench_scan_cycles"
-max = 1180
+max = 1692
+
+# Outline fixed at RTL freeze: 2,434.56 x 1,954.26 um (1.25:1), 63% starting
+# utilisation with macros.
+[[goal]]
+figure = "die_area_um2"
+max = 4757800
