@@ -67,10 +67,10 @@ ir-report: $(PNR_DIR)/final/alp.odb
 # layout change, copy the file over that table.
 power-sources: $(PNR_DIR)/final/alp.odb scripts/power_sources.py
 	@python3 scripts/power_sources.py $(PNR_DIR)/final/alp.def -o $(PNR_DIR)/final/power_sources.toml
-	@awk '/^\[power\]/{keep=1; print; next} /^\[/{keep=0} keep' signoff/alp.toml \
+	@awk '/^\[power\]/{keep=1; print; next} /^\[/{keep=0} keep' signoff/alp.common.toml \
 	  | sed -e :a -e '/^\n*$$/{$$d;N;ba' -e '}' > $(PNR_DIR)/final/power_sources.committed
 	@if diff -q $(PNR_DIR)/final/power_sources.toml $(PNR_DIR)/final/power_sources.committed > /dev/null; then \
-	  echo "power sources: signoff/alp.toml matches the layout"; \
+	  echo "power sources: signoff/alp.common.toml matches the layout"; \
 	else \
-	  echo "power sources: signoff/alp.toml [power] differs from $(PNR_DIR)/final/power_sources.toml"; exit 1; \
+	  echo "power sources: signoff/alp.common.toml [power] differs from $(PNR_DIR)/final/power_sources.toml"; exit 1; \
 	fi
