@@ -64,10 +64,11 @@ set balance_rounds 8
 set setup_margin 0.1
 
 # Margins of the repair on the routed layout
-# Sign-off's extraction read up to 0.07 ns less setup and 0.011 ns less hold
-# than the flow's own on the same layout.
-set eco_setup_margin 0.15
-set eco_hold_margin 0.05
+# On the layout of run full4, sign-off read 0.080 ns less setup (0.085 against
+# 0.165) and 0.037 ns less hold at the fast corner (0.059 against 0.096, on
+# the SRAM data inputs) than this stage's own view, so it aims above both.
+set eco_setup_margin 0.2
+set eco_hold_margin 0.1
 
 # Hold margin of timing repair
 # The SRAM inputs need it: their hold times at the fast corner leave little
