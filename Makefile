@@ -9,7 +9,7 @@ NUM_LANES := $(shell sed -n 's/.*parameter int NUM_LANES = \([0-9]*\).*/\1/p' rt
 BUILD := build/alp
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all early early-place signoff ci check-route clean FORCE
+.PHONY: all early early-place signoff ci check-route unit-image clean FORCE
 
 all: synth
 
@@ -50,6 +50,16 @@ ci:
 # Hold the routed layout to no router marker and no unlisted negative slack
 check-route: $(BUILD)/final/alp.odb
 	python3 scripts/check_route.py $(BUILD)/final/final.rpt signoff/pending
+
+# Draw the routed layout coloured by unit for the README
+# The DEF is read as it stands and never rebuilt from here. KLayout runs with
+# -z, not -zz, because drawing text needs the GUI application that -zz leaves
+# out (the font lookup crashes without it).
+KLAYOUT ?= klayout
+UNIT_DEF ?= $(BUILD)/final/alp.def
+unit-image:
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -rd def_file=$(UNIT_DEF) -rd lanes=$(NUM_LANES) \
+	  -rd png_file=doc/images/alp_units.png -r scripts/unit_image.py
 
 clean:
 	rm -rf $(BUILD)
