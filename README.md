@@ -11,7 +11,16 @@ Results leave on a 64-bit valid/ready port. An AXI4-Lite port gives the host
 the registers and the recipe table. The block holds 12 SRAMs and is closed
 flat.
 
-![alp after routing](doc/images/alp_routed.png)
+![alp after routing (run full4, commit ddd07a4), standard cells coloured by unit](doc/images/alp_units.png)
+
+The picture shows the routed layout of run `full4` (commit ddd07a4) with the
+standard cells coloured by unit and the SRAMs outlined with their instance
+names. Synthesis keeps the hierarchical names of registers and macros only.
+The other logic cells take the unit of the nearest named cell through the
+netlist, so the borders between units are approximate. Clock tree cells,
+repair buffers and fill are grey. You can redraw the picture from
+build/alp/final/alp.def with `make unit-image`, which runs
+scripts/unit_image.py and prints the cell count of each unit.
 
 The documents are the specification (doc/specification.rst), the interface
 (doc/interface.rst), the design review (doc/design_review.rst) and the run
