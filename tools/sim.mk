@@ -27,7 +27,7 @@ BENCH_START ?= 2
 VERILATOR_SIM_FLAGS := --binary --timing -j $(SIM_JOBS) -Wno-fatal -Wno-lint -Wno-style \
   --timescale 1ns/1ps +define+FUNCTIONAL --x-assign unique --x-initial unique
 
-.PHONY: bench bench-latency xcheck crossing-sim cases
+.PHONY: bench bench-latency xcheck crossing-sim regs-sim cases
 
 $(SIM_DIR)/bench/Valp_tb: $(SIM_RTL) $(SIM_MODELS) tb/alp_model_pkg.sv tb/alp_tb.sv design.json
 	@echo "sim: building alp_tb"
@@ -92,6 +92,48 @@ crossing-sim:
 	  $(abspath $(SIM_RTL)) $(abspath $(SIM_MODELS)) $(CURDIR)/tb/alp_crossing_tb.sv \
 	  +seed=$(CROSSING_SEED) +case=$(CURDIR)/tests/cases/case_00.hex +period_ns=$(BENCH_PERIOD) 2>&1 | tee run.log
 	@test "$$(tail -n 1 $(SIM_DIR)/crossing/run.log)" = "CROSSING PASS"
+
+# Register block bench, four-state and from a random start state of alp_regs in the simulator,
+# and from a random start in Verilator. REGS_RTL may name a broken copy of alp_regs.sv.
+REGS_SEED ?= 1
+REGS_RTL ?= rtl/alp_pkg.sv rtl/alp_regs.sv
+REGS_DIR := $(SIM_DIR)/regs
+REGS_POPPY := $(POPPY) sim --threads 1 +define+FUNCTIONAL --timescale 1ns/1ps --top alp_regs_tb \
+  $(abspath $(REGS_RTL)) $(CURDIR)/tb/alp_regs_tb.sv
+
+# Rebuild when REGS_RTL names other files
+$(REGS_DIR)/sources: FORCE
+	@mkdir -p $(@D)
+	@echo $(abspath $(REGS_RTL)) | cmp -s - $@ || echo $(abspath $(REGS_RTL)) > $@
+
+$(REGS_DIR)/verilator/Valp_regs_tb: $(REGS_RTL) tb/alp_regs_tb.sv $(REGS_DIR)/sources
+	@echo "sim: building alp_regs_tb"
+	@mkdir -p $(@D)
+	$(VERILATOR) $(VERILATOR_SIM_FLAGS) --top alp_regs_tb -Mdir $(@D) $(REGS_RTL) tb/alp_regs_tb.sv \
+	  > $(@D)/build.log 2>&1 || (tail -30 $(@D)/build.log; exit 1)
+
+# Each run passes only with exit 0 and REGS PASS as its last line of its own
+regs-sim: $(REGS_DIR)/verilator/Valp_regs_tb
+	@echo "sim: register bench on $(REGS_RTL), seed $(REGS_SEED)"
+	@cd $(REGS_DIR); failed=0; \
+	for run in four_state random_start verilator; do \
+	  case $$run in \
+	    four_state) $(REGS_POPPY) +seed=$(REGS_SEED) > $$run.log 2>&1 && status=0 || status=$$?;; \
+	    random_start) $(REGS_POPPY) --two-state=random:$(REGS_SEED) --two-state-module alp_regs \
+	      +seed=$$(($(REGS_SEED) + 1000)) > $$run.log 2>&1 && status=0 || status=$$?;; \
+	    verilator) verilator/Valp_regs_tb +verilator+rand+reset+2 +verilator+seed+$(REGS_SEED) \
+	      +verilator+error+limit+1000 +seed=$$(($(REGS_SEED) + 2000)) > $$run.log 2>&1 && status=0 || status=$$?;; \
+	  esac; \
+	  summary=$$(grep -m1 '^regs: [0-9]* checks' $$run.log || echo "no summary"); \
+	  if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$run.log | tail -n 1)" = "REGS PASS" ]; then \
+	    echo "sim: regs $$run pass, $$summary"; \
+	  else \
+	    echo "sim: regs $$run FAIL (exit $$status), $$summary, log $(REGS_DIR)/$$run.log"; \
+	    grep -m5 'ERROR\|%Error\|error:' $$run.log || true; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ]
 
 cases:
 	@echo "sim: generating tests/cases"
