@@ -28,11 +28,11 @@ early-place: place
 signoff:
 	$(MAKE) synth place cts route finish
 	signoff run signoff/alp.toml
-	$(MAKE) clock-report spare-report power-sources check-floorplan check-route scan-sim bench-latency xcheck crossing-sim
+	$(MAKE) clock-report spare-report power-sources check-floorplan check-route scan-sim bench-latency xcheck crossing-sim regs-sim
 
 # Continuous integration: the bench checks, the flow as far as it goes,
-# the early check, the floorplan check, the crossing check and the
-# equivalence proof
+# the early check, the floorplan check, the crossing check, the register
+# bench and the equivalence proof
 ci:
 	signoff run signoff/alp.toml --only lock,design,bench,mutants --out $(BUILD)/ci-function
 	$(MAKE) synth
@@ -45,6 +45,7 @@ ci:
 	$(MAKE) bench-latency
 	$(MAKE) xcheck
 	$(MAKE) crossing-sim
+	$(MAKE) regs-sim
 	$(MAKE) equivalence
 
 # Hold the routed layout to no router marker and no unlisted negative slack

@@ -105,12 +105,13 @@ at `$PDK_ROOT/ihp-sg13g2`, OpenROAD's flow platform at `$FLOW_HOME`, and the
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: bench, mutants, synthesis, placement, early sign-off, floorplan check, latency bench, four-state check, crossing check, equivalence |
+| `make ci` | the test command: bench, mutants, synthesis, placement, early sign-off, floorplan check, latency bench, four-state check, crossing check, register bench, equivalence |
 | `make synth` | synthesis to `build/alp/synth/alp.v`, with cell counts per unit |
 | `make place` | floorplan, power grid, placement, scan chains and spare cells |
 | `make cts route finish` | clock tree, routing, timing repair on the routed layout, fill, GDS and hand-off views |
 | `make bench` | the twelve testbench runs in the simulator |
 | `make crossing-sim` | the crossing monitors under partial resets at random moments, and the bank overrun count of a stalled link |
+| `make regs-sim` | the register block alone against a reference model, with events on both `axi_clk_en` phases and back to back, W1C against sets, and resets between edges |
 | `make signoff` | every level from a clean checkout to GDS, then the whole sign-off |
 
 The test command is `make ci`. From a clean clone at commit ea98914, run as
