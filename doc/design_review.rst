@@ -54,8 +54,14 @@ findings are DR17 onwards. DR12 was superseded by DR15.
      - Registers live on ``core_clk``. The AXI slave passes each access as a
        single-cycle strobe qualified by the gate enable, and a set wins over
        a clear.
-     - Bench run with events on odd and even core cycles and a W1C in the
-       same cycle as a set, with the drop counter checked exactly.
+     - The ``events`` bench run, which sweeps a W1C across an
+       ``extra_beats`` event at the ports, and ``make regs-sim``
+       (``tb/alp_regs_tb.sv``), which drives the register block alone. It
+       places every event kind on core edges with ``axi_clk_en`` high and
+       low and in bursts on consecutive edges, with both counters checked
+       exactly, meets a set with a W1C of the same bit from two edges before
+       to two edges after and with a W1C of another bit, and compares
+       ``irq_request`` with its model in every cycle.
    * - DR4
      - High
      - Recipe writes refused only while enabled let a scan accepted before
