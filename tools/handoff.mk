@@ -1,0 +1,59 @@
+# Hand-off views of a signed-off revision
+# make handoff REV=a0 takes the flow's final stage. Another revision names its
+# database folder, for example make handoff REV=b1 HANDOFF_DB=build/b1/final.
+
+REV ?= a0
+HANDOFF_DB ?= $(if $(filter a0,$(REV)),$(BUILD)/final,build/$(REV)/final)
+HANDOFF_DIR ?= $(BUILD)/handoff/$(REV)
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift
+HANDOFF_THREADS ?= 4
+SPARE_CHANGES ?=
+OPENROAD ?= openroad
+TCLSH ?= tclsh
+export HANDOFF_DB HANDOFF_DIR HANDOFF_THREADS
+
+.PHONY: handoff spare-map handoff-clean
+
+# Run one step with its log in work/ and its time in work/times.txt: name, command
+# The status is caught with || because the shell runs with -e and would
+# otherwise stop before the log's tail is shown.
+define handoff_run
+start=$$(date +%s); status=0; \
+$(2) > $(HANDOFF_DIR)/work/$(1).log 2>&1 || status=$$?; \
+grep -E '^(\[[0-9:]+\] )?(handoff|view_sdc|spares):' $(HANDOFF_DIR)/work/$(1).log || true; \
+if [ $$status -ne 0 ]; then tail -n 20 $(HANDOFF_DIR)/work/$(1).log; exit 1; fi; \
+echo "$(1) $$(( $$(date +%s) - start ))" >> $(HANDOFF_DIR)/work/times.txt
+endef
+
+handoff-clean:
+	@for file in odb def gds; do \
+	  test -s $(HANDOFF_DB)/alp.$$file || { echo "handoff: no alp.$$file in $(HANDOFF_DB)"; exit 1; }; \
+	done
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/work
+	@echo "handoff: revision $(REV) from $(HANDOFF_DB) into $(HANDOFF_DIR)"
+
+# GDS, abstract, netlists, parasitics, constraints and timing views
+# The parasitics come from OpenROAD's extraction, which sign-off also runs:
+# laypnr's own read 4% more capacitance and 0.25 ns less setup slack at the
+# slow corner on the A0 layout.
+handoff: handoff-clean
+	@cp $(HANDOFF_DB)/alp.gds $(HANDOFF_DIR)/alp.gds
+	@$(call handoff_run,view_sdc,$(TCLSH) flow/handoff/view_sdc.tcl $(PNR_SDC) $(HANDOFF_DIR)/work/alp_views.sdc)
+	@$(call handoff_run,abstract,$(LAYPNR) -exit flow/handoff/abstract.tcl)
+	@$(call handoff_run,extract,$(OPENROAD) -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff/extract.tcl)
+	@for mode in $(HANDOFF_MODES); do \
+	  $(call handoff_run,constraints_$${mode},HANDOFF_MODE=$$mode $(LAYPNR) -exit flow/handoff/constraints.tcl); \
+	done
+	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_run,timing_$${mode}_$${corner},HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	    HANDOFF_SDC=$(HANDOFF_DIR)/work/alp_views.sdc $(LAYPNR) -exit flow/handoff/timing.tcl); \
+	done; done
+	@$(MAKE) --no-print-directory spare-map
+	@python3 scripts/check_handoff.py $(HANDOFF_DIR) $(HANDOFF_DB) | tee $(HANDOFF_DIR)/work/check.log
+	@awk '{printf "handoff: %s %d s\n", $$1, $$2}' $(HANDOFF_DIR)/work/times.txt
+
+# Spare cells of the revision, with the changes that used them when the ECO lists them
+spare-map:
+	@mkdir -p $(HANDOFF_DIR)/work
+	@$(call handoff_run,spare_map,HANDOFF_REV=$(REV) SPARE_CHANGES=$(SPARE_CHANGES) $(LAYPNR) -exit scripts/spare_map.tcl)
