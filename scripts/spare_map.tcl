@@ -90,34 +90,40 @@ for {set index 0} {$index < $scan_chain_count} {incr index} {
 puts "spares: traced $scan_chain_count chains, [tcl::mathop::+ {*}$chain_lengths] flops"
 
 # Read the changes that used spares
-# Each line names a change and the spare cells it used; # starts a comment.
+# Each line starts with the name of a change. Any spare cell named later on
+# the line, alone or as cell/pin, counts as used by it; tie nets of the
+# clusters share the prefix and are passed over. # starts a comment.
 set used_by [dict create]
 if {$changes_file ne ""} {
   set handle [open $changes_file]
   set number 0
+  set quiet 0
   while {[gets $handle line] >= 0} {
     incr number
     set line [string trim [regsub {#.*} $line ""]]
     if {$line eq ""} {
       continue
     }
-    set words [split [regsub -all {\s+} $line " "]]
-    if {[llength $words] < 2} {
-      puts "spares: FAIL, $changes_file:$number names no cell"
-      exit 1
-    }
-    set change [lindex $words 0]
-    foreach name [lrange $words 1 end] {
-      set inst [$block findInst $name]
-      if {$inst eq "NULL" || ![regexp {^spare_[0-9]+_} $name]} {
-        puts "spares: FAIL, $changes_file:$number: $name is no spare cell of this database"
+    set change [lindex [regexp -all -inline {\S+} $line] 0]
+    set names [lsort -unique [regexp -all -inline {spare_[0-9]+_[A-Za-z0-9_]+} [string range $line [string length $change] end]]]
+    set found 0
+    foreach name $names {
+      if {[$block findInst $name] ne "NULL"} {
+        if {![dict exists $used_by $name] || $change ni [dict get $used_by $name]} {
+          dict lappend used_by $name $change
+        }
+        incr found
+      } elseif {[$block findNet $name] eq "NULL"} {
+        puts "spares: FAIL, $changes_file:$number: $name is no cell or net of this database"
         exit 1
       }
-      dict lappend used_by $name $change
+    }
+    if {$found == 0} {
+      incr quiet
     }
   }
   close $handle
-  puts "spares: [dict size $used_by] cells named in $changes_file"
+  puts "spares: [dict size $used_by] cells named in $changes_file, $quiet lines without a spare cell"
 }
 
 # Say what drives each input of a spare
