@@ -1,14 +1,15 @@
 # Hand-off views of a signed-off revision
-# make handoff REV=a0 takes the flow's final stage. Another revision names its
-# database folder, for example make handoff REV=b1 HANDOFF_DB=build/b1/final.
+# make handoff takes A0 from the flow's final stage. Another revision takes
+# build/alp/REV/final and the change list beside it (make handoff REV=b1), or
+# the folders that HANDOFF_DB and SPARE_CHANGES name.
 
 REV ?= a0
-HANDOFF_DB ?= $(if $(filter a0,$(REV)),$(BUILD)/final,build/$(REV)/final)
+HANDOFF_DB ?= $(if $(filter a0,$(REV)),$(BUILD)/final,$(BUILD)/$(REV)/final)
 HANDOFF_DIR ?= $(BUILD)/handoff/$(REV)
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_THREADS ?= 4
-SPARE_CHANGES ?=
+SPARE_CHANGES ?= $(if $(filter a0,$(REV)),,$(wildcard $(BUILD)/$(REV)/eco/changes.txt))
 OPENROAD ?= openroad
 TCLSH ?= tclsh
 export HANDOFF_DB HANDOFF_DIR HANDOFF_THREADS
