@@ -36,6 +36,11 @@ set_propagated_clock [all_clocks]
 say [format "handoff: %s at %s, worst setup slack %.3f ns, hold %.3f ns" $mode $corner \
   [sta::worst_slack -max] [sta::worst_slack -min]]
 
+# Report the mean clock arrival that the port budgets count from
+foreach clock [all_clocks] {
+  say [format "handoff: %s mean arrival %.3f ns at %s" [get_name $clock] [mean_clock_arrival [get_name $clock]] $corner]
+}
+
 # List the ports with a timed path, which the view must carry
 set timed {}
 foreach port [get_ports *] {
