@@ -62,3 +62,12 @@ say "handoff: [llength $timed] ports with a timed path"
 set started [clock milliseconds]
 write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $out/${design}_${mode}_$corner.lib
 say [format "handoff: wrote %s in %.1f s" $out/${design}_${mode}_$corner.lib [expr {([clock milliseconds] - $started) / 1000.0}]]
+
+# Read the view back to prove that the timer takes it
+read_liberty $out/${design}_${mode}_$corner.lib
+set model [get_lib_cells ${design}_${mode}_$corner/$design]
+if {[llength $model] != 1} {
+  say "handoff: the timer finds no cell $design in $out/${design}_${mode}_$corner.lib"
+  exit 1
+}
+say "handoff: read back ${design}_${mode}_$corner/$design with [llength [get_lib_pins ${design}_${mode}_$corner/$design/*]] pins"
