@@ -109,7 +109,9 @@ Clocks
 
 The block's clock tree is built and fixed. For balancing you need its
 insertion delay, which is the latest arrival at a register or SRAM clock pin,
-and its skew, both from the clock report on the ``full4`` layout:
+and its skew, both from the clock report on the ``full4`` layout. The port
+budgets below count from the mean arrival at the registers, which the
+sessions of hand-off run r11 read on the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -117,23 +119,31 @@ and its skew, both from the clock report on the ``full4`` layout:
    * - Corner
      - ``core_clk`` insertion (ns)
      - ``core_clk`` skew (ns)
+     - ``core_clk`` mean arrival (ns)
      - ``adc_clk`` insertion (ns)
      - ``adc_clk`` skew (ns)
+     - ``adc_clk`` mean arrival (ns)
    * - slow
      - 2.374
      - 0.500
+     - 2.103
      - 1.070
      - 0.399
+     - 0.912
    * - typical
      - 1.515
      - 0.324
+     - 1.341
      - 0.686
      - 0.255
+     - 0.587
    * - fast
      - 1.025
      - 0.220
+     - 0.916
      - 0.464
      - 0.169
+     - 0.405
 
 The timing views carry the same tree as clock tree path arcs on each clock
 pin, so a chip tree builder that reads them can balance ``core_clk`` without
@@ -263,7 +273,7 @@ Views
 ``make handoff`` writes the views of a revision into
 ``build/alp/handoff/REV`` from its signed-off database, which is
 ``build/alp/final`` for A0. Run it after ``make synth place cts route
-finish``. It takes about two minutes, and no step needs more than 1.2 GB.
+finish``. It takes about two minutes, and no step needs more than 1.4 GB.
 
 .. list-table::
    :header-rows: 1
@@ -285,7 +295,7 @@ finish``. It takes about two minutes, and no step needs more than 1.2 GB.
    * - ``alp_shift_CORNER.lib``
      - timing view in shift mode at the same corners
    * - ``alp_func.sdc``, ``alp_shift.sdc``
-     - the block's constraints in each mode as plain commands, with ideal clocks
+     - the block's constraints in each mode as plain commands
    * - ``spare_map.rst``, ``spare_map.csv``
      - every spare cluster with its place, cells, tied inputs and the chain positions of its flops
 
@@ -299,17 +309,24 @@ false path from ``rst_axi_n`` to ``axi_bvalid`` and ``axi_rvalid``, which
 the views keep as a combinational arc. Both make the views tighter than the
 block's own timing, never looser.
 
-The constraint files name pins inside the block (the ``axi_clk`` gate and the
-unwrap nets), so use them for flat timing with the netlist and SPEF. Their
-port delays count from the ideal clock edge.
+The constraint files are the block's own constraints with every helper
+resolved. They name pins inside the block: the ``axi_clk`` gate outputs, the
+unwrap nets, and the register clock pin nearest the mean arrival, from which
+each port delay counts (``-reference_pin``). Use them to time the block alone
+from ``alp.v`` and a SPEF file, which gives the slack that the block was
+signed off with. At the chip the ports are timed by the chip's own
+constraints and the block's views.
 
-The target checks every view before it ends. The LEF and each timing view
+The target checks every view before it ends. Each timing view is read back
+into the timer. The LEF and each timing view
 must hold every port of the netlist, the supply pins must be on TopMetal1,
 every port with a timed path in a mode must have an arc in that mode's
 views, and the latest clock-to-output delay must fall from slow to fast. The
 SPEF files must list every port, the constraints must create the clocks with
 their periods and ``axi_clk`` on edges 1, 2 and 5, and every timed port must
-have a budget.
+have a budget. Each constraint file, read with ``alp.v`` and the typical SPEF
+alone, must give the same worst setup and hold slack as the project's
+constraints on the database.
 
 Respin B1
 ---------
