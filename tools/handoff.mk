@@ -45,6 +45,7 @@ handoff: handoff-clean
 	@$(call handoff_run,extract,$(OPENROAD) -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff/extract.tcl)
 	@for mode in $(HANDOFF_MODES); do \
 	  $(call handoff_run,constraints_$${mode},HANDOFF_MODE=$$mode $(LAYPNR) -exit flow/handoff/constraints.tcl); \
+	  $(call handoff_run,replay_$${mode},HANDOFF_MODE=$$mode $(LAYPNR) -exit flow/handoff/replay.tcl); \
 	done
 	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  $(call handoff_run,timing_$${mode}_$${corner},HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
