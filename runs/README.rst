@@ -110,3 +110,13 @@ file give the paths and the fix that followed.
      - 0
      - 121,399
      - 1,847,400 (cells)
+   * - r11
+     - 0119f54
+     - hand-off views of the ``full4`` layout
+     - 0.084 (views, slow)
+     - 
+     - 0.059 (views, fast)
+     - 
+     - 
+     - 121,399
+     - 

@@ -14,8 +14,9 @@ flat.
 ![alp after routing](doc/images/alp_routed.png)
 
 The documents are the specification (doc/specification.rst), the interface
-(doc/interface.rst), the design review (doc/design_review.rst) and the run
-records (runs/). The tools and their versions are listed in tools/README.rst.
+(doc/interface.rst), the design review (doc/design_review.rst), the
+integration notes for the chip (doc/integration.rst) and the run records
+(runs/). The tools and their versions are listed in tools/README.rst.
 
 ## Status
 
@@ -68,6 +69,8 @@ revision).
   repair stage on the routed layout, fill and GDS.
 - A whole sign-off in both modes at all three corners: every check passes but
   the throughput goal.
+- Hand-off views of A0 and its spare-cell map, built and checked by
+  `make handoff` (runs/r11).
 
 ### Open
 
@@ -108,7 +111,8 @@ at `$PDK_ROOT/ihp-sg13g2`, OpenROAD's flow platform at `$FLOW_HOME`, and the
 | `make ci` | the test command: bench, mutants, synthesis, placement, early sign-off, floorplan check, latency bench, four-state check, crossing check, equivalence |
 | `make synth` | synthesis to `build/alp/synth/alp.v`, with cell counts per unit |
 | `make place` | floorplan, power grid, placement, scan chains and spare cells |
-| `make cts route finish` | clock tree, routing, timing repair on the routed layout, fill, GDS and hand-off views |
+| `make cts route finish` | clock tree, routing, timing repair on the routed layout, fill and GDS |
+| `make handoff` | the hand-off views of A0 (GDS, LEF, Liberty and SPEF at three corners, netlists, constraints) and its spare-cell map, checked, in `build/alp/handoff/a0`; `REV=b1` for the respin |
 | `make bench` | the twelve testbench runs in the simulator |
 | `make crossing-sim` | the crossing monitors under partial resets at random moments, and the bank overrun count of a stalled link |
 | `make signoff` | every level from a clean checkout to GDS, then the whole sign-off |
