@@ -146,7 +146,7 @@ Not checked
 * The timing views were not compared arc by arc with flat timing of the
   netlist. Only the slack of each session before writing and the read-back
   into the timer were checked.
-* The views leave out two exceptions, with the warning ``LPN-0006``: the unwrap
+* The views leave out two exceptions, as the view writer warns: the unwrap
   rounding bound and the false path from ``rst_axi_n`` to ``axi_bvalid`` and
   ``axi_rvalid``. Both make the views tighter.
 * The shift views differ from the func views only in a few table values,
