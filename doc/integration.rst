@@ -59,10 +59,9 @@ pin's shape.
 ``core_clk`` enters at the south-west corner, where the root of the block's
 clock tree sits, and ``adc_clk`` in the middle of the north edge above the
 sample intake. Each signal pin is 0.2 um wide and 0.72 um deep and carries
-its antenna areas in the LEF. The abstract
-blocks Metal1 to TopMetal1 over the whole outline, so you reach the signal
-pins from outside the edge and route nothing across the block below
-TopMetal2.
+its antenna areas in the LEF. The abstract blocks Metal1 to TopMetal1 over
+the whole outline, so you reach the signal pins from outside the edge and
+route nothing across the block below TopMetal2.
 
 Supplies
 --------
@@ -82,8 +81,8 @@ must be computed again.
 
 The static IR-drop limit of 3% per rail holds for the whole path from the
 pads to the cells, so the block's drop and the chip's add. In run ``full4``
-the block dropped 0.099% on ``VDD`` and 0.110% on ``VSS`` below TopMetal2, at
-the workload's 72.0 mW. That is 3.3% and 3.7% of the budget, which leaves
+the block dropped 0.099% on ``VDD`` and 0.110% on ``VSS`` from the TopMetal2
+crossings down to its cells, at the workload's 72.0 mW. That is 3.3% and 3.7% of the budget, which leaves
 2.90% on ``VDD`` and 2.89% on ``VSS`` for the chip's grid, bumps and package.
 These figures are from run ``full4`` and will be replaced by those of the
 final sign-off run.
@@ -110,8 +109,8 @@ Clocks
 The block's clock tree is built and fixed. For balancing you need its
 insertion delay, which is the latest arrival at a register or SRAM clock pin,
 and its skew, both from the clock report on the ``full4`` layout. The port
-budgets below count from the mean arrival at the registers, which the
-sessions of hand-off run r11 read on the same layout.
+budgets below count from the mean arrival at the registers, as read in run
+r11 on the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -303,25 +302,25 @@ The corners are those of the kit's libraries: slow at 1.08 V and 125 C,
 typical at 1.20 V and 25 C, and fast at 1.32 V and -40 C (the SRAMs at
 -55 C). Each timing view is written in a session that holds its own corner
 only, from the block's constraints without their port drivers, so its arcs
-hold no driver delay. Two exceptions of the block are not in the views:
-the bound on the unwrap rounding path, which lies inside the block, and the
-false path from ``rst_axi_n`` to ``axi_bvalid`` and ``axi_rvalid``, which
-the views keep as a combinational arc. Both make the views tighter than the
-block's own timing, never looser.
+hold no driver delay. Two exceptions of the block are not in the views. The
+bound on the unwrap rounding path lies between registers inside the block,
+which the views do not model. The false path from ``rst_axi_n`` to
+``axi_bvalid`` and ``axi_rvalid`` is kept as a timed combinational arc, which
+is tighter than the block's own timing.
 
 The constraint files are the block's own constraints with every helper
 resolved. They name pins inside the block: the ``axi_clk`` gate outputs, the
 unwrap nets, and the register clock pin nearest the mean arrival, from which
 each port delay counts (``-reference_pin``). Use them to time the block alone
-from ``alp.v`` and a SPEF file, which gives the slack that the block was
-signed off with. At the chip the ports are timed by the chip's own
+from ``alp.v`` and a SPEF file. At the typical corner that gave the slack of
+the project's constraints in run r11. At the chip the ports are timed by the chip's own
 constraints and the block's views.
 
 The target checks every view before it ends. Each timing view is read back
-into the timer. The LEF and each timing view
-must hold every port of the netlist, the supply pins must be on TopMetal1,
-every port with a timed path in a mode must have an arc in that mode's
-views, and the latest clock-to-output delay must fall from slow to fast. The
+into the timer. The LEF and each timing view must hold every port of the
+netlist, the supply pins must be on TopMetal1, every port with a timed path
+in a mode must have an arc in that mode's views, and the latest
+clock-to-output delay must fall from slow to fast. The
 SPEF files must list every port, the constraints must create the clocks with
 their periods and ``axi_clk`` on edges 1, 2 and 5, and every timed port must
 have a budget. Each constraint file, read with ``alp.v`` and the typical SPEF

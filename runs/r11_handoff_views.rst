@@ -146,9 +146,10 @@ Not checked
 * The timing views were not compared arc by arc with flat timing of the
   netlist. Only the slack of each session before writing and the read-back
   into the timer were checked.
-* The views leave out two exceptions, as the view writer warns: the unwrap
-  rounding bound and the false path from ``rst_axi_n`` to ``axi_bvalid`` and
-  ``axi_rvalid``. Both make the views tighter.
+* The views leave out two exceptions, as the view writer warns. The unwrap
+  rounding bound lies between registers, which the views do not model, and
+  the false path from ``rst_axi_n`` to ``axi_bvalid`` and ``axi_rvalid``
+  stays in them as a timed arc.
 * The shift views differ from the func views only in a few table values,
   because every arc of the model exists in both modes.
 * The GDS is a byte copy of the signed-off one. Its records were read to find
