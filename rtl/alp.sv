@@ -85,6 +85,7 @@ module alp
     .adc_clk       (adc_clk),
     .adc_rst_n     (adc_rst_n),
     .intake_rst_n  (intake_rst_n),
+    .scan_en       (scan_en),
     .adc_valid     (adc_valid),
     .adc_sos       (adc_sos),
     .adc_data      (adc_data),
@@ -122,6 +123,7 @@ module alp
     .clk            (core_clk),
     .rst_n          (core_rst_n),
     .rst_adc_n      (rst_adc_n),
+    .scan_en        (scan_en),
     .beat_valid     (beat_valid),
     .beat_sos       (beat_sos),
     .beat_data      (beat_data),
@@ -157,6 +159,7 @@ module alp
   alp_banks u_banks (
     .clk     (core_clk),
     .rst_n   (core_rst_n),
+    .scan_en (scan_en),
     .wr_en   (wr_en),
     .wr_bank (wr_bank),
     .wr_addr (wr_addr),
@@ -266,6 +269,7 @@ module alp
   alp_result_queue u_queue (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .in_valid  (result_valid),
     .in_ready  (result_ready),
     .in_data   (result_data),

@@ -6,6 +6,7 @@ module alp_async_fifo #(
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst_n,
+  input  logic             scan_en,
   input  logic             wr_en,
   input  logic [WIDTH-1:0] wr_data,
   input  logic             rd_clk,
@@ -16,7 +17,14 @@ module alp_async_fifo #(
 
   localparam int DEPTH = 2 ** ADDR_BITS;
 
-  logic [DEPTH-1:0][WIDTH-1:0] storage;
+  // Each entry is written on a gated clock of its own
+  /* verilator lint_off MULTIDRIVEN */
+  logic [WIDTH-1:0]            storage [DEPTH];
+  /* verilator lint_on MULTIDRIVEN */
+  logic [DEPTH-1:0]            entry_write;
+  logic [DEPTH-1:0]            entry_clk;
+  logic                        pointer_enable;
+  logic                        pointer_clk;
   logic [ADDR_BITS:0]          wr_bin;
   logic [ADDR_BITS:0]          wr_bin_next;
   logic [ADDR_BITS:0]          wr_gray;
@@ -33,17 +41,42 @@ module alp_async_fifo #(
   assign write = wr_en & ~full;
   assign wr_bin_next = wr_bin + 1'b1;
 
-  always_ff @(posedge wr_clk) begin
-    if (write) begin
-      storage[wr_bin[ADDR_BITS-1:0]] <= wr_data;
+  // Gate each entry on its own write
+  // Synthesis infers no gate for the words or the write pointer, because their enable
+  // reads in_valid, whose clear is the intake reset made in u_clk_rst rather than a reset
+  // pin. The gates are therefore instantiated here.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    assign entry_write[entry] = write & (wr_bin[ADDR_BITS-1:0] == ADDR_BITS'(entry));
+
+    alp_clock_gate u_gate (
+      .clk         (wr_clk),
+      .enable      (entry_write[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[entry])
+    );
+
+    always_ff @(posedge entry_clk[entry]) begin
+      storage[entry] <= wr_data;
     end
   end
 
-  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+  // Gate the write pointer
+  // The gate is held open in reset. A simulation that starts with the reset
+  // already low sees no edge on it, so the clear then acts at a clock edge.
+  assign pointer_enable = write | ~wr_rst_n;
+
+  alp_clock_gate u_pointer_gate (
+    .clk         (wr_clk),
+    .enable      (pointer_enable),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       wr_bin <= '0;
       wr_gray <= '0;
-    end else if (write) begin
+    end else begin
       wr_bin <= wr_bin_next;
       wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
     end

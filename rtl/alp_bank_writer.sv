@@ -6,6 +6,7 @@ module alp_bank_writer
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 rst_adc_n,
+  input  logic                 scan_en,
   input  logic                 beat_valid,
   input  logic                 beat_sos,
   input  logic [BEAT_BITS-1:0] beat_data,
@@ -55,6 +56,9 @@ module alp_bank_writer
   logic              fill_write;
   logic              scan_end;
   logic              scan_abort;
+  logic              state_change;
+  logic              state_clk;
+  logic              mark_clk;
 
   // Follow the sample-side reset port. Beats still in the FIFO when it asserts are
   // discarded here, so the FIFO itself is never cleared under a running core.
@@ -98,21 +102,30 @@ module alp_bank_writer
   assign wr_data = beat_data;
   assign wr_pos = beat_pos;
 
+  // Gate the bank states
+  // Each bank's state is a set of two bits with an enable of its own, which
+  // synthesis leaves ungated as too small, so both share one gate here. The
+  // gate is held open in reset, so that the clear also acts in a simulation
+  // that starts with the reset already low.
+  assign state_change = (~intake_live & filling) | scan_abort | (sos & (scan_start | filling))
+                      | scan_end | read_start | read_done | ~rst_n;
+
+  alp_clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (state_change),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
   // Bank states
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       state[0] <= EMPTY;
       state[1] <= EMPTY;
-      next_bank <= 1'b0;
-      read_bank <= 1'b0;
-      scan_complete <= 1'b0;
     end else begin
       // Drop the scan in progress while the intake restarts
-      if (!intake_live) begin
-        scan_complete <= 1'b0;
-        if (filling) begin
-          state[next_bank] <= EMPTY;
-        end
+      if (!intake_live && filling) begin
+        state[next_bank] <= EMPTY;
       end
 
       if (scan_abort) begin
@@ -120,7 +133,6 @@ module alp_bank_writer
       end
 
       if (sos) begin
-        scan_complete <= 1'b0;
         if (scan_start) begin
           state[next_bank] <= FILLING;
         end else if (filling) begin
@@ -130,8 +142,6 @@ module alp_bank_writer
 
       if (scan_end) begin
         state[next_bank] <= FULL;
-        next_bank <= ~next_bank;
-        scan_complete <= 1'b1;
       end
 
       if (read_start) begin
@@ -140,6 +150,27 @@ module alp_bank_writer
 
       if (read_done) begin
         state[read_bank] <= EMPTY;
+      end
+    end
+  end
+
+  // Bank order and scan end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_bank <= 1'b0;
+      read_bank <= 1'b0;
+      scan_complete <= 1'b0;
+    end else begin
+      if (!intake_live || sos) begin
+        scan_complete <= 1'b0;
+      end
+
+      if (scan_end) begin
+        next_bank <= ~next_bank;
+        scan_complete <= 1'b1;
+      end
+
+      if (read_done) begin
         read_bank <= ~read_bank;
       end
     end
@@ -152,10 +183,16 @@ module alp_bank_writer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (scan_start) begin
-      mark[next_bank] <= mark_type;
-    end
+  // Mark type, both banks behind one gate
+  alp_clock_gate u_mark_gate (
+    .clk         (clk),
+    .enable      (scan_start),
+    .test_enable (scan_en),
+    .gated_clk   (mark_clk)
+  );
+
+  always_ff @(posedge mark_clk) begin
+    mark[next_bank] <= mark_type;
   end
 
   // Reader side

@@ -5,6 +5,7 @@ module alp_banks
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 wr_en,
   input  logic                 wr_bank,
   input  logic [8:0]           wr_addr,
@@ -28,6 +29,8 @@ module alp_banks
   logic [1:0][SLICES-1:0]    pin_load;
   logic [SLICES-1:0]         mux_load;
   logic [SLICES-1:0]         mux_bank;
+  logic                      mux_bank_load;
+  logic                      mux_bank_clk;
 
   // Port select per bank
   always_comb begin
@@ -143,12 +146,21 @@ module alp_banks
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int slice = 0; slice < SLICES; slice++) begin
-      if (pin_load[0][slice] | pin_load[1][slice]) begin
-        mux_bank[slice] <= pin_load[1][slice];
-      end
-    end
+  // Gate the bank selects
+  // Every slice loads in the same cycle, so the copy of slice 0 enables all
+  // five selects. Each select alone would be a set of one bit, which
+  // synthesis leaves ungated.
+  assign mux_bank_load = pin_load[0][0] | pin_load[1][0];
+
+  alp_clock_gate u_mux_bank_gate (
+    .clk         (clk),
+    .enable      (mux_bank_load),
+    .test_enable (scan_en),
+    .gated_clk   (mux_bank_clk)
+  );
+
+  always_ff @(posedge mux_bank_clk) begin
+    mux_bank <= pin_load[1];
   end
 
   // Register beside the SRAM pins

@@ -6,6 +6,7 @@ module alp_intake
   input  logic                 adc_clk,
   input  logic                 adc_rst_n,
   input  logic                 intake_rst_n,
+  input  logic                 scan_en,
   input  logic                 adc_valid,
   input  logic                 adc_sos,
   input  logic [BEAT_BITS-1:0] adc_data,
@@ -48,6 +49,7 @@ module alp_intake
   ) u_fifo (
     .wr_clk   (adc_clk),
     .wr_rst_n (adc_rst_n),
+    .scan_en  (scan_en),
     .wr_en    (in_valid),
     .wr_data  (in_word),
     .rd_clk   (core_clk),

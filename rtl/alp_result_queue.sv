@@ -3,6 +3,7 @@
 module alp_result_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // From the back end
   input  logic        in_valid,
@@ -37,6 +38,10 @@ module alp_result_queue (
   logic [7:0]  sram_addr;
   logic [31:0] sram_wdata;
   logic [31:0] sram_rdata;
+  logic        write_step;
+  logic        read_step;
+  logic        write_clk;
+  logic        read_clk;
 
   // Count entries in the SRAM, including one on its way out
   assign level = write_pointer - read_pointer;
@@ -83,8 +88,6 @@ module alp_result_queue (
   // Sequence the two words of each entry
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
       write_high <= 1'b0;
       read_high <= 1'b0;
       read_last <= 1'b0;
@@ -94,18 +97,51 @@ module alp_result_queue (
       read_high <= start_read;
       read_last <= read_high;
 
-      if (write_high) begin
-        write_pointer <= write_pointer + 8'd1;
-      end
-      if (read_last) begin
-        read_pointer <= read_pointer + 8'd1;
-      end
-
       if (read_last || (in_valid && bypass)) begin
         res_valid <= 1'b1;
       end else if (res_ready) begin
         res_valid <= 1'b0;
       end
+    end
+  end
+
+  // Gate the pointers
+  // Synthesis splits a counter into a toggle enable per bit, which it leaves
+  // ungated as too small, so each pointer gets a gate on its own step. The
+  // gates are held open in reset, because a simulation that starts with the
+  // reset already low sees no edge on it and clears the pointers only at a
+  // clock edge.
+  assign write_step = write_high | ~rst_n;
+  assign read_step = read_last | ~rst_n;
+
+  alp_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_step),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  alp_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_step),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  // Step the pointers
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+    end else begin
+      write_pointer <= write_pointer + 8'd1;
+    end
+  end
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+    end else begin
+      read_pointer <= read_pointer + 8'd1;
     end
   end
 
