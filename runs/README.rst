@@ -110,3 +110,13 @@ file give the paths and the fix that followed.
      - 0
      - 121,399
      - 1,847,400 (cells)
+   * - r08
+     - 579581f
+     - synthesis, FIFO and small registers gated
+     - -1.33 (ideal)
+     - -409.7 (ideal)
+     - 
+     - 
+     - 
+     - 100,893
+     - 2,965,575

@@ -86,8 +86,10 @@ revision).
   synthesized netlist.
 - The kit's extra DRC rules are left out of every run (`[decks] extra_rules =
   false`), as a release run of this size does.
-- Clock gating leaves the FIFO storage (1,156 bits on `adc_clk`) and a few
-  small registers ungated. See runs/r01.
+- The FIFO storage (1,156 bits on `adc_clk`) and the small registers that
+  synthesis left ungated now have clock gates in the RTL, which puts 10,724 of
+  11,788 flops on a gated clock at synthesis (runs/r08). The layout and the
+  figures above were not rebuilt after that change.
 - Two mutants survive: an inverted clock of bank SRAM s1, which no input can
   show at 6 lanes, and a host-read flag without reset, which is equivalent at
   the ports.
