@@ -46,8 +46,7 @@ bench: $(SIM_DIR)/bench/Valp_tb
 	  log=$(SIM_DIR)/bench/run_$$(echo $$run | tr ',=+' '_-_').log; \
 	  begin=$$(date +%s.%N); \
 	  $(SIM_DIR)/bench/Valp_tb $$args +verilator+rand+reset+$(BENCH_START) +verilator+seed+$$number \
-	    +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
-	  status=$$?; \
+	    +period_ns=$(BENCH_PERIOD) > $$log 2>&1 && status=0 || status=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$begin" | bc); \
 	  last=$$(grep -v '^- ' $$log | tail -n 1); \
 	  grep -h '^FIGURE' $$log || true; \
