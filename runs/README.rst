@@ -110,6 +110,16 @@ file give the paths and the fix that followed.
      - 0
      - 121,399
      - 1,847,400 (cells)
+   * - r08
+     - 579581f
+     - synthesis, FIFO and small registers gated
+     - -1.33 (ideal)
+     - -409.7 (ideal)
+     - 
+     - 
+     - 
+     - 100,893
+     - 2,965,575
    * - r11
      - 0119f54
      - hand-off views of the ``full4`` layout
