@@ -246,4 +246,25 @@ module alp_backend
   assign result_data = {1'b0, tie, result_ok ? saturated : 1'b0, live_count, residual, result_ok,
                         mark_held, result_ok ? asymmetry : 20'd0, result_ok ? position : 32'd0};
 
+  // Checks
+  // They wait for a first reset, because from a random start the reset
+  // synchroniser can read as released before the reset pin reaches it.
+  // synthesis translate_off
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Keep the buffer in place until it is released
+  buffer_held: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !running || step > RELEASE_STEP || iq_valid);
+  // synthesis translate_on
+
 endmodule

@@ -201,4 +201,27 @@ module alp_bank_writer
   assign full_mark = mark[read_bank];
   assign busy = state[0] != EMPTY || state[1] != EMPTY;
 
+  // Checks
+  // They wait for a first reset, because from a random start the reset
+  // synchroniser can read as released before the reset pin reaches it.
+  // synthesis translate_off
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Check the reader handshake
+  start_on_full: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !read_start || state[read_bank] == FULL);
+  done_on_reading: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !read_done || state[read_bank] == READING);
+  // synthesis translate_on
+
 endmodule

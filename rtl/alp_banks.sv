@@ -189,4 +189,25 @@ module alp_banks
     end
   end
 
+  // Checks
+  // They wait for a first reset, because from a random start the reset
+  // synchroniser can read as released before the reset pin reaches it.
+  // synthesis translate_off
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Keep the writer and the reader on separate banks
+  bank_exclusive: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !(wr_en && rd_en && wr_bank == rd_bank));
+  // synthesis translate_on
+
 endmodule

@@ -223,4 +223,27 @@ module alp_demod_ctrl
 
   assign busy = state != IDLE || iq_valid;
 
+  // Checks
+  // They wait for a first reset, because from a random start the reset
+  // synchroniser can read as released before the reset pin reaches it.
+  // synthesis translate_off
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Check the handshake and the lane activity
+  start_with_full: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !read_start || full_valid);
+  lanes_in_read: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !lanes_active || state == READ || state == DRAIN);
+  // synthesis translate_on
+
 endmodule

@@ -158,4 +158,29 @@ module alp_result_queue (
     end
   end
 
+  // Checks
+  // They wait for a first reset, because from a random start the reset
+  // synchroniser can read as released before the reset pin reaches it.
+  // synthesis translate_off
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Check the handshake and the fill level
+  write_with_input: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !write_high || in_valid);
+  level_in_range: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    level <= 8'(ENTRIES));
+  read_without_bypass: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !(reading && bypass));
+  // synthesis translate_on
+
 endmodule

@@ -426,4 +426,27 @@ module alp_solver
     end
   end
 
+  // Checks
+  // They wait for a first reset, because from a random start the reset
+  // synchroniser can read as released before the reset pin reaches it.
+  // synthesis translate_off
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Check the schedule
+  adds_apart: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !(add_low && add_high));
+  recip_on_time: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !recip_done || (active && cycle == 6'd28));
+  // synthesis translate_on
+
 endmodule
