@@ -27,7 +27,7 @@ BENCH_START ?= 2
 VERILATOR_SIM_FLAGS := --binary --timing -j $(SIM_JOBS) -Wno-fatal -Wno-lint -Wno-style \
   --timescale 1ns/1ps +define+FUNCTIONAL --x-assign unique --x-initial unique
 
-.PHONY: bench bench-latency xcheck crossing-sim cases
+.PHONY: bench bench-latency bench-random assert-breaks xcheck crossing-sim cases
 
 $(SIM_DIR)/bench/Valp_tb: $(SIM_RTL) $(SIM_MODELS) tb/alp_model_pkg.sv tb/alp_tb.sv design.json
 	@echo "sim: building alp_tb"
@@ -91,6 +91,56 @@ crossing-sim:
 	  $(abspath $(SIM_RTL)) $(abspath $(SIM_MODELS)) $(CURDIR)/tb/alp_crossing_tb.sv \
 	  +seed=$(CROSSING_SEED) +case=$(CURDIR)/tests/cases/case_00.hex +period_ns=$(BENCH_PERIOD) 2>&1 | tee run.log
 	@test "$$(tail -n 1 $(SIM_DIR)/crossing/run.log)" = "CROSSING PASS"
+
+# Every bench run with the simulator from a random two-state start of the design,
+# seeded by the run's number
+POPPY_BENCH := $(POPPY) sim +define+FUNCTIONAL --timescale 1ns/1ps --top alp_tb
+POPPY_BENCH_FILES := $(SIM_MODELS) tb/alp_model_pkg.sv tb/alp_tb.sv
+
+bench-random:
+	@echo "sim: bench runs with the simulator from a random start"
+	@mkdir -p $(SIM_DIR)/random
+	@failed=0; number=0; \
+	for run in $(BENCH_RUNS); do \
+	  number=$$((number + 1)); \
+	  args=$$(echo $$run | tr ',' ' '); \
+	  log=$(SIM_DIR)/random/run_$$(echo $$run | tr ',=+' '_-_').log; \
+	  $(POPPY_BENCH) $(SIM_RTL) $(POPPY_BENCH_FILES) $$args +period_ns=$(BENCH_PERIOD) \
+	    --two-state=random:$$number --two-state-module alp > $$log 2>&1 && status=0 || status=$$?; \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
+	    printf 'sim: %-28s pass, start %d\n' "$$args" $$number; \
+	  else \
+	    printf 'sim: %-28s FAIL, start %d  %s\n' "$$args" $$number "$$(grep -m1 'BENCH FAIL\|ERROR' $$log)"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "sim: $$((number - failed)) passed, $$failed failed from a random start"; \
+	[ $$failed -eq 0 ]
+
+# Each internal RTL check must fail on its own broken copy of the RTL
+BREAK_DIR := $(SIM_DIR)/breaks
+
+assert-breaks:
+	@echo "sim: internal checks against broken copies of the RTL"
+	$(PYTHON) scripts/assert_breaks.py rtl $(BREAK_DIR)
+	@missed=0; total=0; \
+	while read check run; do \
+	  total=$$((total + 1)); \
+	  args=$$(echo $$run | tr ',' ' '); \
+	  log=$(BREAK_DIR)/$$check/run.log; \
+	  $(POPPY_BENCH) $(addprefix $(BREAK_DIR)/$$check/,$(SIM_RTL)) $(POPPY_BENCH_FILES) $$args \
+	    +period_ns=$(BENCH_PERIOD) > $$log 2>&1 && status=0 || status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "Scope: .*\.$$check$$" $$log; then \
+	    echo "sim: $$check failed as expected:"; \
+	    grep -m1 -B1 "Scope: .*\.$$check$$" $$log | sed 's/^ */    /'; \
+	  else \
+	    echo "sim: $$check MISSED its break (exit $$status)"; \
+	    missed=$$((missed + 1)); \
+	  fi; \
+	done < $(BREAK_DIR)/breaks.txt; \
+	echo "sim: $$((total - missed)) of $$total checks caught their break"; \
+	[ $$total -gt 0 ] && [ $$missed -eq 0 ]
 
 cases:
 	@echo "sim: generating tests/cases"
