@@ -21,15 +21,17 @@ enable (``write = wr_en & ~full``) reads ``in_valid``, whose clear is
 the same build gated the storage. With the clear of the write pointer
 (``adc_rst_n``) taken from a pin instead, it did not. Synthesis infers no
 gate for an enable behind a clear that is neither a reset pin nor timed, and
-it counts such bits in none of its gating figures. Turning off the keep
+in the full build it counted such bits in none of its gating figures. Turning off the keep
 policy, the exception list or the aim, removing the crossing bounds from the
 constraints and lowering the smallest gated set to one bit each left the
 storage ungated in the full build.
 
-The small registers have a different cause. Synthesis builds each counter
-with an enable per bit, and each bank's state, each bank's mark and each
-bank select is a set of one or two bits with an enable of its own. It leaves
-such small sets ungated. With the smallest set lowered from four bits to one
+The small registers have a different cause. The result queue synthesized
+alone left both pointers ungated and counted 17 bits in small sets, the two
+pointers and ``res_valid``, which fits a counter built with an enable per
+bit. Each bank's state, each bank's mark and each bank select is a set of one
+or two bits with an enable of its own. Synthesis leaves such small sets
+ungated. With the smallest set lowered from four bits to one
 only the marks were gated. The synthesis notes are in tools/README.rst
 (Synthesis).
 
