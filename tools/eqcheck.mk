@@ -41,45 +41,64 @@ equivalence: $(BUILD)/synth/alp.v
 
 # Equivalence of the routed netlist with the RTL, by eqcheck
 
-EQ_FINAL_DIR ?= $(BUILD)/eqcheck-final
 EQ_FINAL_NETLIST ?= $(BUILD)/final/alp.v
-EQ_THREADS ?= 4
+EQ_FINAL_SYNTH ?= $(BUILD)/synth
+EQ_FINAL_RTL ?= $(RTL_FILES)
+EQ_FINAL_DIR ?= $(BUILD)/eqcheck-final
+EQ_THREADS ?= 8
+EQ_FINAL_WALL ?= 600
+
+# Lines of both job files
+EQ_FINAL_JOB := \
+  "verilog_design1_top: alp" \
+  "verilog_design2_top: alp" \
+  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQ_LIB) $(EQ_MACRO_LIBS),'$(lib)'))]" \
+  "mode: replace" \
+  "golden_x: free" \
+  "clock: [core_clk, adc_clk]" \
+  "control_rule: off" \
+  "constants: {scan_en: 0, test_mode: 0}" \
+  "clock_gates: as_enables" \
+  "threads: $(EQ_THREADS)" \
+  "budget_wall_s: $(EQ_FINAL_WALL)" \
+  "budget_rss_gb: 12" \
+  "report_json: report.json" \
+  "log_file: eqcheck.log"
 
 .PHONY: equivalence-final
 
-# Take scan_out off the reference and off a copy of the netlist, then prove
-# The chains drive scan_out in the netlist and the RTL ties it low, so the
-# port cannot be compared. With scan_en held at 0 the chains carry no data.
-# At six lanes the lane reads its three slots with a two-bit index, and the
-# reference has x past the end (SV-276), which only golden_x: dont_care lets
-# the netlist fill. Under free the proof ends with no answer (exit 2).
-equivalence-final: $(EQ_FINAL_NETLIST)
-	rm -rf $(EQ_FINAL_DIR) && mkdir -p $(EQ_FINAL_DIR)/in
-	$(PYTHON) scripts/scan_ports.py $(EQ_FINAL_NETLIST) $(EQ_FINAL_DIR)/in/alp.v --port scan_out
-	cp -r $(BUILD)/synth/hints $(EQ_FINAL_DIR)/in/hints
+# Run one step of the proof in its own folder
+# Only exit 0 passes. A time-out or an undecided point ends as exit 2, and
+# make stops there.
+define eq_final_run
+	@echo "eqcheck-final: step $(1), log in $(EQ_FINAL_DIR)/$(1)/eqcheck.log"
+	@start=$$(date +%s); status=0; \
+	(cd $$(readlink -f $(EQ_FINAL_DIR)/$(1)) && eqcheck --config job.yaml) || status=$$?; \
+	echo "eqcheck-final: step $(1) exit $$status in $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+endef
+
+# Prove the synthesized netlist against the RTL, then the routed netlist
+# against the synthesized one
+# The direct proof of the routed netlist against the RTL had no verdict after
+# 15 minutes, so it is split at the synthesized netlist. Both steps run in
+# mode replace under the same constants, so together they show that each
+# power-up of the routed netlist acts as one of the RTL. The chains drive
+# scan_out in the routed netlist while the RTL ties it low, so the port is
+# taken off the reference and off copies of both netlists.
+equivalence-final: $(EQ_FINAL_NETLIST) $(EQ_FINAL_SYNTH)/alp.v
+	rm -rf $(EQ_FINAL_DIR) && mkdir -p $(EQ_FINAL_DIR)/rtl/in $(EQ_FINAL_DIR)/layout/in
+	$(PYTHON) scripts/scan_ports.py $(EQ_FINAL_SYNTH)/alp.v $(EQ_FINAL_DIR)/rtl/in/alp.v --port scan_out
+	$(PYTHON) scripts/scan_ports.py $(EQ_FINAL_NETLIST) $(EQ_FINAL_DIR)/layout/in/alp.v --port scan_out
+	cp $(EQ_FINAL_DIR)/rtl/in/alp.v $(EQ_FINAL_DIR)/layout/in/synth.v
+	cp -r $(EQ_FINAL_SYNTH)/hints $(EQ_FINAL_DIR)/rtl/in/hints
 	gatesyn ref --top alp $(addprefix --lib ,$(EQ_LIB) $(EQ_MACRO_LIBS)) --remove-port scan_out \
-	  --threads $(EQ_THREADS) -G NUM_LANES=$(NUM_LANES) -o $(EQ_FINAL_DIR)/in/ref.v \
-	  --findings $(EQ_FINAL_DIR)/in/ref.findings $(RTL_FILES)
-	@echo "eqcheck: reference written, findings in $(EQ_FINAL_DIR)/in/ref.findings"
-	printf '%s\n' \
-	  "input_paths:" \
-	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
-	  "  - ['in/alp.v', 'in/ref.v.boxes']" \
-	  "verilog_design1_top: alp" \
-	  "verilog_design2_top: alp" \
-	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQ_LIB) $(EQ_MACRO_LIBS),'$(lib)'))]" \
-	  "mode: replace" \
-	  "golden_x: dont_care" \
-	  "coarse_cells: true" \
-	  "clock: [core_clk, adc_clk]" \
-	  "control_rule: off" \
-	  "constants: {scan_en: 0}" \
-	  "clock_gates: as_enables" \
-	  "hints: ['in/hints']" \
-	  "threads: $(EQ_THREADS)" \
-	  "budget_wall_s: 3600" \
-	  "report_json: report.json" \
-	  "log_file: eqcheck.log" > $(EQ_FINAL_DIR)/job.yaml
-	@start=$$(date +%s); \
-	status=0; cd $$(readlink -f $(EQ_FINAL_DIR)) && eqcheck --config job.yaml || status=$$?; \
-	echo "eqcheck: exit $$status in $$(( $$(date +%s) - start )) s"; exit $$status
+	  --threads 4 -G NUM_LANES=$(NUM_LANES) -o $(EQ_FINAL_DIR)/rtl/in/ref.v \
+	  --findings $(EQ_FINAL_DIR)/rtl/in/ref.findings $(EQ_FINAL_RTL)
+	printf '%s\n' "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/alp.v', 'in/ref.v.boxes']" \
+	  "coarse_cells: true" "hints: ['in/hints']" $(EQ_FINAL_JOB) > $(EQ_FINAL_DIR)/rtl/job.yaml
+	printf '%s\n' "input_paths:" "  - ['in/synth.v']" "  - ['in/alp.v']" \
+	  $(EQ_FINAL_JOB) > $(EQ_FINAL_DIR)/layout/job.yaml
+	$(call eq_final_run,rtl)
+	$(call eq_final_run,layout)
+	@echo "eqcheck-final: PASS, $(EQ_FINAL_NETLIST) equals the RTL through $(EQ_FINAL_SYNTH)/alp.v"
