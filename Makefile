@@ -9,7 +9,7 @@ NUM_LANES := $(shell sed -n 's/.*parameter int NUM_LANES = \([0-9]*\).*/\1/p' rt
 BUILD := build/alp
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all early early-place signoff ci check-route clean FORCE
+.PHONY: all early early-place signoff ci check-route clean
 
 all: synth
 
@@ -30,11 +30,11 @@ signoff:
 	signoff run signoff/alp.toml
 	$(MAKE) clock-report spare-report power-sources check-floorplan check-route scan-sim bench-latency xcheck crossing-sim
 
-# Continuous integration: the bench checks, the flow as far as it goes,
-# the early check, the floorplan check, the crossing check and the
-# equivalence proof
+# Continuous integration: the bench checks with coverage, the flow as far
+# as it goes, the early check, the floorplan check, the crossing check and
+# the equivalence proofs of the synthesized and the routed netlist
 ci:
-	signoff run signoff/alp.toml --only lock,design,bench,mutants --out $(BUILD)/ci-function
+	signoff run signoff/alp.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci-function
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) early-place
@@ -46,6 +46,7 @@ ci:
 	$(MAKE) xcheck
 	$(MAKE) crossing-sim
 	$(MAKE) equivalence
+	$(MAKE) equivalence-final
 
 # Hold the routed layout to no router marker and no unlisted negative slack
 check-route: $(BUILD)/final/alp.odb
