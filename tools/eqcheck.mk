@@ -71,10 +71,10 @@ EQ_FINAL_JOB := \
 # Only exit 0 passes. A time-out or an undecided point ends as exit 2, and
 # make stops there.
 define eq_final_run
-	@echo "eqcheck-final: step $(1), log in $(EQ_FINAL_DIR)/$(1)/eqcheck.log"
+	@echo "equivalence-final: step $(1), log in $(EQ_FINAL_DIR)/$(1)/eqcheck.log"
 	@start=$$(date +%s); status=0; \
 	(cd $$(readlink -f $(EQ_FINAL_DIR)/$(1)) && eqcheck --config job.yaml) || status=$$?; \
-	echo "eqcheck-final: step $(1) exit $$status in $$(( $$(date +%s) - start )) s"; \
+	echo "equivalence-final: step $(1) exit $$status in $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 endef
 
@@ -101,4 +101,4 @@ equivalence-final: $(EQ_FINAL_NETLIST) $(EQ_FINAL_SYNTH)/alp.v
 	  $(EQ_FINAL_JOB) > $(EQ_FINAL_DIR)/layout/job.yaml
 	$(call eq_final_run,rtl)
 	$(call eq_final_run,layout)
-	@echo "eqcheck-final: PASS, $(EQ_FINAL_NETLIST) equals the RTL through $(EQ_FINAL_SYNTH)/alp.v"
+	@echo "equivalence-final: PASS, $(EQ_FINAL_NETLIST) equals the RTL through $(EQ_FINAL_SYNTH)/alp.v"
