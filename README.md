@@ -68,6 +68,8 @@ revision).
   repair stage on the routed layout, fill and GDS.
 - A whole sign-off in both modes at all three corners: every check passes but
   the throughput goal.
+- Proofs of the synthesized and the routed netlist against the RTL, both in CI
+  (run r09).
 
 ### Open
 
@@ -79,11 +81,11 @@ revision).
   cells and routed 113,609, which is nearer, but it missed setup by 0.82 ns in
   a lane's cosine table and would move the frozen outline's starting
   utilisation from 63% to about 61%. See runs/r07.
-- The routed netlist's own equivalence proof (`make equivalence-final`) gave no
-  verdict within 44 minutes in an earlier revision and was not run on this
-  one. Sign-off's `equiv` and `rtl` checks prove the routed netlist against
-  the synthesized one and the RTL, and `make equivalence` proves the
-  synthesized netlist.
+- The routed netlist is proved against the RTL in two steps that meet at the
+  synthesized netlist (`make equivalence-final`, run r09), because one proof
+  of the whole gave no verdict within 15 minutes. Both steps hold `scan_en`
+  and `test_mode` at 0, so the shift mode is covered by the scan shift
+  simulation alone.
 - The kit's extra DRC rules are left out of every run (`[decks] extra_rules =
   false`), as a release run of this size does.
 - Clock gating leaves the FIFO storage (1,156 bits on `adc_clk`) and a few
@@ -105,7 +107,8 @@ at `$PDK_ROOT/ihp-sg13g2`, OpenROAD's flow platform at `$FLOW_HOME`, and the
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: bench, mutants, synthesis, placement, early sign-off, floorplan check, latency bench, four-state check, crossing check, equivalence |
+| `make ci` | the test command: bench, coverage, mutants, synthesis, the layout, early sign-off, floorplan check, latency bench, four-state check, crossing check, and the equivalence proofs of the synthesized and the routed netlist |
+| `make equivalence-final` | the proof of the routed netlist against the RTL, through the synthesized netlist |
 | `make synth` | synthesis to `build/alp/synth/alp.v`, with cell counts per unit |
 | `make place` | floorplan, power grid, placement, scan chains and spare cells |
 | `make cts route finish` | clock tree, routing, timing repair on the routed layout, fill, GDS and hand-off views |
