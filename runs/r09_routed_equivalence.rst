@@ -5,8 +5,8 @@ The routed netlist (``build/alp/final/alp.v``) is the last netlist of the
 flow, and CI is to prove it equal to the RTL. The runs below use the routed
 netlist of the current layout and its synthesis folder, copied to
 ``build/eq/final`` and ``build/eq/synth``. A synthesis of this branch gives the
-same ``alp.v`` (SHA-256 bd96ae6d), and ``make synth place cts route finish``
-on this branch rebuilt a routed netlist identical to the copy (SHA-256
+same ``alp.v`` (SHA-256 bd96ae6d), and the layout rebuilt on this branch
+gave a routed netlist identical to the copy (SHA-256
 8a2c8b6e). The equivalence checker's own lines of every run are in
 ``tools/r09_equivalence.txt``, and its settings are described in
 ``tools/README.rst``.
@@ -59,8 +59,9 @@ synthesized netlist:
      - 12
      - equivalent
 
-The times come from ``make synth place cts route finish equivalence
-equivalence-final`` on this branch, on 8 threads. Both steps hold ``scan_en``
+The times come from the make calls ``synth``, ``place``, ``cts route
+finish``, ``equivalence`` and ``equivalence-final`` on this branch, one after
+the other, with 8 threads for the proofs. Both steps hold ``scan_en``
 and ``test_mode`` at 0 and claim that every power-up of the candidate behaves
 as some power-up of the golden, so the two together give that claim for the
 routed netlist against the RTL. The target ends with::
@@ -97,18 +98,20 @@ A copy of the routed netlist with one gate changed (``_114036_``, the NAND of
 
    mkdir -p build/eq/fault
    sed 's/sg13g2_nand2_1 _114036_ (/sg13g2_nor2_1 _114036_ (/' build/eq/final/alp.v > build/eq/fault/alp.v
-   make BUILD=build/eq EQ_FINAL_NETLIST=build/eq/fault/alp.v EQ_FINAL_DIR=build/eq/eqcheck-fault equivalence-final
+   make BUILD=build/eq EQ_FINAL_NETLIST=build/eq/fault/alp.v EQ_FINAL_DIR=build/eq/proof-fault equivalence-final
 
-   equivalence-final: step rtl exit 0 in 26 s
-   equivalence-final: step layout exit 1 in 64 s
-   make: *** [tools/eqcheck.mk:99: equivalence-final] Error 1
+   equivalence-final: step rtl exit 0 in 39 s
+   equivalence-final: step layout exit 1 in 99 s
 
 A budget too short to decide fails as well::
 
-   make BUILD=build/eq EQ_FINAL_WALL=5 EQ_FINAL_DIR=build/eq/eqcheck-wall equivalence-final
+   make BUILD=build/eq EQ_FINAL_WALL=5 EQ_FINAL_DIR=build/eq/proof-wall equivalence-final
 
    equivalence-final: step rtl exit 2 in 5 s
-   make: *** [tools/eqcheck.mk:98: equivalence-final] Error 2
+
+In both cases make stopped at the failing step and exited 2. Other jobs
+shared the machine during these runs, so the step times vary from run to run
+(the fault run took 26 s and 64 s the first time).
 
 A job that the checker refused (a golden read without its word cells) ended
 the target with exit 4 in the same way while the target was written.
