@@ -5,11 +5,10 @@ The routed netlist (``build/alp/final/alp.v``) is the last netlist of the
 flow, and CI is to prove it equal to the RTL. The runs below use the routed
 netlist of the current layout and its synthesis folder, copied to
 ``build/eq/final`` and ``build/eq/synth``. A synthesis of this branch gives the
-same ``alp.v`` (SHA-256 bd96ae6d), and the layout rebuilt on this branch
-gave a routed netlist identical to the copy (SHA-256
-8a2c8b6e). The equivalence checker's own lines of every run are in
-``tools/r09_equivalence.txt``, and its settings are described in
-``tools/README.rst``.
+same ``alp.v`` (SHA-256 bd96ae6d), and the layout rebuilt on this branch gave
+a routed netlist identical to the copy (SHA-256 8a2c8b6e). The equivalence
+checker's own lines of every run are in ``tools/r09_equivalence.txt``, and its
+settings are described in ``tools/README.rst``.
 
 Cause
 -----
@@ -19,9 +18,10 @@ job and had given no verdict after 44 minutes on an earlier revision. On this
 layout the same job, with ``scan_en`` and ``test_mode`` held at 0, ``scan_out``
 taken off both sides, the synthesis hints, 8 threads and a budget of 900 s,
 ended without an answer after 14 min 52 s. 910 compare points were left
-undecided. With the hints the checker came closer, but 12 points stayed open,
-all on the control registers of ``u_axi`` (``acc_req``, ``acc_write``,
-``irq``, ``running``, ``b_valid``, ``r_valid``, ``aw_held``, ``w_held``).
+undecided. With the hints the checker came closer, but 12 points stayed open.
+The eight that the report names are control registers of ``u_axi``
+(``acc_req``, ``acc_write``, ``irq``, ``running``, ``b_valid``, ``r_valid``,
+``aw_held``, ``w_held``).
 Three variants changed nothing useful: the synthesized netlist added as a last
 stage of the hints (9,443 points open with the hints), cloned clock gates
 allowed, and two unseen settling cycles (the same 12 points in both). Why
