@@ -151,4 +151,9 @@ Not checked
 * A whole ``make ci`` was not run on this branch. The flow part with both
   proofs took 206 s.
 * The respin pairing (a routed netlist of a metal-only respin against its
-  patched RTL, through a synthesis of that RTL) has not been run.
+  patched RTL, through a synthesis of that RTL) has not been run. Only the
+  variables were tried, with the synthesis folder of ``build/st`` and the RTL
+  list given on the command line (``EQ_FINAL_SYNTH=build/st/synth
+  EQ_FINAL_RTL="..." EQ_FINAL_DIR=build/eq/proof-pair``), which passed in
+  23 s and 9 s. Whether the ``layout`` step decides between a fresh synthesis
+  and a layout changed only in metal is open.
