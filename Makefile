@@ -30,11 +30,12 @@ signoff:
 	signoff run signoff/alp.toml
 	$(MAKE) clock-report spare-report power-sources check-floorplan check-route scan-sim bench-latency xcheck crossing-sim regs-sim
 
-# Continuous integration: the bench checks, the flow as far as it goes,
-# the early check, the floorplan check, the crossing check, the register
-# bench and the equivalence proof
+# Continuous integration: the bench checks with coverage, the flow as far
+# as it goes, the early check, the floorplan check, the crossing check, the
+# register bench and the equivalence proofs of the synthesized and the routed
+# netlist
 ci:
-	signoff run signoff/alp.toml --only lock,design,bench,mutants --out $(BUILD)/ci-function
+	signoff run signoff/alp.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci-function
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) early-place
@@ -47,6 +48,7 @@ ci:
 	$(MAKE) crossing-sim
 	$(MAKE) regs-sim
 	$(MAKE) equivalence
+	$(MAKE) equivalence-final
 
 # Hold the routed layout to no router marker and no unlisted negative slack
 check-route: $(BUILD)/final/alp.odb
