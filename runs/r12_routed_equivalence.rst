@@ -1,4 +1,4 @@
-r09: the routed netlist proved against the RTL
+r12: the routed netlist proved against the RTL
 ==============================================
 
 The routed netlist (``build/alp/final/alp.v``) is the last netlist of the
@@ -7,7 +7,7 @@ netlist of the current layout and its synthesis folder, copied to
 ``build/eq/final`` and ``build/eq/synth``. A synthesis of this branch gives the
 same ``alp.v`` (SHA-256 bd96ae6d), and the layout rebuilt on this branch gave
 a routed netlist identical to the copy (SHA-256 8a2c8b6e). The equivalence
-checker's own lines of every run are in ``tools/r09_equivalence.txt``, and its
+checker's own lines of every run are in ``tools/r12_equivalence.txt``, and its
 settings are described in ``tools/README.rst``.
 
 Cause

@@ -81,7 +81,7 @@ revision).
 - Hand-off views of A0 and its spare-cell map, built and checked by
   `make handoff` (runs/r11).
 - Proofs of the synthesized and the routed netlist against the RTL, both in CI
-  (run r09).
+  (run r12).
 
 ### Open
 
@@ -94,7 +94,7 @@ revision).
   a lane's cosine table and would move the frozen outline's starting
   utilisation from 63% to about 61%. See runs/r07.
 - The routed netlist is proved against the RTL in two steps that meet at the
-  synthesized netlist (`make equivalence-final`, run r09), because one proof
+  synthesized netlist (`make equivalence-final`, run r12), because one proof
   of the whole gave no verdict within 15 minutes. Both steps hold `scan_en`
   and `test_mode` at 0, so the shift mode is covered by the scan shift
   simulation alone.
