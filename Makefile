@@ -13,6 +13,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 
 all: synth
 
+include $(sort $(wildcard eco/*.mk))
 include $(sort $(wildcard tools/*.mk))
 
 # Check the constraints on the synthesized netlist
