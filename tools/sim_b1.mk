@@ -15,7 +15,9 @@ $(B1_SIM_DIR)/Valp_tb: $(B1_SRC)/applied $(B1_DESIGN) $(SIM_MODELS)
 	  $(addprefix $(B1_RTL_ROOT)/,$(RTL_FILES)) $(SIM_MODELS) $(addprefix $(B1_SRC)/,$(B1_BENCH_TB)) \
 	  > $(B1_SIM_DIR)/build.log 2>&1 || (tail -30 $(B1_SIM_DIR)/build.log; exit 1)
 
-# Run the runs of the B1 design description from the project root, as the bench target does
+# Run the runs of the B1 design description from the project root, as the bench target does.
+# The shell stops at the first failing command, so each run's status is caught, and every
+# run is reported before the target fails.
 b1-bench: $(B1_SIM_DIR)/Valp_tb
 	@failed=0; start=$$(date +%s.%N); number=0; \
 	runs=$$($(PYTHON) -c 'import json; print(" ".join(p.replace(" ", ",") for p in json.load(open("$(B1_DESIGN)"))["bench"]["plusargs"]))'); \
@@ -24,11 +26,11 @@ b1-bench: $(B1_SIM_DIR)/Valp_tb
 	  args=$$(echo $$run | tr ',' ' '); \
 	  log=$(B1_SIM_DIR)/run_$$(echo $$run | tr ',=+' '_-_').log; \
 	  begin=$$(date +%s.%N); \
+	  status=0; \
 	  $(B1_SIM_DIR)/Valp_tb $$args +verilator+rand+reset+$(BENCH_START) +verilator+seed+$$number \
-	    +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
-	  status=$$?; \
+	    +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || status=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$begin" | bc); \
-	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  last=$$(grep -v '^- ' $$log | tail -n 1 || true); \
 	  grep -h '^FIGURE' $$log || true; \
 	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	    printf 'sim: %-28s pass %6.2f s\n' "$$args" $$seconds; \
