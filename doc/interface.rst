@@ -170,9 +170,10 @@ read-only register answers OKAY and changes nothing.
      - [0] enable, [2:1] mark_type
    * - 0x008
      - STATUS
-     - RO
+     - RO, bit 8 W1C in B1
      - 0x2
-     - [0] busy, [1] queue_empty, [2] queue_full, [8] reserved (reads 0)
+     - [0] busy, [1] queue_empty, [2] queue_full, [8] overrun in B1
+       (reserved and 0 in A0)
    * - 0x00C
      - IRQ_STATUS
      - W1C
@@ -244,7 +245,10 @@ read-only register answers OKAY and changes nothing.
 lanes hold sums or the I/Q buffer is occupied, and while the back end holds a
 scan or a result that has not entered the queue. It does not cover results in
 the queue. ``queue_empty`` is high when no result is held anywhere in the
-queue or its output register.
+queue or its output register. In revision B1, ``overrun`` is set when a scan
+starts while its bank is still being read, and stays set until you write 1 to
+bit 8 with ``wstrb[1]`` high (specification, B1 respin). In A0 the bit reads 0
+and a write to ``STATUS`` changes nothing.
 
 ``irq`` is the registered OR of ``IRQ_STATUS & IRQ_ENABLE``. The ``result``
 bit is set when a result enters the queue, ``residual`` when that result has
@@ -304,6 +308,9 @@ Where requests meet
      - Outcome
    * - An event sets an IRQ_STATUS bit in the cycle in which a W1C write clears it
      - the bit stays set
+   * - A scan overruns its bank in the cycle in which a W1C write clears
+       ``STATUS.overrun`` (B1)
+     - the bit stays set
    * - Two events of one kind in consecutive ``core_clk`` cycles
      - the counter counts both
    * - A read and a write arrive in the same ``axi_clk`` cycle
@@ -362,7 +369,8 @@ its valid signals low while it drives either reset.
      - 200 ns
    * - ``rst_axi_n``
      - only the AXI slave returns to idle, at the second or third
-       ``axi_clk`` edge after the port falls. Registers keep their values. An
+       ``axi_clk`` edge after the port falls. Registers keep their values,
+       ``STATUS.overrun`` included. An
        access that reached the registers before that edge acts whole, and a
        transaction still in flight is lost.
      - 64 ns

@@ -196,8 +196,8 @@ zero-extended to 32 bits:
 Each iteration takes two cycles, and the next channel's step 1 uses the ``E``
 of step 6, or ``E_L`` where a wavelength's orders 2 to 4 begin. The integer
 part, ``up`` and ``tie`` are registered at the end of the first cycle and
-``n`` is formed in the second, so that B1 changes only the logic in front of
-one register.
+``n`` is formed from them in the second, so that B1 changes only the carry
+into ``n`` and no register (see B1 respin).
 
 With ``E = 0`` the first live channel is unwrapped into ``(-0.5, 0.5]`` of its
 own fringe. An order-``m`` fringe is ``1/m`` of the order-1 period, so only
@@ -616,3 +616,130 @@ OAI21, a buffer and two scan flops with reset. Their inputs are tied, the
 flops are clocked by ``core_clk`` before the tree is built and are stitched
 into the chains, and nothing is dont_touch. The 198 clusters take about 2.5% of
 the cell area, because the two flops of each cluster dominate it.
+
+B1 respin
+---------
+
+B1 is a metal-only respin of A0 with two changes, each made of at most 30
+spare gates. Its RTL and testbench are A0's with one patch for each change
+from ``eco/`` applied. A0's own files stay as they are, so that the make
+targets still rebuild A0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make b1-src``
+     - copies ``rtl/`` and ``tb/`` to ``build/b1/src`` (``B1_SRC``), applies
+       the patches and writes the design description ``build/b1/design.json``
+       (``B1_DESIGN``) for B1's sign-off
+   * - ``make b1-bench``
+     - runs the twelve bench runs on the patched copy in the simulator
+   * - ``make b1-bench B1_RTL=a0``
+     - runs the same bench on A0's RTL, where the checks of both changes
+       must fail
+   * - ``make b1-cases``
+     - regenerates the rounding cases ``tests/cases/rounding_*.hex``
+
+``B1_CHANGES`` (default ``rounding overrun``) chooses the patches, so you can
+build B1 with either change alone. A patch is applied without fuzz, and a
+hunk that no longer matches A0 stops the build.
+
+Unwrap rounding
+~~~~~~~~~~~~~~~
+
+B1 rounds the fringe order half to even. It forms ``n = int + (up and not
+tie)`` from the registered bits of step 2 of the unwrap, so ``n`` is one lower
+than in A0 exactly where ``t`` is one half above an even integer part. The
+residual check still uses ``up``, because ``|r|`` is one half at a tie
+whichever way it is rounded.
+
+Result bit 62 keeps its A0 meaning in B1. It is set when some live channel
+had ``tie`` = 1, and in B1 that marks a fringe order rounded down where A0
+would have rounded up. Every other result bit follows from the new ``n``.
+
+Scan-overrun flag
+~~~~~~~~~~~~~~~~~
+
+B1 gives ``bank_overrun`` a load. ``STATUS.overrun`` (bit 8) is set in the
+cycle in which ``bank_overrun`` pulses, that is when a scan starts while its
+bank is being read, and holds until the host writes 1 to bit 8 with
+``wstrb[1]`` set. A scan dropped at a full bank that has not started its read
+leaves the flag as it is. When an overrun and such a write act in the same
+``core_clk`` cycle, the flag stays set, as an ``IRQ_STATUS`` bit does. The
+flag raises no interrupt. The other ``STATUS`` bits stay read-only, and a
+write to ``STATUS`` still answers OKAY.
+
+The flag is a register of the register block on ``core_clk``, with that
+block's own reset ``core_rst_n``. In the layout it is one of the spare scan
+flops (``sg13g2_sdfrbp_1``) on a ``core_clk`` leaf, with its asynchronous
+clear ``RESET_B`` on ``core_rst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - ``STATUS.overrun``
+   * - ``rst_core_n``
+     - cleared at once, because ``core_rst_n`` asserts with the pin
+   * - ``rst_axi_n``
+     - kept, because the reset reaches only the AXI slave
+   * - ``rst_adc_n``
+     - kept. The scan being filled is dropped, and a filling bank is never
+       being read, so this reset neither sets nor clears the flag.
+
+A0 and B1 compared
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A0
+     - B1
+   * - Fringe order where ``t`` is one half above an even integer part
+     - rounded up
+     - rounded down
+   * - Result bit 62
+     - a tie was seen, which B1 would round down
+     - a tie was seen and rounded down
+   * - ``STATUS`` bit 8
+     - reserved, reads 0, writes are ignored
+     - ``overrun``, W1C
+   * - ``bank_overrun``
+     - no load
+     - sets ``STATUS.overrun``
+
+Verification
+~~~~~~~~~~~~
+
+B1's testbench keeps A0's twelve runs, which sign-off reads from the design
+description, and adds these checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Check
+   * - ``test=special``
+     - six rounding cases under the recipe of ``half_fringe``, with ``t`` of
+       an order-3 channel at a half and two units either side of it, above an
+       even and an odd integer part (``scripts/b1_rounding_cases.py``). Only
+       the tie above an even integer part, and ``half_fringe``, round
+       differently from A0.
+   * - every run
+     - the model rounds half up as ``scripts/gen_cases.py`` does and half to
+       even as the rounding cases' headers give, and the two roundings differ
+       exactly where the tie flag is set
+   * - ``test=events``
+     - with the link stalled, the flag stays clear after a drop at a full
+       bank, is set by an overrun, holds through ``rst_axi_n``,
+       ``rst_adc_n``, later scans and writes that do not clear it (other
+       bits, or bit 8 without ``wstrb[1]``), and is cleared by a W1C and by
+       ``rst_core_n``. A W1C is swept across 16 overruns before, in and
+       after their cycle.
+
+Every CORDIC phase is odd, because seven of the 20 angles are odd. The ``t``
+of an order-3 channel against an order-1 position is therefore even, and two
+units is the nearest that a scan can come to a half without a tie.

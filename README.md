@@ -91,8 +91,10 @@ revision).
 - Two mutants survive: an inverted clock of bank SRAM s1, which no input can
   show at 6 lanes, and a host-read flag without reset, which is equivalent at
   the ports.
-- The B1 respin (unwrap rounding and the scan-overrun bit) is not yet built.
-  Its rounding change now needs only the registered tie bit (DR14).
+- The B1 respin (unwrap rounding and the scan-overrun bit) exists as RTL and
+  testbench patches in eco/, one per change, and its testbench passes on the
+  patched copy and fails on A0's RTL (runs/b1_bench.rst). The ECO on A0's
+  layout, its proofs and B1's own sign-off are not done yet.
 
 Sign-off report excerpts are in runs/signoff_excerpt.txt.
 
@@ -111,6 +113,7 @@ at `$PDK_ROOT/ihp-sg13g2`, OpenROAD's flow platform at `$FLOW_HOME`, and the
 | `make cts route finish` | clock tree, routing, timing repair on the routed layout, fill, GDS and hand-off views |
 | `make bench` | the twelve testbench runs in the simulator |
 | `make crossing-sim` | the crossing monitors under partial resets at random moments, and the bank overrun count of a stalled link |
+| `make b1-src`, `make b1-bench` | the B1 sources (A0's with the patches in eco/) and their design description in `build/b1`, and the B1 testbench runs (doc/specification.rst, B1 respin) |
 | `make signoff` | every level from a clean checkout to GDS, then the whole sign-off |
 
 The test command is `make ci`. From a clean clone at commit ea98914, run as
