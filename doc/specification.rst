@@ -737,8 +737,8 @@ description, and adds these checks:
        bank, is set by an overrun, holds through ``rst_axi_n``,
        ``rst_adc_n``, later scans and writes that do not clear it (other
        bits, or bit 8 without ``wstrb[1]``), and is cleared by a W1C and by
-       ``rst_core_n``. A W1C is swept across 16 overruns before, in and
-       after their cycle.
+       ``rst_core_n``. A W1C is swept across 12 overruns, and meets them
+       before, in and after their cycle.
 
 Every CORDIC phase is odd, because seven of the 20 angles are odd. The ``t``
 of an order-3 channel against an order-1 position is therefore even, and two

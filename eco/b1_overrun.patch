@@ -73,16 +73,13 @@
 +        3: res_ready = results_seen < ready_limit;
          default: res_ready = $urandom_range(99) < ready_percent;
        endcase
-@@ -2201,4 +2203,223 @@
+@@ -2201,4 +2203,220 @@
    endtask
  
-+  // One overrun from a stalled link. At beat 420 of a scan dropped at a full bank, one result
-+  // leaves and the lanes start on the next bank. The next scan starts once that scan has ended,
-+  // with its start of scan sampled at a fixed phase of core_clk, and meets the bank being read.
-+  // A W1C of STATUS.overrun follows after the given delay, or none for a negative delay. The
-+  // scan after it fills the other bank, and unless this is the last round the third is
-+  // dropped at a full bank again. The edges of the irq rise and of the W1C are returned
-+  // relative to the first core edge after the sampling.
++  // Make one overrun from a stalled link. One result leaves late in a scan dropped at a full
++  // bank, so the lanes start on the next bank, and the next scan, sampled at a fixed phase of
++  // core_clk, meets that bank being read. A W1C follows after the given delay (none if it is
++  // negative). The irq rise and the W1C are returned as core edges after the sampling.
 +  task automatic overrun_round(input int serial, input bit axi_next, input int delay, input bit last,
 +                               input longint offset, ref int cases[$], inout int drops, inout int taken,
 +                               output longint rise, output longint clear);
@@ -228,9 +225,9 @@
 +    axi_write(REG_STATUS, 32'd1 << STATUS_OVERRUN, 4'b0010, resp);
 +    serial += 3;
 +
-+    // irq rises at the second axi_clk edge after the overrun, so two or three core edges after
-+    // it. The phase that gives the earlier rise puts the overrun on an axi_clk edge, where a W1C
-+    // can meet it, two edges before the rise.
++    // irq rises two core edges after an overrun on an axi_clk edge and three after one between
++    // them. The phase with the earlier rise puts the overrun on an axi_clk edge, where a W1C can
++    // meet it.
 +    if (rise_phase[0] - rise_phase[1] != 1 && rise_phase[1] - rise_phase[0] != 1)
 +      fail($sformatf("irq rose %0d and %0d edges after the sampling", rise_phase[0], rise_phase[1]));
 +    aligned = rise_phase[1] < rise_phase[0];
@@ -297,7 +294,7 @@
 +
    // Watchdog
    initial begin
-@@ -2251,5 +2472,9 @@
+@@ -2251,5 +2469,9 @@
        "special": run_special();
        "malformed": run_malformed();
 -      "events": run_events();
