@@ -5,9 +5,10 @@ The B1 sources are A0's ``rtl/`` and ``tb/`` with ``eco/b1_rounding.patch``
 and ``eco/b1_overrun.patch`` applied by ``make b1-src`` (specification, B1
 respin). The testbench keeps A0's twelve runs. The rounding checks run in
 ``test=special`` and at the start of every run, and the overrun checks in a
-second part of ``test=events``. These runs were made at commit 3f53d0a with
+second part of ``test=events``. These runs were made at commit c762c77 with
 the simulator named in tools/README.rst, from a build with optimisation, unless
-a row says otherwise.
+a row says otherwise. The single-change runs and the broken copies were made
+at commit 3f53d0a, whose patches differ only in two bench comments.
 
 Patched RTL
 -----------
@@ -15,9 +16,9 @@ Patched RTL
 ``make b1-bench`` passed all twelve runs with both changes, and so did each
 change alone (``B1_CHANGES=rounding``, ``B1_CHANGES=overrun``)::
 
-   sim: +test=special                pass   0.34 s
-   sim: +test=events                 pass   1.78 s
-   sim: B1 (rounding overrun) on patched RTL: 12 passed, 0 failed in 10.163415610 s
+   sim: +test=special                pass   0.48 s
+   sim: +test=events                 pass   2.66 s
+   sim: B1 (rounding overrun) on patched RTL: 12 passed, 0 failed in 11.489528780 s
 
 The runs printed::
 
@@ -33,9 +34,9 @@ design description, the locked limits and the four SRAMs
 (``signoff run ... --only design,bench``)::
 
    PASS  design       14 of 14 items passed, 1 s
-   PASS  bench        16 of 16 items passed, 80 s
+   PASS  bench        16 of 16 items passed, 56 s
 
-It gave ``rtl_simulation_s`` 11.3 s for the twelve runs, against the bench's
+It gave ``rtl_simulation_s`` 8.7 s for the twelve runs, against the bench's
 budget of 40 s.
 
 .. list-table::
@@ -49,7 +50,7 @@ budget of 40 s.
      - 12.8
    * - B1, both changes
      - 12 of 12
-     - 10.2
+     - 11.5
    * - B1, rounding alone
      - 12 of 12
      - 9.2
@@ -58,7 +59,7 @@ budget of 40 s.
      - 10.6
    * - B1 bench on A0 RTL (``B1_RTL=a0``)
      - 10 of 12
-     - 9.9
+     - 10.9
 
 A0 RTL
 ------
@@ -66,8 +67,8 @@ A0 RTL
 ``make b1-bench B1_RTL=a0`` builds the same B1 testbench on A0's RTL. Both
 changes' runs failed::
 
-   sim: +test=special                FAIL   0.40 s  BENCH FAIL special: 2 errors
-   sim: +test=events                 FAIL   1.51 s  BENCH FAIL overrun: too many errors
+   sim: +test=special                FAIL   0.42 s  BENCH FAIL special: 2 errors
+   sim: +test=events                 FAIL   2.30 s  BENCH FAIL overrun: too many errors
 
    ERROR special: case 20: result 44eff995004dff96, model 44eff9950038aa41, differing fields: position
    ERROR special: case 30: result 44eff99b004dfbf5, model 44eff99b0038a6a0, differing fields: position
