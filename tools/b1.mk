@@ -1,0 +1,95 @@
+# B1 metal-only ECO targets
+
+B1_DIR := $(BUILD)/b1
+B1_CHANGES ?= rounding overrun
+B1_START ?= $(BUILD)/final/alp.odb
+B1_START_DIR = $(dir $(B1_START))
+B1_START_DEF ?= $(B1_START_DIR)alp.def
+B1_START_GDS ?= $(B1_START_DIR)alp.gds
+B1_START_NETLIST ?= $(B1_START_DIR)alp.v
+B1_RTL_DIR ?= $(B1_DIR)/rtl
+B1_RTL_FILES = $(addprefix $(B1_RTL_DIR)/,$(notdir $(RTL_FILES)))
+B1_SYNTH := $(B1_DIR)/synth/alp.v
+PYTHON_EXE ?= python3
+export B1_CHANGES
+
+.PHONY: b1 b1-synth b1-cones b1-eco b1-finish b1-timing b1-gates b1-xor b1-faults
+
+b1: b1-finish b1-gates b1-xor
+
+# Keep the list of changes in a file that changes only with it
+$(B1_DIR)/changes: FORCE
+	@mkdir -p $(@D)
+	@echo $(B1_CHANGES) | cmp -s - $@ || echo $(B1_CHANGES) > $@
+
+# Synthesize the patched copy of the RTL with the A0 script
+$(B1_SYNTH): $(B1_RTL_FILES) constraints/alp.sdc tools/synth.tcl
+	@test -d $(B1_RTL_DIR) || (echo "b1: no patched RTL in $(B1_RTL_DIR)"; exit 1)
+	$(MAKE) --no-print-directory BUILD=$(B1_DIR) RTL_FILES="$(B1_RTL_FILES)" $(B1_SYNTH)
+
+b1-synth: $(B1_SYNTH)
+
+# Registers whose next state the patch changes, from the two synthesized netlists
+$(B1_DIR)/cones.txt: $(BUILD)/synth/alp.v $(B1_SYNTH) scripts/b1_logic.py
+	python3 scripts/b1_logic.py compare $(BUILD)/synth/alp.v $(B1_SYNTH) -o $@
+
+b1-cones: $(B1_DIR)/cones.txt
+
+# A0 nets that the changes reuse, found by function in the routed netlist
+$(B1_DIR)/anchors.tcl: $(B1_START) scripts/b1_logic.py
+	@mkdir -p $(@D)
+	python3 scripts/b1_logic.py anchors $(B1_START_NETLIST) -o $@
+
+# Rewire the spares and route the touched nets with laypnr
+$(B1_DIR)/eco/alp.odb: $(B1_START) $(B1_DIR)/anchors.tcl $(B1_DIR)/changes $(wildcard flow/b1/*.tcl) \
+  flow/alp/setup.tcl flow/lib/common.tcl flow/alp/clock.tcl flow/lib/spares.tcl
+	@echo "b1: $(B1_CHANGES) on $(B1_START)"
+	@mkdir -p $(@D)
+	@status=0; B1_START=$(B1_START) B1_ANCHORS=$(B1_DIR)/anchors.tcl \
+	  $(LAYPNR) -exit flow/b1/eco.tcl > $(@D)/eco.log 2>&1 || status=$$?; \
+	grep -E '^\[[0-9:]+\] ' $(@D)/eco.log || true; \
+	if [ $$status -ne 0 ]; then tail -n 20 $(@D)/eco.log; exit 1; fi
+
+# Write the hand-off views of B1
+$(B1_DIR)/final/alp.odb: $(B1_DIR)/eco/alp.odb flow/b1/finish.tcl
+	@mkdir -p $(@D)
+	@status=0; $(LAYPNR) -exit flow/b1/finish.tcl > $(@D)/finish.log 2>&1 || status=$$?; \
+	grep -E '^\[[0-9:]+\] ' $(@D)/finish.log || true; \
+	if [ $$status -ne 0 ]; then tail -n 20 $(@D)/finish.log; exit 1; fi
+
+b1-eco: $(B1_DIR)/eco/alp.odb
+b1-finish: $(B1_DIR)/final/alp.odb
+
+# Setup and hold of A0 and B1 on their extracted wires, one corner a session
+b1-timing: $(B1_DIR)/final/alp.odb
+	@status=0; for stage in final b1/final; do for corner in slow fast; do \
+	  TIMING_STAGE=$$stage TIMING_CORNER=$$corner $(LAYPNR) -exit flow/b1/timing.tcl \
+	    > $(BUILD)/$$stage/timing_$$corner.log 2>&1 || status=1; \
+	  grep 'timing:' $(BUILD)/$$stage/timing_$$corner.log || status=1; \
+	done; done; exit $$status
+
+# Spare cells per change against the limit, and the frozen cells, pins and clock nets
+b1-gates: $(B1_DIR)/final/alp.odb
+	python3 scripts/b1_compare.py $(B1_START_DEF) $(B1_DIR)/final/alp.def --changes $(B1_CHANGES) \
+	  -o $(B1_DIR)/final/gates.rpt
+
+# Layers below Metal1 of B1 against A0
+b1-xor: $(B1_DIR)/final/alp.odb
+	$(PYTHON_EXE) scripts/b1_xor.py $(B1_START_GDS) $(B1_DIR)/final/alp.gds -o $(B1_DIR)/final/xor.rpt
+
+# Show that each check fails on a broken copy
+b1-faults: $(B1_DIR)/final/alp.odb
+	@mkdir -p $(B1_DIR)/fault
+	@caught=0; \
+	$(PYTHON_EXE) scripts/b1_move_cell.py $(B1_DIR)/final/alp.gds $(B1_DIR)/fault/moved_cell.gds; \
+	if $(PYTHON_EXE) scripts/b1_xor.py $(B1_START_GDS) $(B1_DIR)/fault/moved_cell.gds \
+	  > $(B1_DIR)/fault/xor.log 2>&1; then echo "b1 faults: the XOR passed a moved cell"; \
+	else caught=$$((caught + 1)); grep -E 'differ|FAIL' $(B1_DIR)/fault/xor.log; fi; \
+	python3 scripts/b1_move_cell.py $(B1_DIR)/final/alp.def $(B1_DIR)/fault/moved_cell.def; \
+	if python3 scripts/b1_compare.py $(B1_START_DEF) $(B1_DIR)/fault/moved_cell.def --changes $(B1_CHANGES) \
+	  > $(B1_DIR)/fault/moved.log 2>&1; then echo "b1 faults: the gate count passed a moved cell"; \
+	else caught=$$((caught + 1)); grep FAIL $(B1_DIR)/fault/moved.log; fi; \
+	if python3 scripts/b1_compare.py $(B1_START_DEF) $(B1_DIR)/final/alp.def --changes $(B1_CHANGES) --limit 5 \
+	  > $(B1_DIR)/fault/limit.log 2>&1; then echo "b1 faults: the gate count passed a change over its limit"; \
+	else caught=$$((caught + 1)); grep FAIL $(B1_DIR)/fault/limit.log; fi; \
+	echo "b1 faults: $$caught of 3 caught"; test $$caught -eq 3
