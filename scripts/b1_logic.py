@@ -240,7 +240,7 @@ def stimulus(seed):
             draw = random.Random(f"{seed}:{net}")
             word = draw.getrandbits(PATTERNS)
             # Keep high address bits mostly low, so that register decodes are exercised
-            bit = re.search(r"(aw|ar)_addr\[(\d+)\]$", net)
+            bit = re.search(r"(aw|ar)_addr\[(\d+)\](/Q)?$", net)
             if bit and int(bit.group(2)) >= 6:
                 word &= draw.getrandbits(PATTERNS) & draw.getrandbits(PATTERNS) & draw.getrandbits(PATTERNS)
             cache[net] = word & mask
@@ -270,14 +270,20 @@ def compare(args, cells):
     say(f"{len(before.instances)} cells in {args.before}, {len(after.instances)} in {args.after}")
     value = stimulus(args.seed)
 
+    renamed = dict(pair.split("=", 1) for pair in args.rename)
+
+    def register_name(name):
+        base = name.split("$")[0]
+        return renamed.get(base, base)
+
     # Registers carry their own names, nets do not, so free values follow the register
     def named(netlist):
         names = {}
         for name, (master, pins) in netlist.instances.items():
             if netlist.is_sequential(name):
                 for pin, net in pins.items():
-                    if pin in ("Q", "Q_N") or "DOUT" in pin or "Q" == pin[:1]:
-                        names[net] = f"{name.split('$')[0]}/{pin}"
+                    if pin in ("Q", "Q_N") or "DOUT" in pin:
+                        names[net] = f"{register_name(name)}/{pin}"
         return names
 
     results = []
@@ -287,7 +293,7 @@ def compare(args, cells):
         inputs = {}
         for name, (master, pins) in netlist.instances.items():
             if netlist.is_sequential(name) and "D" in pins and "RM_" not in master:
-                inputs[name.split("$")[0]] = values.get(pins["D"])
+                inputs[register_name(name)] = values.get(pins["D"])
         results.append(inputs)
     only_before = sorted(set(results[0]) - set(results[1]))
     only_after = sorted(set(results[1]) - set(results[0]))
@@ -411,6 +417,8 @@ def main():
     compare_parser = commands.add_parser("compare", help="registers whose next state differs between two netlists")
     compare_parser.add_argument("before")
     compare_parser.add_argument("after")
+    compare_parser.add_argument("--rename", nargs="*", default=[], metavar="OLD=NEW",
+                                help="register of the second netlist that stands for one of the first")
     compare_parser.add_argument("-o", "--output", required=True)
     anchor_parser = commands.add_parser("anchors", help="A0 nets that the B1 changes reuse")
     anchor_parser.add_argument("netlist")
