@@ -20,9 +20,12 @@ def read_def(path):
     pins = {}
     section = None
     statement = []
+    units = None
     with open(path) as handle:
         for line in handle:
             stripped = line.strip()
+            if stripped.startswith("UNITS DISTANCE MICRONS"):
+                units = int(stripped.split()[3])
             head = stripped.split(" ", 1)[0]
             if head in ("COMPONENTS", "NETS", "SPECIALNETS", "PINS") and stripped.endswith(";") and section is None:
                 section = head
@@ -53,7 +56,9 @@ def read_def(path):
                     segments += [piece.strip(" ;") for piece in re.split(r"\sNEW\s", part)]
                 record = (connections, use.group(1) if use else "SIGNAL", frozenset(segments))
                 (special if section == "SPECIALNETS" else nets)[name] = record
-    return components, nets, special, pins
+    if units is None:
+        raise SystemExit(f"b1 compare: no UNITS in {path}")
+    return components, nets, special, pins, units
 
 
 def is_spare(name):
@@ -70,9 +75,9 @@ def main():
     args = parser.parse_args()
 
     say(f"reading {args.start}")
-    start_cells, start_nets, start_special, start_pins = read_def(args.start)
+    start_cells, start_nets, start_special, start_pins, _ = read_def(args.start)
     say(f"reading {args.final}")
-    final_cells, final_nets, final_special, final_pins = read_def(args.final)
+    final_cells, final_nets, final_special, final_pins, units = read_def(args.final)
     say(f"{len(start_cells)} and {len(final_cells)} components, {len(start_nets)} and {len(final_nets)} nets")
     failures = []
     lines = []
@@ -157,7 +162,8 @@ def main():
         verdict = "within" if count <= args.limit else "OVER"
         lines.append(f"gates_{change} {count}")
         for inst in used[change]:
-            lines.append(f"  {change} {inst} {final_cells[inst][0]} at {' '.join(final_cells[inst][1][1:3])}")
+            x, y = (int(value) / units for value in final_cells[inst][1][1:3])
+            lines.append(f"  {change} {inst} {final_cells[inst][0]} at ({x:.2f}, {y:.2f}) um")
         say(f"{change}: {count} spare cells, {verdict} the limit of {args.limit}")
         if count > args.limit:
             failures.append(f"{change} uses {count} spare cells, over {args.limit}")
