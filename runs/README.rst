@@ -110,3 +110,13 @@ file give the paths and the fix that followed.
      - 0
      - 121,399
      - 1,847,400 (cells)
+   * - r10
+     - 8ccc7c0
+     - B1 metal-only ECO on A0's final stage, 27 nets rerouted
+     - 0.165 (flow)
+     - 0
+     - 0.097 (flow, fast)
+     - 
+     - 0
+     - 121,399
+     - unchanged

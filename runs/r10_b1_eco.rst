@@ -1,0 +1,204 @@
+r10: the B1 metal-only ECO
+==========================
+
+B1 changes two things on A0's routed layout, using spare cells alone. The
+unwrap rounds half to even: the fringe-order adder now takes
+``round_up_held & ~tie_held`` in place of ``round_up_held``. A sticky overrun
+flag sits in bit 8 of ``STATUS``. It is set by the bank writer's
+``bank_overrun`` (a dropped scan whose next bank is being read), cleared by
+writing 1 to that bit with byte strobe 1, and the event wins over a clear in
+the same cycle.
+
+This run started from a copy of A0's final stage. Its flow figures were
+0.165 ns of setup slack at the slow corner and 0.097 ns of hold at the fast
+corner, with 121,399 cells and no router marker, and its GDS has the same
+size (126,588,922 bytes) as the one that run ``full4`` signed off. The
+patched RTL was a development copy written for this run. The patch that B1
+ships is kept in ``eco/`` and was not yet available, so every figure below
+must be taken again once it is in place.
+
+How the changes were found
+--------------------------
+
+``make b1-cones`` synthesizes the patched copy with A0's synthesis script
+and compares the two synthesized netlists register by register. Every
+register and port gets the same 4,096 random values in both netlists, keyed
+by name, and a register is flagged when its D input differs
+(``scripts/b1_logic.py compare``). The comparison flagged 106 registers and
+one new register (``u_regs.overrun``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers flagged
+     - Count
+     - Cause
+   * - ``u_backend.u_unwrap.channel_position``, ``estimate``, ``start_estimate``
+     - 94
+     - the order adder ``n``
+   * - ``u_regs.acc_rdata[8]``
+     - 1
+     - the read data of ``STATUS``
+   * - ``u_axi.ar_addr``, ``u_axi.ar_held``
+     - 11
+     - none: the AXI slave is unchanged, and the two syntheses differ only in
+       states that cannot be reached
+
+The comparison is combinational, so a register whose logic synthesis
+simplified with an unreachable state (the last row) shows up as well. Such
+rows must be checked by hand, and the list is evidence, not a proof.
+
+The A0 nets that the patch reuses are found by function in the routed
+netlist, not by name, because the names change with every synthesis
+(``scripts/b1_logic.py anchors``, ``make`` writes ``build/alp/b1/anchors.tcl``).
+The same random simulation finds the nets equal to, or the complement of,
+the ``STATUS`` select, the write and read access, the scan drop, bit 0 of
+the next bank's state, and the write strobe and data bits. The loads of
+``round_up_held`` are sorted by the registers they reach. The four that reach
+only the order adder's registers move, and the buffer that feeds the residual
+check and the scan chain stays.
+
+Patch
+-----
+
+``flow/b1/eco.tcl`` reads A0's final database, starts an incremental global
+route, sources ``flow/b1/rounding.tcl`` and ``flow/b1/overrun.tcl`` (the
+changes listed in ``B1_CHANGES``), takes the wires off every net whose pins
+changed, and routes them again. Each gate is the nearest free spare of its
+kind to the pins that it joins. The residual check keeps ``round_up_held``,
+whose value does not matter when ``tie_held`` is 1: for a fraction of one
+half, ``|r| > tol`` reads the same either way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Spare cell
+     - Place (um)
+     - Function
+   * - rounding
+     - ``spare_043_mux2_1``
+     - 1502.40, 332.64
+     - ``round_up_held & ~tie_held`` (the tied-low input is selected on a tie)
+   * - overrun
+     - ``spare_066_flop1``
+     - 2038.08, 464.94
+     - the flag, reset by ``u_regs``' reset net ``net17630``, left in its chain
+   * - overrun
+     - ``spare_084_inv_1``
+     - 1888.80, 593.46
+     - bit 0 of the next bank's state
+   * - overrun
+     - ``spare_084_nand2_1``
+     - 1891.68, 589.68
+     - inverse of ``bank_overrun`` (scan drop and that bit)
+   * - overrun
+     - ``spare_047_nand2_1``
+     - 2020.32, 328.86
+     - inverse of strobe 1 and data bit 8
+   * - overrun
+     - ``spare_066_nand2_1``
+     - 2017.44, 464.94
+     - inverse of a write access to ``STATUS``
+   * - overrun
+     - ``spare_066_o21ai_1``
+     - 2033.76, 464.94
+     - inverse of "flag held and not cleared"
+   * - overrun
+     - ``spare_085_nand2_1``
+     - 2017.44, 589.68
+     - next state of the flag
+   * - overrun
+     - ``spare_066_a21oi_1`` (B1 tied low)
+     - 2031.36, 464.94
+     - inverse of a read access to ``STATUS``
+   * - overrun
+     - ``spare_066_mux2_1``
+     - 2022.72, 464.94
+     - D of ``u_regs.acc_rdata[8]``, the flag on a ``STATUS`` read
+
+Where the ``STATUS`` select is 1, A0's read data of bit 8 is 0, so the
+multiplexer in front of ``acc_rdata[8]`` stands in for an OR.
+
+Results
+-------
+
+The router rerouted the 27 touched nets with 0 markers and 0 antenna
+violations (``eco.rpt``). It also moved the wire of one neighbour,
+``u_regs.acc_rdata[0]``, whose pins did not change. No clock net, supply net
+or pin changed::
+
+   b1 compare: rounding: 1 spare cells, within the limit of 30
+   b1 compare: overrun: 9 spare cells, within the limit of 30
+   b1 compare: cells_added 0
+   b1 compare: cells_moved 0
+   b1 compare: clock_nets_changed 0
+   b1 compare: nets_rewired_by_the_router 1
+   b1 xor: 209 layers compared, 0 differ, in 66 s
+
+Timing was taken on the SPEF of the flow's extraction, in mode ``func``, one
+corner a session (``make b1-timing``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Setup, slow (ns)
+     - Hold, slow (ns)
+     - Setup, fast (ns)
+     - Hold, fast (ns)
+   * - A0 final
+     - 0.165
+     - 0.292
+     - 2.595
+     - 0.097
+   * - B1
+     - 0.165
+     - 0.292
+     - 2.595
+     - 0.097
+
+The worst slacks are A0's own paths. The B1 paths are worse in one place.
+``round_up_held`` to ``u_backend.u_unwrap.estimate[26]`` had 0.68 ns of setup
+slack at the slow corner in A0 and has 0.19 ns through the new multiplexer.
+The overrun paths keep at least 1.70 ns of setup slack (``acc_rdata[8]``) at
+the slow corner and 0.25 ns of hold at the fast corner.
+
+Sign-off groups run on this layout with ``signoff/alp_b1.toml`` (a
+development design description pointing at the patched copy):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``frozen``
+     - pass, 6 of 6: ports, pins, outline, placement, clock tree and base
+       layers unchanged, 0 cells added, removed, resized or moved, 28 nets
+       rerouted
+   * - ``equiv``
+     - pass: 11,789 registers, 107 outputs and 3,020 macro inputs proved
+       equal to the patched synthesized netlist, with ``scan_en`` at 0
+
+The spare report on the B1 layout still gives 400 spare flops on leaves
+and in chains, and ``make scan-sim`` on the B1 netlist passes.
+
+Each check was also seen to fail (``make b1-faults``): the XOR on a copy of
+the GDS with one ``sg13g2_nand2_1`` moved by 0.48 um (4 layers differ), the
+gate count on a DEF with that cell moved, and the gate count with its limit
+cut to 5.
+
+Not done or weak
+----------------
+
+* The whole sign-off of B1 was not run, nor its ``rtl`` check against the
+  shipped patch. The patched RTL here is a development copy.
+* The rounding change is made after the register, where the plan put it in
+  front of ``round_up_held`` (the specification's unwrap steps, DR14). The
+  1.0 ns reserve that the constraints keep on ``round_up`` and ``tie_now``
+  does not cover the new path, which has 0.19 ns of setup slack.
+* The nets reused from A0 are found by random simulation. A net that agrees
+  with the wanted function on all 4,096 patterns but not always would be
+  wired in. Only the equivalence checks of sign-off rule that out.
+* The router's move of ``u_regs.acc_rdata[0]`` is allowed by the frozen
+  table and was not held back.
