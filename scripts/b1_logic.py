@@ -48,7 +48,7 @@ def read_liberty(path):
 # Turn a Liberty function into Python over integers
 # Precedence: ! and ' bind first, then & (or * or a space), then ^, then | (or +).
 def compile_function(function):
-    tokens = re.findall(r"[A-Za-z_]\w*|[!()&|^*+']", function)
+    tokens = re.findall(r"[A-Za-z_]\w*|[01]|[!()&|^*+']", function)
     position = 0
 
     def peek():
@@ -77,7 +77,7 @@ def compile_function(function):
 
     def product():
         result = primary()
-        while peek() is not None and (peek() in "&*" or peek() == "!" or peek() == "(" or peek()[0].isalpha() or peek()[0] == "_"):
+        while peek() is not None and (peek() in ("&", "*", "!", "(") or peek()[0].isalnum() or peek()[0] == "_"):
             if peek() in "&*":
                 take()
             result = f"({result}&{primary()})"

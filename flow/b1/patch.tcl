@@ -1,4 +1,4 @@
-# B1 patch helpers
+# B1 patch procedures
 
 # Spare masters that can serve each function, with the pins that take the
 # inputs in order. Pins left out stay on the cluster's low tie, which turns
