@@ -13,7 +13,7 @@ B1_SYNTH := $(B1_DIR)/synth/alp.v
 PYTHON_EXE ?= python3
 export B1_CHANGES
 
-.PHONY: b1 b1-synth b1-cones b1-eco b1-finish b1-timing b1-gates b1-xor b1-faults
+.PHONY: b1 b1-synth b1-equivalence b1-cones b1-eco b1-finish b1-timing b1-gates b1-xor b1-faults
 
 b1: b1-finish b1-gates b1-xor
 
@@ -28,6 +28,10 @@ $(B1_SYNTH): $(B1_RTL_FILES) constraints/alp.sdc tools/synth.tcl
 	$(MAKE) --no-print-directory BUILD=$(B1_DIR) RTL_FILES="$(B1_RTL_FILES)" $(B1_SYNTH)
 
 b1-synth: $(B1_SYNTH)
+
+# Prove the patched synthesized netlist against the patched RTL
+b1-equivalence: $(B1_SYNTH)
+	$(MAKE) --no-print-directory BUILD=$(B1_DIR) RTL_FILES="$(B1_RTL_FILES)" equivalence
 
 # Registers whose next state the patch changes, from the two synthesized netlists
 $(B1_DIR)/cones.txt: $(BUILD)/synth/alp.v $(B1_SYNTH) scripts/b1_logic.py
