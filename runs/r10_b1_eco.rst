@@ -179,9 +179,28 @@ development design description pointing at the patched copy):
    * - ``equiv``
      - pass: 11,789 registers, 107 outputs and 3,020 macro inputs proved
        equal to the patched synthesized netlist, with ``scan_en`` at 0
+   * - ``rtl``
+     - pass, 7 of 7, against the patched copy of the RTL. 1,215 of 38,494
+       compare points rest on 20,000 random cycles, among them 25 bits of
+       ``channel_position`` and 24 of ``estimate``, which the order adder
+       feeds
+   * - ``routing``
+     - pass, 6 of 6: no marker of the router's checker, no open, short or
+       wire outside the die
+
+``make b1-equivalence`` proves the patched synthesized netlist equal to the
+patched copy of the RTL (exit 0, with ``scan_en`` held at 0), so with
+``equiv`` the routed B1 netlist is proved against that copy in two steps.
 
 The spare report on the B1 layout still gives 400 spare flops on leaves
-and in chains, and ``make scan-sim`` on the B1 netlist passes.
+and in chains, and the scan shift simulation of the B1 netlist
+(``make scan-sim SCAN_NETLIST=build/alp/b1/final/alp.v``) passes with every
+chain at its reported length.
+
+Each change also runs alone. With ``B1_CHANGES=rounding`` the ECO used 1
+spare and rerouted 4 nets, and with ``B1_CHANGES=overrun`` it used 9 spares
+and rerouted 23 nets, each with 0 markers, and ``make b1-gates`` passed on
+both.
 
 Each check was also seen to fail (``make b1-faults``): the XOR on a copy of
 the GDS with one ``sg13g2_nand2_1`` moved by 0.48 um (4 layers differ), the
@@ -191,8 +210,9 @@ cut to 5.
 Not done or weak
 ----------------
 
-* The whole sign-off of B1 was not run, nor its ``rtl`` check against the
-  shipped patch. The patched RTL here is a development copy.
+* The whole sign-off of B1 was not run. Every check here used a development
+  copy of the patched RTL and a development design description, and must be
+  repeated with the patch from ``eco/``.
 * The rounding change is made after the register, where the plan put it in
   front of ``round_up_held`` (the specification's unwrap steps, DR14). The
   1.0 ns reserve that the constraints keep on ``round_up`` and ``tie_now``
