@@ -160,7 +160,8 @@ corner a session (``make b1-timing``).
 
 The worst slacks are A0's own paths. The B1 paths are worse in one place.
 ``round_up_held`` to ``u_backend.u_unwrap.estimate[26]`` had 0.68 ns of setup
-slack at the slow corner in A0 and has 0.19 ns through the new multiplexer.
+slack at the slow corner in A0, and the path through the new multiplexer
+has 0.19 ns in this view (0.120 ns in sign-off's, with its derates).
 The overrun paths keep at least 1.70 ns of setup slack (``acc_rdata[8]``) at
 the slow corner and 0.25 ns of hold at the fast corner.
 
@@ -187,6 +188,13 @@ development design description pointing at the patched copy):
    * - ``routing``
      - pass, 6 of 6: no marker of the router's checker, no open, short or
        wire outside the die
+   * - ``slack``
+     - pass, 39 of 39: worst setup 0.085 ns and hold 0.059 ns over both modes
+       and three corners, as in run ``full4``. The new rounding path
+       (``tie_held`` to ``estimate[26]``) has 0.120 ns of setup slack at the
+       slow corner
+   * - ``electrical``
+     - pass, 19 of 19
 
 ``make b1-equivalence`` proves the patched synthesized netlist equal to the
 patched copy of the RTL (exit 0, with ``scan_en`` held at 0), so with
@@ -216,7 +224,8 @@ Not done or weak
 * The rounding change is made after the register, where the plan put it in
   front of ``round_up_held`` (the specification's unwrap steps, DR14). The
   1.0 ns reserve that the constraints keep on ``round_up`` and ``tie_now``
-  does not cover the new path, which has 0.19 ns of setup slack.
+  does not cover the new path, which has 0.120 ns of setup slack at
+  sign-off.
 * The nets reused from A0 are found by random simulation. A net that agrees
   with the wanted function on all 4,096 patterns but not always would be
   wired in. Only the equivalence checks of sign-off rule that out.
