@@ -24,7 +24,7 @@ set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 say "b1: read $start_db, changes: $changes"
 
-# Note every cell and the wires of every net
+# Note every cell
 set cells_before [dict create]
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
