@@ -195,6 +195,10 @@ development design description pointing at the patched copy):
        slow corner
    * - ``electrical``
      - pass, 19 of 19
+   * - ``faults``
+     - pass, 2 of 2: on clean copies the gate count and the XOR pass, and
+       with one cell moved they exit 1 with ``cells moved`` and
+       ``b1 xor: FAIL``
 
 ``make b1-equivalence`` proves the patched synthesized netlist equal to the
 patched copy of the RTL (exit 0, with ``scan_en`` held at 0), so with
