@@ -111,7 +111,7 @@ file give the paths and the fix that followed.
      - 121,399
      - 1,847,400 (cells)
    * - r10
-     - 8ccc7c0
+     - 8d7ee8c
      - B1 metal-only ECO on A0's final stage, 27 nets rerouted
      - 0.165 (flow)
      - 0
