@@ -120,6 +120,16 @@ file give the paths and the fix that followed.
      - 
      - 100,893
      - 2,965,575
+   * - r10
+     - 8d7ee8c
+     - B1 metal-only ECO on A0's final stage, 27 nets rerouted
+     - 0.165 (flow)
+     - 0
+     - 0.097 (flow, fast)
+     - 
+     - 0
+     - 121,399
+     - unchanged
    * - r11
      - 0119f54
      - hand-off views of the ``full4`` layout
