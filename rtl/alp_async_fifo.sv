@@ -17,10 +17,7 @@ module alp_async_fifo #(
 
   localparam int DEPTH = 2 ** ADDR_BITS;
 
-  // Each entry is written on a gated clock of its own
-  /* verilator lint_off MULTIDRIVEN */
   logic [WIDTH-1:0]            storage [DEPTH];
-  /* verilator lint_on MULTIDRIVEN */
   logic [DEPTH-1:0]            entry_write;
   logic [DEPTH-1:0]            entry_clk;
   logic                        pointer_enable;
@@ -55,9 +52,14 @@ module alp_async_fifo #(
       .gated_clk   (entry_clk[entry])
     );
 
+    // Keep each word in a register of its own, since the words have clocks of their own
+    logic [WIDTH-1:0] word;
+
     always_ff @(posedge entry_clk[entry]) begin
-      storage[entry] <= wr_data;
+      word <= wr_data;
     end
+
+    assign storage[entry] = word;
   end
 
   // Gate the write pointer

@@ -45,7 +45,7 @@ reason = "Gray-coded pointers of the sample FIFO, each into a two-flop synchroni
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_intake.u_fifo.storage*"]
+from = ["u_intake.u_fifo.g_entry*"]
 reason = "FIFO words are read on core_clk only behind the synchronised write pointer, after they have been stable for a read clock"
 
 [[allow]]
