@@ -158,5 +158,13 @@ if {$mode eq "flow"} {
 # and the round-up register. The bound is set through the nets rather than
 # to the registers, so that the enable path of the unwrap registers stays free
 # of exceptions and keeps its clock gate.
-set rounding_nets [get_nets {u_backend.u_unwrap.tie_now u_backend.u_unwrap.round_up}]
-set_max_delay [expr {$core_period - 1.0}] -through $rounding_nets
+# B1 spends the reserve on its spare gate, so its sign-off sets
+# ROUNDING_RESERVE to 0 and times the path at the full clock period.
+set rounding_reserve 1.0
+if {[info exists ::env(ROUNDING_RESERVE)]} {
+  set rounding_reserve $::env(ROUNDING_RESERVE)
+}
+if {$rounding_reserve > 0} {
+  set rounding_nets [get_nets {u_backend.u_unwrap.tie_now u_backend.u_unwrap.round_up}]
+  set_max_delay [expr {$core_period - $rounding_reserve}] -through $rounding_nets
+}
