@@ -196,8 +196,9 @@ zero-extended to 32 bits:
 Each iteration takes two cycles, and the next channel's step 1 uses the ``E``
 of step 6, or ``E_L`` where a wavelength's orders 2 to 4 begin. The integer
 part, ``up`` and ``tie`` are registered at the end of the first cycle and
-``n`` is formed from them in the second, so that B1 changes only the carry
-into ``n`` and no register (see B1 respin).
+``n`` is formed from them in the second. B1 changes only the input of the
+``up`` register (see B1 respin), and the nets of ``up`` and ``tie`` keep 1.0 ns
+of setup slack by constraint for the gate that it adds there.
 
 With ``E = 0`` the first live channel is unwrapped into ``(-0.5, 0.5]`` of its
 own fringe. An order-``m`` fringe is ``1/m`` of the order-1 period, so only
@@ -631,9 +632,9 @@ targets still rebuild A0.
    * - Command
      - What it does
    * - ``make b1-src``
-     - copies ``rtl/`` and ``tb/`` to ``build/b1/src`` (``B1_SRC``), applies
-       the patches and writes the design description ``build/b1/design.json``
-       (``B1_DESIGN``) for B1's sign-off
+     - copies ``rtl/`` and ``tb/`` to ``build/alp/b1/src`` (``B1_SRC``),
+       applies the patches and writes the design description
+       ``build/alp/b1/design.json`` (``B1_DESIGN``) for B1's sign-off
    * - ``make b1-bench``
      - runs the twelve bench runs on the patched copy in the simulator
    * - ``make b1-bench B1_RTL=a0``
@@ -649,11 +650,13 @@ hunk that no longer matches A0 stops the build.
 Unwrap rounding
 ~~~~~~~~~~~~~~~
 
-B1 rounds the fringe order half to even. It forms ``n = int + (up and not
-tie)`` from the registered bits of step 2 of the unwrap, so ``n`` is one lower
+B1 rounds the fringe order half to even. The round-up register
+(``round_up_held``) takes ``up and not tie`` at the end of the first unwrap
+cycle, and ``n = int + up`` is formed from it as in A0, so ``n`` is one lower
 than in A0 exactly where ``t`` is one half above an even integer part. The
-residual check still uses ``up``, because ``|r|`` is one half at a tie
-whichever way it is rounded.
+residual check of step 4 reads the same register. At a tie the fraction of
+``t`` is one half, so ``|r|`` is one half whichever way the order is rounded,
+and the residual flag is the same as in A0.
 
 Result bit 62 keeps its A0 meaning in B1. It is set when some live channel
 had ``tie`` = 1, and in B1 that marks a fringe order rounded down where A0

@@ -1,25 +1,28 @@
 --- a/rtl/alp_unwrap.sv
 +++ b/rtl/alp_unwrap.sv
-@@ -58,6 +58,6 @@
+@@ -58,6 +58,5 @@
    assign tie_now = t[PHASE_BITS-1] & (t[PHASE_BITS-2:0] == '0) & ~t_int[0];
  
 -  // A0 rounds half up. B1 rounds half to even by clearing round_up where tie_now is
 -  // set, and every later use of the rounding goes through round_up_held.
-+  // Keep round_up half up. The order below rounds half to even, and the residual check
-+  // may stay on round_up_held because |r| is one half at a tie either way.
++  // Keep round_up half up. The register below takes it half to even.
    assign round_up = t[PHASE_BITS-1];
  
-@@ -83,8 +83,8 @@
-   end
- 
--  // Fringe order
-+  // Fringe order, half to even
-   logic signed [7:0] n;
- 
--  assign n = int_held + 8'(round_up_held);
-+  assign n = int_held + 8'(round_up_held & ~tie_held);
+@@ -77,5 +76,5 @@
+       int_held <= t_int;
+       fraction_held <= t[PHASE_BITS-1:0];
+-      round_up_held <= round_up;
++      round_up_held <= round_up & ~tie_now;
+       tie_held <= tie_now;
+       phase_third_held <= phase_third[PHASE_BITS+22:PHASE_BITS];
+@@ -89,5 +88,6 @@
  
    // Residual against the estimate. r = PHI - m x E equals round_up x 2^24
+-  // minus the fraction of t, so |r| is compared without forming r.
++  // minus the fraction of t, so |r| is compared without forming r. At a tie
++  // the fraction is one half and either rounding gives the same |r|.
+   logic [PHASE_BITS:0] fraction_plus_tol;
+   logic                out_of_tol;
 --- a/tb/alp_model_pkg.sv
 +++ b/tb/alp_model_pkg.sv
 @@ -177,5 +177,5 @@

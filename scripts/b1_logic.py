@@ -143,13 +143,10 @@ class Netlist:
         self.cells = cells
         self.instances, self.ports = read_netlist(path)
         self.driver = {}
-        self.loads = {}
         for name, (master, pins) in self.instances.items():
             for pin, net in pins.items():
                 if pin_direction(cells, master, pin) == "output":
                     self.driver[net] = (name, pin)
-                else:
-                    self.loads.setdefault(net, []).append((name, pin))
 
     def is_sequential(self, name):
         master = self.instances[name][0]
@@ -208,26 +205,6 @@ class Netlist:
         if stuck:
             raise SystemExit(f"b1 logic: {len(stuck)} gates have undriven inputs or a loop, e.g. {stuck[:3]}")
         return values
-
-    # Registers reached from a net, through gates only
-    def endpoints(self, net):
-        found = set()
-        front = [net]
-        seen = set(front)
-        while front:
-            following = []
-            for current in front:
-                for name, pin in self.loads.get(current, []):
-                    if self.is_sequential(name):
-                        found.add((name, pin))
-                        continue
-                    master, pins = self.instances[name]
-                    for out_pin, out_net in pins.items():
-                        if pin_direction(self.cells, master, out_pin) == "output" and out_net not in seen:
-                            seen.add(out_net)
-                            following.append(out_net)
-            front = following
-        return found
 
 
 # Free patterns by name, so that two netlists see the same ones
@@ -367,40 +344,6 @@ def anchors(args, cells):
             status_ok = False
         lines.append(f"set b1_anchor({name}) {{{' '.join(plain)}}}")
         lines.append(f"set b1_anchor({name}_n) {{{' '.join(inverted)}}}")
-
-    # Sort the loads of round_up_held into the order adder and the rest
-    register = "u_backend.u_unwrap.round_up_held"
-    source = register_output(netlist, register)
-    keep = {"u_backend.u_unwrap.residual"}
-    moved = []
-    kept = []
-    for name, pin in sorted(netlist.loads.get(source, [])):
-        if netlist.is_sequential(name):
-            kept.append((name, pin, "register pin"))
-            continue
-        master, pins = netlist.instances[name]
-        reached = set()
-        for out_pin, out_net in pins.items():
-            if pin_direction(cells, master, out_pin) == "output":
-                reached |= netlist.endpoints(out_net)
-        registers = {instance.split("$")[0] for instance, end_pin in reached if end_pin not in ("SCD", "SCE")}
-        if registers & keep:
-            if registers - keep:
-                raise SystemExit(f"b1 logic: {name}/{pin} feeds both the residual and {sorted(registers - keep)[:3]}; "
-                                 "the order adder shares logic with the residual check")
-            kept.append((name, pin, "residual check"))
-        elif registers:
-            moved.append((name, pin, f"{len(registers)} registers"))
-        else:
-            kept.append((name, pin, "scan path"))
-    for name, pin, reason in moved:
-        say(f"round_up_held load {name}/{pin} moves ({reason})")
-    for name, pin, reason in kept:
-        say(f"round_up_held load {name}/{pin} stays ({reason})")
-    if not moved:
-        say("no load of round_up_held reaches the order adder")
-        status_ok = False
-    lines.append("set b1_anchor(round_up_loads) {" + " ".join("{" + f"{name} {pin}" + "}" for name, pin, _ in moved) + "}")
 
     with open(args.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
