@@ -1,7 +1,7 @@
 # B1 respin sources
 
 B1_CHANGES ?= rounding overrun
-B1_DIR ?= $(dir $(BUILD))b1
+B1_DIR ?= $(BUILD)/b1
 B1_SRC ?= $(B1_DIR)/src
 B1_DESIGN ?= $(B1_DIR)/design.json
 B1_PATCHES = $(foreach change,$(B1_CHANGES),eco/b1_$(change).patch)
