@@ -1,30 +1,28 @@
 # B1 metal-only ECO targets
 
-B1_DIR := $(BUILD)/b1
+B1_DIR ?= $(BUILD)/b1
 B1_CHANGES ?= rounding overrun
+B1_SRC ?= $(B1_DIR)/src
 B1_START ?= $(BUILD)/final/alp.odb
 B1_START_DIR = $(dir $(B1_START))
 B1_START_DEF ?= $(B1_START_DIR)alp.def
 B1_START_GDS ?= $(B1_START_DIR)alp.gds
 B1_START_NETLIST ?= $(B1_START_DIR)alp.v
-B1_RTL_DIR ?= $(B1_DIR)/rtl
+B1_RTL_DIR ?= $(B1_SRC)/rtl
 B1_RTL_FILES = $(addprefix $(B1_RTL_DIR)/,$(notdir $(RTL_FILES)))
 B1_SYNTH := $(B1_DIR)/synth/alp.v
 PYTHON_EXE ?= python3
 export B1_CHANGES
 
-.PHONY: b1 b1-synth b1-equivalence b1-cones b1-eco b1-finish b1-timing b1-gates b1-xor b1-faults
+.PHONY: b1 b1-synth b1-equivalence b1-equivalence-final b1-cones b1-eco b1-finish b1-timing b1-gates b1-xor \
+  b1-faults
 
-b1: b1-finish b1-gates b1-xor
-
-# Keep the list of changes in a file that changes only with it
-$(B1_DIR)/changes: FORCE
-	@mkdir -p $(@D)
-	@echo $(B1_CHANGES) | cmp -s - $@ || echo $(B1_CHANGES) > $@
+b1: b1-src b1-synth b1-equivalence b1-eco b1-finish b1-gates b1-xor b1-equivalence-final
 
 # Synthesize the patched copy of the RTL with the A0 script
-$(B1_SYNTH): $(B1_RTL_FILES) constraints/alp.sdc tools/synth.tcl
-	@test -d $(B1_RTL_DIR) || (echo "b1: no patched RTL in $(B1_RTL_DIR)"; exit 1)
+# The copy is written by b1-src (eco/b1.mk). Synthesis keeps its own stamp of
+# the RTL's content, so a fresh copy of unchanged files synthesizes nothing.
+$(B1_SYNTH): $(B1_SRC)/applied constraints/alp.sdc tools/synth.tcl
 	$(MAKE) --no-print-directory BUILD=$(B1_DIR) RTL_FILES="$(B1_RTL_FILES)" $(B1_SYNTH)
 
 b1-synth: $(B1_SYNTH)
@@ -32,6 +30,11 @@ b1-synth: $(B1_SYNTH)
 # Prove the patched synthesized netlist against the patched RTL
 b1-equivalence: $(B1_SYNTH)
 	$(MAKE) --no-print-directory BUILD=$(B1_DIR) RTL_FILES="$(B1_RTL_FILES)" equivalence
+
+# Prove the routed B1 netlist against the patched RTL through the B1 synthesized netlist
+b1-equivalence-final: $(B1_DIR)/final/alp.odb $(B1_SYNTH)
+	$(MAKE) --no-print-directory EQ_FINAL_NETLIST=$(B1_DIR)/final/alp.v EQ_FINAL_SYNTH=$(B1_DIR)/synth \
+	  EQ_FINAL_RTL="$(B1_RTL_FILES)" EQ_FINAL_DIR=$(B1_DIR)/eqcheck-final equivalence-final
 
 # Registers whose next state the patch changes, from the two synthesized netlists
 $(B1_DIR)/cones.txt: $(BUILD)/synth/alp.v $(B1_SYNTH) scripts/b1_logic.py
@@ -45,7 +48,7 @@ $(B1_DIR)/anchors.tcl: $(B1_START) scripts/b1_logic.py
 	python3 scripts/b1_logic.py anchors $(B1_START_NETLIST) -o $@
 
 # Rewire the spares and route the touched nets with laypnr
-$(B1_DIR)/eco/alp.odb: $(B1_START) $(B1_DIR)/anchors.tcl $(B1_DIR)/changes $(wildcard flow/b1/*.tcl) \
+$(B1_DIR)/eco/alp.odb: $(B1_START) $(B1_DIR)/anchors.tcl $(B1_DIR)/changes.txt $(wildcard flow/b1/*.tcl) \
   flow/alp/setup.tcl flow/lib/common.tcl flow/alp/clock.tcl flow/lib/spares.tcl
 	@echo "b1: $(B1_CHANGES) on $(B1_START)"
 	@mkdir -p $(@D)
