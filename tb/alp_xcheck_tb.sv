@@ -81,12 +81,20 @@ module alp_xcheck_tb;
   always @(posedge core_clk)
     axi_clk_en <= #0.5 ~axi_clk_en;
 
+  // Leave scan_out out of a netlist's check. There the chains end on it, and it
+  // carries the last flop of each chain outside shift mode.
+`ifdef XCHECK_NETLIST
+  localparam logic [15:0] SCAN_OUT_CHECKED = 16'h0000;
+`else
+  localparam logic [15:0] SCAN_OUT_CHECKED = 16'hFFFF;
+`endif
+
   // Sample the control outputs in the middle of every core cycle
   always @(negedge core_clk) begin
     if (checking) begin
       checked++;
       if ($isunknown({res_valid, axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid, irq,
-                      scan_out})) begin
+                      scan_out & SCAN_OUT_CHECKED})) begin
         unknown++;
         if (unknown <= 5)
           $display("%0t: unknown control output: res_valid %b awready %b wready %b bvalid %b arready %b rvalid %b irq %b scan_out %h",
