@@ -72,13 +72,26 @@ bench-latency: $(SIM_DIR)/latency/Valp_latency_tb
 	@$(SIM_DIR)/latency/Valp_latency_tb +period_ns=$(BENCH_PERIOD) | tee $(SIM_DIR)/latency/run.log
 	@test "$$(grep -v '^- ' $(SIM_DIR)/latency/run.log | tail -n 1)" = "LATENCY PASS"
 
-# Four-state run from an unknown start
-xcheck:
-	@echo "sim: four-state check with the simulator"
-	@mkdir -p $(SIM_DIR)/xcheck
-	cd $(SIM_DIR)/xcheck && $(POPPY) sim +define+FUNCTIONAL --timescale 1ns/1ps --top alp_xcheck_tb \
-	  $(addprefix $(CURDIR)/,$(SIM_RTL)) $(abspath $(SIM_MODELS)) $(CURDIR)/tb/alp_xcheck_tb.sv \
-	  > run.log 2>&1; status=$$?; tail -n 5 run.log; \
+# Four-state run from an unknown start, on the RTL or on XCHECK_NETLIST
+# A netlist takes the kit's cell models without their timing, the clock gate
+# from tb/cells as in the other benches, and the RTL package for the bench.
+XCHECK_DIR ?= $(SIM_DIR)/xcheck
+XCHECK_NETLIST ?=
+XCHECK_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+XCHECK_SOURCES = $(if $(XCHECK_NETLIST),+define+XCHECK_NETLIST -nospecify --threads 4 $(abspath $(XCHECK_DIR))/sg13g2_stdcell.v \
+  $(XCHECK_CELL_MODELS)/sg13g2_udp.v $(CURDIR)/rtl/alp_pkg.sv $(abspath $(XCHECK_NETLIST)),\
+  $(addprefix $(CURDIR)/,$(SIM_RTL)))
+
+xcheck: $(XCHECK_NETLIST)
+	@echo "sim: four-state check with the simulator on $(or $(XCHECK_NETLIST),the RTL)"
+	@mkdir -p $(XCHECK_DIR)
+	@if [ -n "$(XCHECK_NETLIST)" ]; then \
+	  awk '/^module sg13g2_slgcp_1 /{skip=1} !skip{print} skip && /^endmodule/{skip=0}' \
+	    $(XCHECK_CELL_MODELS)/sg13g2_stdcell.v > $(XCHECK_DIR)/sg13g2_stdcell.v; \
+	fi
+	@status=0; cd $(XCHECK_DIR) && $(POPPY) sim +define+FUNCTIONAL --timescale 1ns/1ps --top alp_xcheck_tb \
+	  $(XCHECK_SOURCES) $(abspath $(SIM_MODELS)) $(CURDIR)/tb/alp_xcheck_tb.sv \
+	  > run.log 2>&1 || status=$$?; tail -n 5 run.log; \
 	  [ $$status -eq 0 ] && [ "$$(tail -n 1 run.log)" = "XCHECK PASS" ]
 
 # Crossing monitors under partial resets at random moments, then a stalled link
