@@ -132,8 +132,9 @@ at `$PDK_ROOT/ihp-sg13g2`, OpenROAD's flow platform at `$FLOW_HOME`, and the
 | `make bench` | the twelve testbench runs in the simulator |
 | `make crossing-sim` | the crossing monitors under partial resets at random moments, and the bank overrun count of a stalled link |
 | `make regs-sim` | the register block alone against a reference model, with events on both `axi_clk_en` phases and back to back, W1C against sets, and resets between edges |
-| `make b1-src`, `make b1-bench` | the B1 sources (A0's with the patches in eco/) and their design description in `build/b1`, and the B1 testbench runs (doc/specification.rst, B1 respin) |
-| `make signoff` | every level from a clean checkout to GDS, then the whole sign-off |
+| `make b1-src`, `make b1-bench` | the B1 sources (A0's with the patches in eco/) in `build/alp/b1/src` with their design description, and the B1 testbench runs (doc/specification.rst, B1 respin) |
+| `make b1` | the B1 respin from A0's final layout in `build/alp/b1`: patched sources, synthesis and its proof, the spare-cell ECO, GDS, gate count, base-layer XOR and the proof of the routed netlist (runs/r10_b1_eco.rst) |
+| `make signoff` | every level from a clean checkout to GDS, then the whole sign-off, and the same for B1 |
 
 The test command is `make ci`. From a clean clone at commit ea98914, run as
 `.ci/run` with an empty `HOME`, it passed in 7.5 minutes here, and its
