@@ -2,8 +2,10 @@ r10: the B1 metal-only ECO
 ==========================
 
 B1 changes two things on A0's routed layout, using spare cells alone. The
-unwrap rounds half to even: the fringe-order adder now takes
-``round_up_held & ~tie_held`` in place of ``round_up_held``. A sticky overrun
+unwrap rounds half to even. In the first run below the fringe-order adder took
+``round_up_held & ~tie_held`` in place of ``round_up_held``, and in the second
+run the rounding moved to the register input (``round_up_held <= round_up &
+~tie_now``), as the specification's unwrap steps and DR14 intend. A sticky overrun
 flag sits in bit 8 of ``STATUS``. It is set by the bank writer's
 ``bank_overrun`` (a dropped scan whose next bank is being read), cleared by
 writing 1 to that bit with byte strobe 1, and the event wins over a clear in
@@ -219,17 +221,80 @@ the GDS with one ``sg13g2_nand2_1`` moved by 0.48 um (4 layers differ), the
 gate count on a DEF with that cell moved, and the gate count with its limit
 cut to 5.
 
+Rounding at the register input
+------------------------------
+
+The second run moved the rounding in front of ``round_up_held``. The ECO now
+takes the register's D pin off ``u_backend.u_unwrap.round_up`` and drives it
+from one spare multiplexer with ``S`` on ``tie_now``, ``A0`` on ``round_up``
+and ``A1`` on its cluster's low tie. The order adder, the residual check and
+the scan chain keep reading ``round_up_held``, whose value at a tie does not
+change ``|r| > tol``. The run was made with ``make b1`` from a clean B1 folder
+on a copy of a newer A0 final stage than the first run, so its overrun
+figures differ from the table above as well::
+
+   rounding: spare_042_mux2_1 sg13g2_mux2_1 at (1375.2, 334.5) as andnot, 43.9 um from its pins: b1_rounding_round_even
+   rounding: u_backend.u_unwrap.round_up_held$_DFFE_PP_/D from u_backend.u_unwrap.round_up to b1_rounding_round_even
+   b1: changes rounding overrun, spares_used 11, nets_rerouted 29, router_markers 0, antenna_violations 0, unrouted_nets 0
+   b1 compare: gates_rounding 1
+   b1 compare: gates_overrun 10
+   b1 compare: nets_rewired_by_the_router 2
+   b1 xor: 209 layers compared, 0 differ, in 50 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Rounding after the register (first run)
+     - Rounding at the register input (second run)
+   * - Spares for the rounding
+     - 1 (``spare_043_mux2_1``)
+     - 1 (``spare_042_mux2_1``)
+   * - Spares for the overrun flag
+     - 9
+     - 10 (one more inverter, for the write access)
+   * - Nets rerouted, router markers
+     - 27, 0
+     - 29, 0
+   * - XOR below Metal1
+     - 0 of 209 layers differ
+     - 0 of 209 layers differ
+   * - Setup slack of the rounding path, slow corner, flow's view
+     - 0.19 ns (``round_up_held`` to ``estimate[26]``)
+     - 0.02 ns (``u_backend.step[2]`` through ``tie_now`` to ``round_up_held``)
+
+The worst B1 setup path in the flow's view (``make b1-timing``, slow corner)
+is now the rounding path, at 0.021 ns against A0's 0.169 ns. It is measured
+against the constraints' reserve of 1.0 ns through ``round_up`` and
+``tie_now``, which B1's sign-off applies as A0's does, so the multiplexer
+(0.33 ns) is inside the reserve with about 1.02 ns left to the clock period.
+Hold is unchanged (0.363 ns slow, 0.116 ns fast).
+
+``make b1-equivalence`` proved B1's synthesized netlist against the patched
+copy (exit 0), and the first step of ``b1-equivalence-final`` (that netlist
+against the patched RTL) passed in 25 s. The scan shift simulation and the
+four-state check of the B1 netlist passed, and the spare and clock reports of
+``b1/final`` passed at every corner (396 spare flops on leaves and in chains,
+slow insertion 2.432 ns and skew 0.560 ns).
+
+Sign-off groups on this layout (``signoff run signoff/alp_b1.toml --only
+lock,design,bench,frozen,equiv,rtl,slack,faults``) gave ``lock``, ``design``,
+``bench`` (16 of 16), ``equiv`` (6 of 6) and ``frozen`` (6 of 6) as passes.
+``rtl`` ended in an error, because the sign-off reader finds a memory cell
+(``$mem_v2``) for the sample FIFO's storage array of A0's RTL, which B1
+copies. It follows A0 once the FIFO keeps its words in registers.
+
 Not done or weak
 ----------------
+
+* In the second run the single-change ECOs, ``make b1-faults`` and the bench
+  runs of each change alone and of A0's RTL were not repeated.
 
 * The whole sign-off of B1 was not run. Every check here used a development
   copy of the patched RTL and a development design description, and must be
   repeated with the patch from ``eco/``.
-* The rounding change is made after the register, where the plan put it in
-  front of ``round_up_held`` (the specification's unwrap steps, DR14). The
-  1.0 ns reserve that the constraints keep on ``round_up`` and ``tie_now``
-  does not cover the new path, which has 0.120 ns of setup slack at
-  sign-off.
+* In the first run the rounding change was made after the register. The
+  second run moved it to the register input, inside the 1.0 ns reserve.
 * The nets reused from A0 are found by random simulation. A net that agrees
   with the wanted function on all 4,096 patterns but not always would be
   wired in. Only the equivalence checks of sign-off rule that out.
