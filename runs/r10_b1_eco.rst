@@ -284,11 +284,25 @@ lock,design,bench,frozen,equiv,rtl,slack,faults``) gave ``lock``, ``design``,
 (``$mem_v2``) for the sample FIFO's storage array of A0's RTL, which B1
 copies. It follows A0 once the FIFO keeps its words in registers.
 
+``slack`` failed, 38 of 39, on the rounding path alone::
+
+   FAIL  slack        38 of 39 items passed, 220 s
+         fail setup/func/slow_1p08V_125C: -0.071323 ns (at least 0), u_backend.step[2]$_DFFE_PP0P_/Q to u_backend.u_unwrap.round_up_held$_DFFE_PP_/D; 1 of 27442 endpoints miss, by 0.07132 ns in all
+
+The miss is against the 1.0 ns reserve, which the constraints keep on
+``round_up`` and ``tie_now`` in B1 as in A0, so the path is about 0.93 ns
+inside the clock period. The multiplexer and its wire take more than the
+reserve with sign-off's derates. Whether B1 is timed without the reserve, or
+the rounding takes a faster spare or one placed closer to ``tie_now``, is
+open.
+
 Not done or weak
 ----------------
 
 * In the second run the single-change ECOs, ``make b1-faults`` and the bench
   runs of each change alone and of A0's RTL were not repeated.
+* The second run misses sign-off setup by 0.071 ns on the rounding path
+  (``slack`` above), and its ``rtl`` check ended in an error.
 
 * The whole sign-off of B1 was not run. Every check here used a development
   copy of the patched RTL and a development design description, and must be
