@@ -272,7 +272,16 @@ Hold is unchanged (0.363 ns slow, 0.116 ns fast).
 
 ``make b1-equivalence`` proved B1's synthesized netlist against the patched
 copy (exit 0), and the first step of ``b1-equivalence-final`` (that netlist
-against the patched RTL) passed in 25 s. The scan shift simulation and the
+against the patched RTL) passed in 25 s. Its second step, the routed B1
+netlist against B1's own synthesized netlist, had no verdict, so ``make b1``
+stopped there with exit 2::
+
+   [info] [eqcheck] Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found; name the reset, which may be rst_core_n=0: without it the candidate may start in a state that the golden lacks, as a state machine in another code does
+   equivalence-final: step layout exit 2 in 274 s
+
+The routed netlist comes from A0's synthesis with spares wired in, and B1's
+is a new synthesis, so their logic between registers differs. Sign-off's
+``equiv`` check proved the same pair (see below). The scan shift simulation and the
 four-state check of the B1 netlist passed, and the spare and clock reports of
 ``b1/final`` passed at every corner (396 spare flops on leaves and in chains,
 slow insertion 2.432 ns and skew 0.560 ns).
@@ -303,6 +312,8 @@ Not done or weak
   runs of each change alone and of A0's RTL were not repeated.
 * The second run misses sign-off setup by 0.071 ns on the rounding path
   (``slack`` above), and its ``rtl`` check ended in an error.
+* The layout step of ``b1-equivalence-final`` is undecided (exit 2), so
+  ``make b1``, and with it ``make signoff``, fails there.
 
 * The whole sign-off of B1 was not run. Every check here used a development
   copy of the patched RTL and a development design description, and must be
