@@ -286,6 +286,10 @@ four-state check of the B1 netlist passed, and the spare and clock reports of
 ``b1/final`` passed at every corner (396 spare flops on leaves and in chains,
 slow insertion 2.432 ns and skew 0.560 ns).
 
+``make b1-bench`` passed 12 of 12 runs on the patched copy with both
+changes (9.9 s), with the model agreeing with the generator on 35 cases, two
+of which round differently half to even.
+
 Sign-off groups on this layout (``signoff run signoff/alp_b1.toml --only
 lock,design,bench,frozen,equiv,rtl,slack,faults``) gave ``lock``, ``design``,
 ``bench`` (16 of 16), ``equiv`` (6 of 6) and ``frozen`` (6 of 6) as passes.
