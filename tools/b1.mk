@@ -14,6 +14,10 @@ B1_SYNTH := $(B1_DIR)/synth/alp.v
 PYTHON_EXE ?= python3
 export B1_CHANGES
 
+# Time B1 at the full clock period, since its spare gate spends A0's
+# rounding reserve (constraints/alp.sdc)
+b1 b1-eco b1-finish b1-timing: export ROUNDING_RESERVE = 0
+
 .PHONY: b1 b1-synth b1-equivalence b1-equivalence-final b1-cones b1-eco b1-finish b1-timing b1-gates b1-xor \
   b1-faults
 

@@ -14,6 +14,11 @@ OPENROAD ?= openroad
 TCLSH ?= tclsh
 export HANDOFF_DB HANDOFF_DIR HANDOFF_THREADS
 
+# B1's views are timed without A0's rounding reserve, as its sign-off is
+ifeq ($(REV),b1)
+export ROUNDING_RESERVE = 0
+endif
+
 .PHONY: handoff spare-map handoff-clean
 
 # Run one step with its log in work/ and its time in work/times.txt: name, command
