@@ -1,14 +1,4 @@
-# Modes, macros, crossings and supply sources, shared by every configuration of the block
-
-[[mode]]
-name = "func"
-sdc = ["constraints/alp.sdc"]
-vars = { MODE = "func" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/alp.sdc"]
-vars = { MODE = "shift" }
+# Macros, crossings and supply sources, shared by every configuration of the block
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -52,6 +52,18 @@ command = "python3 scripts/b1_xor.py build/alp/final/alp.gds build/alp/b1/final/
 says = "b1 xor: FAIL"
 needs = ["build/alp/final/alp.gds", "build/alp/b1/final/alp.gds"]
 
+# B1's spare gate spends the unwrap rounding reserve that A0 keeps, so B1 is
+# timed at the full clock period there
+[[mode]]
+name = "func"
+sdc = ["constraints/alp.sdc"]
+vars = { MODE = "func", ROUNDING_RESERVE = "0" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/alp.sdc"]
+vars = { MODE = "shift", ROUNDING_RESERVE = "0" }
+
 [decks]
 # The kit's extra rules run on one core and take over an hour at this size;
 # a release run leaves them out above 10,000 cells as well.

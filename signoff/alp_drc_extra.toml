@@ -11,5 +11,15 @@ synth = "$layout/synth/alp.v"
 def = "$layout/final/alp.def"
 gds = "$layout/final/alp.gds"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/alp.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/alp.sdc"]
+vars = { MODE = "shift" }
+
 [decks]
 extra_rules = true
