@@ -56,6 +56,13 @@ set sram_lead_least 0.03
 # Balancing of the taps
 set pad_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
 set pad_least 0.05
+
+# Clock gates against the latest sink
+# A gate whose clock pin leads the latest sink by more than gate_skew_aim at
+# placement gets gate_pad_cell in front of it. The aim leaves 0.1 ns of the
+# skew limit to routing.
+set gate_pad_cell sg13g2_buf_2
+set gate_skew_aim 0.5
 set balance_rounds 8
 
 # Setup margin of timing repair

@@ -775,6 +775,130 @@ foreach inst $pads {
   $inst setPlacementStatus FIRM
 }
 
+# Even out the clock gates against the ungated registers
+# A gate hangs on a leaf like a register, so its registers follow the
+# ungated ones of that leaf by the gate delay (about 0.2 ns at the slow
+# corner). Where a gate sits on a leaf that is itself late, its registers
+# end after every ungated register and set the skew, as the axi_clk gate's
+# copy on a third-level leaf did (0.605 ns at the slow corner after
+# routing). Such a gate moves up to the parent of its leaf, one buffer level
+# earlier, where the parent has room under the fanout limit, and stays there
+# if its registers then end earlier. The clock pins of the gates are the
+# earliest sinks: one that leads the latest sink by more than gate_skew_aim
+# gets a small buffer in front of it, kept if its registers still end no
+# later than the latest sink.
+proc gate_span {} {
+  set ungated {}
+  set gates [dict create]
+  foreach tap $::tap_nets {
+    dict for {gate members} [tap_members $tap] {
+      set values [lmap pin $members { get_property [get_pins $pin] arrival_max_rise }]
+      if {$gate eq {}} {
+        lappend ungated {*}$values
+      } else {
+        dict set gates $gate [tcl::mathfunc::max {*}$values]
+      }
+    }
+  }
+  return [list [tcl::mathfunc::max {*}$ungated] $gates]
+}
+
+proc gate_clock {gate} {
+  return [get_property [get_pins $gate/CLK] arrival_max_rise]
+}
+
+proc gate_end {gate} {
+  set net [[[$::block findInst $gate] findITerm GCLK] getNet]
+  set pins {}
+  foreach iterm [loads_of $net] {
+    if {[is_flop [$iterm getInst]]} {
+      lappend pins "[[$iterm getInst] getName]/CLK"
+    }
+  }
+  return [latest $pins]
+}
+
+proc move_pin {iterm net} {
+  set load [$iterm getInst]
+  set kept [$load isDoNotTouch]
+  $load setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $load setDoNotTouch $kept
+}
+
+lassign [gate_span] ungated_end gate_ends
+set gate_clocks [lmap gate [dict keys $gate_ends] { gate_clock $gate }]
+say [format "cts: ungated registers end %.3f ns, gated ones %.3f ns, gate clock pins from %.3f ns" \
+  $ungated_end [tcl::mathfunc::max {*}[dict values $gate_ends]] [tcl::mathfunc::min {*}$gate_clocks]]
+set hoisted 0
+dict for {gate members_end} $gate_ends {
+  if {$members_end <= $ungated_end} {
+    continue
+  }
+  set clock_pin [[$block findInst $gate] findITerm CLK]
+  set leaf [$clock_pin getNet]
+  set driver [driver_of $leaf]
+  if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+    continue
+  }
+  set parent [[[$driver getInst] findITerm A] getNet]
+  if {[llength [loads_of $parent]] >= $fanout_limit} {
+    continue
+  }
+  move_pin $clock_pin $parent
+  estimate_parasitics -placement
+  set after [gate_end $gate]
+  if {$after < $members_end} {
+    incr hoisted
+    say [format "cts: %s up from %s to %s, its registers end %.3f ns, were %.3f" \
+      $gate [$leaf getName] [$parent getName] $after $members_end]
+  } else {
+    move_pin $clock_pin $leaf
+    estimate_parasitics -placement
+  }
+}
+lassign [gate_span] ungated_end gate_ends
+set sink_end [tcl::mathfunc::max $ungated_end {*}[dict values $gate_ends]]
+set gate_pads {}
+dict for {gate members_end} $gate_ends {
+  set before [gate_clock $gate]
+  if {$sink_end - $before <= $gate_skew_aim} {
+    continue
+  }
+  set inst [$block findInst $gate]
+  set clock_pin [$inst findITerm CLK]
+  set leaf [$clock_pin getNet]
+  set box [$inst getBBox]
+  set pad_net [clock_buffer clk_gate_pad_[llength $gate_pads] $gate_pad_cell \
+    [um [$box xMin]] [um [$box yMax]] $leaf]
+  move_pin $clock_pin $pad_net
+  estimate_parasitics -placement
+  set pad [[driver_of $pad_net] getInst]
+  set after [gate_clock $gate]
+  if {$after > $before && [gate_end $gate] <= $sink_end} {
+    lappend gate_pads $pad
+    say [format "cts: %s padded, its clock pin at %.3f ns, was %.3f" $gate $after $before]
+  } else {
+    move_pin $clock_pin $leaf
+    set ::clock_buffers [lrange $::clock_buffers 0 end-1]
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $pad_net
+    estimate_parasitics -placement
+  }
+}
+if {[llength $gate_pads] > 0} {
+  detailed_placement
+  foreach inst $gate_pads {
+    $inst setPlacementStatus FIRM
+  }
+}
+lassign [gate_span] ungated_end gate_ends
+set gate_clocks [lmap gate [dict keys $gate_ends] { gate_clock $gate }]
+say [format "cts: %d gates up a level, %d padded; registers end %.3f ns, gate clock pins from %.3f ns" \
+  $hoisted [llength $gate_pads] [tcl::mathfunc::max $ungated_end {*}[dict values $gate_ends]] \
+  [tcl::mathfunc::min {*}$gate_clocks]]
+
 # Keep the tree as it stands through timing repair
 set clock_cells {}
 set clock_nets {}
@@ -813,6 +937,8 @@ save_stage cts
 set report [open $out/cts.rpt w]
 puts $report "clock_nets [llength $clock_nets]"
 puts $report "pad_buffers [llength $pads]"
+puts $report "gates_hoisted $hoisted"
+puts $report "gate_pad_buffers [llength $gate_pads]"
 puts $report [format "setup_slack_before_repair %.3f" $setup_before]
 puts $report [format "hold_slack_before_repair %.3f" $hold_before]
 puts $report [format "setup_slack %.3f" [sta::worst_slack -max]]
