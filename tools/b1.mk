@@ -36,9 +36,23 @@ b1-equivalence: $(B1_SYNTH)
 	$(MAKE) --no-print-directory BUILD=$(B1_DIR) RTL_FILES="$(B1_RTL_FILES)" equivalence
 
 # Prove the routed B1 netlist against the patched RTL through the B1 synthesized netlist
+# The spare flop that holds the overrun flag keeps its cell name in the
+# layout. Without a partner of the same name for the RTL's register, the
+# search for a relation between the registers ran out of its 600 s; the
+# prover's copy of the routed netlist therefore gives the flop the name of
+# the register in B1's synthesized netlist (the ECO's change list names the
+# flop). A name carries no logic, so the proof shows the same.
 b1-equivalence-final: $(B1_DIR)/final/alp.odb $(B1_SYNTH)
+	@flop=$$(awk -F'\t' '$$1 == "overrun" && $$2 ~ /^flag / { split($$2, word, " "); print word[2] }' \
+	  $(B1_DIR)/eco/changes.txt); rename=; \
+	if [ -n "$$flop" ]; then \
+	  register=$$(grep -oE '\\u_regs\.overrun\$$[A-Za-z0-9_]+' $(B1_SYNTH) | sort -u); \
+	  if [ $$(printf '%s\n' "$$register" | grep -c .) -ne 1 ]; then \
+	    echo "b1-equivalence-final: no single overrun register in $(B1_SYNTH)"; exit 1; fi; \
+	  rename="$$flop=$${register#\\}"; echo "b1-equivalence-final: $$rename in the prover's copy"; fi; \
 	$(MAKE) --no-print-directory EQ_FINAL_NETLIST=$(B1_DIR)/final/alp.v EQ_FINAL_SYNTH=$(B1_DIR)/synth \
-	  EQ_FINAL_RTL="$(B1_RTL_FILES)" EQ_FINAL_DIR=$(B1_DIR)/eqcheck-final equivalence-final
+	  EQ_FINAL_RTL="$(B1_RTL_FILES)" EQ_FINAL_DIR=$(B1_DIR)/eqcheck-final EQ_FINAL_RENAME="$$rename" \
+	  equivalence-final
 
 # Registers whose next state the patch changes, from the two synthesized netlists
 $(B1_DIR)/cones.txt: $(BUILD)/synth/alp.v $(B1_SYNTH) scripts/b1_logic.py
