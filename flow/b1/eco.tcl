@@ -12,6 +12,7 @@ set_thread_count 4
 set start_db $::env(B1_START)
 set changes $::env(B1_CHANGES)
 source $::env(B1_ANCHORS)
+source $::env(B1_SHADOWED)
 
 # Read the kit and A0's final database
 read_lef $tech_lef
@@ -72,6 +73,22 @@ foreach net $b1_touched {
   lappend rerouted [$net getName]
 }
 say "b1: [llength $rerouted] nets to route: [join $rerouted {, }]"
+
+# Keep the clock tree's wires where they are
+# The router moves sound wires to make way for new ones. On the final A0
+# layout it moved the leaf clknet_leaf_39_clk_tap_1_3_out off the input of
+# a spare inverter under it, which the frozen clock tree forbids. dont_touch
+# on the clock nets did not stop that (nor did routing them first), so the
+# spares under clock wires are left out (scripts/b1_shadowed.py), and
+# b1-gates fails on any clock net whose wires change.
+set kept_clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    $net setDoNotTouch 1
+    lappend kept_clock_nets [$net getName]
+  }
+}
+say "b1: [llength $kept_clock_nets] clock nets kept as routed"
 
 # Route the touched nets
 global_route -end_incremental

@@ -111,13 +111,16 @@ proc net_point {net} {
   return [centroid $points]
 }
 
-# A spare is free while every input sits on its cluster's low tie and its
-# output drives nothing
+# A spare is free while every input sits on its cluster's low tie, its
+# output drives nothing and no clock wire runs over it
 proc spare_is_free {inst} {
   if {![regexp {^(spare_[0-9]+)_} [$inst getName] - cluster]} {
     return 0
   }
   if {[lsearch -exact $::b1_used [$inst getName]] >= 0} {
+    return 0
+  }
+  if {[lsearch -exact $::b1_shadowed [$inst getName]] >= 0} {
     return 0
   }
   foreach iterm [$inst getITerms] {
