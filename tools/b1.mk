@@ -65,12 +65,17 @@ $(B1_DIR)/anchors.tcl: $(B1_START) scripts/b1_logic.py
 	@mkdir -p $(@D)
 	python3 scripts/b1_logic.py anchors $(B1_START_NETLIST) -o $@
 
+# Spare logic cells under a clock wire, which the ECO leaves alone
+$(B1_DIR)/shadowed.tcl: $(B1_START) scripts/b1_shadowed.py
+	@mkdir -p $(@D)
+	python3 scripts/b1_shadowed.py $(B1_START_DEF) --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef -o $@
+
 # Rewire the spares and route the touched nets with laypnr
-$(B1_DIR)/eco/alp.odb: $(B1_START) $(B1_DIR)/anchors.tcl $(B1_DIR)/changes.txt $(wildcard flow/b1/*.tcl) \
+$(B1_DIR)/eco/alp.odb: $(B1_START) $(B1_DIR)/anchors.tcl $(B1_DIR)/shadowed.tcl $(B1_DIR)/changes.txt $(wildcard flow/b1/*.tcl) \
   flow/alp/setup.tcl flow/lib/common.tcl flow/alp/clock.tcl flow/lib/spares.tcl
 	@echo "b1: $(B1_CHANGES) on $(B1_START)"
 	@mkdir -p $(@D)
-	@status=0; B1_START=$(B1_START) B1_ANCHORS=$(B1_DIR)/anchors.tcl \
+	@status=0; B1_START=$(B1_START) B1_ANCHORS=$(B1_DIR)/anchors.tcl B1_SHADOWED=$(B1_DIR)/shadowed.tcl \
 	  $(LAYPNR) -exit flow/b1/eco.tcl > $(@D)/eco.log 2>&1 || status=$$?; \
 	grep -E '^\[[0-9:]+\] ' $(@D)/eco.log || true; \
 	if [ $$status -ne 0 ]; then tail -n 20 $(@D)/eco.log; exit 1; fi
