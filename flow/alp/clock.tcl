@@ -37,6 +37,7 @@ set sample_clock_port adc_clk
 # and that delay adds to the skew between the gate and its registers.
 set gate_reach 60.0
 set gate_fanout 5
+set gate_span 60.0
 
 # SRAM read clusters
 # Each SRAM clock pin and its read registers share parent buffers, with

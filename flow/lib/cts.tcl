@@ -203,6 +203,28 @@ proc gate_copy {gate suffix x y clock_net gated_net} {
   return $copy
 }
 
+# Halve a group of registers across its longer side until each part fits
+# on one gate: at most gate_fanout registers within gate_span um (half
+# perimeter)
+# A group within gate_reach of its first member can span twice the reach in
+# y: one FIFO word gate drove five registers over 110 um and broke the clock
+# slew limit at the typical corner (152 ps against 150).
+proc gate_parts {group} {
+  set xs [lmap iterm $group { lindex [centre_of [list $iterm]] 0 }]
+  set ys [lmap iterm $group { lindex [centre_of [list $iterm]] 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $group] == 1 || ([llength $group] <= $::gate_fanout && $width + $height <= $::gate_span)} {
+    return [list $group]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -command [list apply {{axis a b} {
+    expr {[lindex [centre_of [list $a]] $axis] < [lindex [centre_of [list $b]] $axis] ? -1 : 1}
+  }} $axis] $group]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [gate_parts [lrange $sorted 0 [expr {$half - 1}]]] [gate_parts [lrange $sorted $half end]]]
+}
+
 # Split each clock gate into groups of nearby registers
 # Synthesis shares a gate between registers of equal enable, which can lie
 # in different lanes 500 um apart. A gate without a tree below it drives its
@@ -238,11 +260,7 @@ foreach inst [$block getInsts] {
         lappend rest $iterm
       }
     }
-    set count [expr {int(ceil(double([llength $group]) / $gate_fanout))}]
-    for {set part 0} {$part < $count} {incr part} {
-      lappend groups [lrange $group \
-        [expr {$part * [llength $group] / $count}] [expr {($part + 1) * [llength $group] / $count - 1}]]
-    }
+    lappend groups {*}[gate_parts $group]
     set left $rest
   }
   if {[llength $groups] < 2} {
