@@ -2,7 +2,8 @@
 """Turn output ports of a flat netlist into internal wires, and rename cells.
 
 --rename OLD=NEW gives the cell instance OLD the name NEW, for a prover's copy
-in which a spare cell stands for a register of the RTL. Names carry no logic.
+in which a spare cell stands for a register of the RTL; --renames FILE reads
+such pairs from a file, one "OLD NEW" a line. Names carry no logic.
 """
 
 import argparse
@@ -17,7 +18,14 @@ def main():
     parser.add_argument("--top", default="alp")
     parser.add_argument("--port", action="append", required=True)
     parser.add_argument("--rename", action="append", default=[])
+    parser.add_argument("--renames")
     args = parser.parse_args()
+    if args.renames:
+        for line in open(args.renames):
+            words = line.split()
+            if len(words) != 2:
+                sys.exit(f"scan_ports: {args.renames}: not OLD NEW: {line.strip()}")
+            args.rename.append("=".join(words))
 
     text = open(args.netlist).read()
     for item in args.rename:
