@@ -44,15 +44,16 @@ b1-equivalence: $(B1_SYNTH)
 # flop). A name carries no logic, so the proof shows the same.
 b1-equivalence-final: $(B1_DIR)/final/alp.odb $(B1_SYNTH)
 	@flop=$$(awk -F'\t' '$$1 == "overrun" && $$2 ~ /^flag / { split($$2, word, " "); print word[2] }' \
-	  $(B1_DIR)/eco/changes.txt); rename=; \
+	  $(B1_DIR)/eco/changes.txt); : > $(B1_DIR)/renames.txt; \
 	if [ -n "$$flop" ]; then \
 	  register=$$(grep -oE '\\u_regs\.overrun\$$[A-Za-z0-9_]+' $(B1_SYNTH) | sort -u); \
 	  if [ $$(printf '%s\n' "$$register" | grep -c .) -ne 1 ]; then \
 	    echo "b1-equivalence-final: no single overrun register in $(B1_SYNTH)"; exit 1; fi; \
-	  rename="$$flop=$${register#\\}"; echo "b1-equivalence-final: $$rename in the prover's copy"; fi; \
+	  printf '%s %s\n' "$$flop" "$${register#\\}" > $(B1_DIR)/renames.txt; \
+	  echo "b1-equivalence-final: $$(cat $(B1_DIR)/renames.txt) in the prover's copy"; fi
 	$(MAKE) --no-print-directory EQ_FINAL_NETLIST=$(B1_DIR)/final/alp.v EQ_FINAL_SYNTH=$(B1_DIR)/synth \
-	  EQ_FINAL_RTL="$(B1_RTL_FILES)" EQ_FINAL_DIR=$(B1_DIR)/eqcheck-final EQ_FINAL_RENAME="$$rename" \
-	  equivalence-final
+	  EQ_FINAL_RTL="$(B1_RTL_FILES)" EQ_FINAL_DIR=$(B1_DIR)/eqcheck-final \
+	  EQ_FINAL_RENAMES=$$(test -s $(B1_DIR)/renames.txt && echo $(B1_DIR)/renames.txt) equivalence-final
 
 # Registers whose next state the patch changes, from the two synthesized netlists
 $(B1_DIR)/cones.txt: $(BUILD)/synth/alp.v $(B1_SYNTH) scripts/b1_logic.py

@@ -47,9 +47,9 @@ EQ_FINAL_RTL ?= $(RTL_FILES)
 EQ_FINAL_DIR ?= $(BUILD)/eqcheck-final
 EQ_THREADS ?= 8
 EQ_FINAL_WALL ?= 600
-# Cells of the routed netlist that take a register's name in the prover's
-# copy, as OLD=NEW (B1's spare flop)
-EQ_FINAL_RENAME ?=
+# File of cells of the routed netlist that take a register's name in the
+# prover's copy, one "OLD NEW" a line (B1's spare flop); none if empty
+EQ_FINAL_RENAMES ?=
 
 # Lines of both job files
 EQ_FINAL_JOB := \
@@ -93,7 +93,7 @@ equivalence-final: $(EQ_FINAL_NETLIST) $(EQ_FINAL_SYNTH)/alp.v
 	rm -rf $(EQ_FINAL_DIR) && mkdir -p $(EQ_FINAL_DIR)/rtl/in $(EQ_FINAL_DIR)/layout/in
 	$(PYTHON) scripts/scan_ports.py $(EQ_FINAL_SYNTH)/alp.v $(EQ_FINAL_DIR)/rtl/in/alp.v --port scan_out
 	$(PYTHON) scripts/scan_ports.py $(EQ_FINAL_NETLIST) $(EQ_FINAL_DIR)/layout/in/alp.v --port scan_out \
-	  $(addprefix --rename ,$(EQ_FINAL_RENAME))
+	  $(addprefix --renames ,$(EQ_FINAL_RENAMES))
 	cp $(EQ_FINAL_DIR)/rtl/in/alp.v $(EQ_FINAL_DIR)/layout/in/synth.v
 	cp -r $(EQ_FINAL_SYNTH)/hints $(EQ_FINAL_DIR)/rtl/in/hints
 	gatesyn ref --top alp $(addprefix --lib ,$(EQ_LIB) $(EQ_MACRO_LIBS)) --remove-port scan_out \
