@@ -49,6 +49,9 @@ clock_names = re.compile(r"clk")
 repair_names = re.compile(r"(rebuffer|fanout|hold|load_slew|max_cap|max_slew|max_length|input|output|split|wire)\d")
 # Cells named by synthesis without their hierarchy (_123_, clockgate$_4)
 anonymous_names = re.compile(r"(_\d+_|clockgate\$_\d+(_part\d+)?)$")
+# Logic that timing repair maps anew takes a name of its own, and a unit like
+# the synthesis names
+remapped_names = re.compile(r"remap\d+$")
 physical_cells = re.compile(r"(fill|decap|tap)", re.IGNORECASE)
 
 # Pins that carry clocks, resets and scan, which join every unit
@@ -173,7 +176,7 @@ for number, name in enumerate(names):
         continue
     if repair_names.match(name):
         kind[number] = "repair"
-    elif anonymous_names.match(name):
+    elif anonymous_names.match(name) or remapped_names.match(name):
         kind[number] = "anonymous"
     elif clock_names.match(name):
         kind[number] = "clock"
