@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan of ``alp`` was reviewed before design work by reviewers who had
-only the requirements and the plan, each working concrete cases through it.
+The plan of ``alp`` was reviewed before design work from the requirements
+and the plan alone, by working concrete cases through it.
 Each finding below was checked against the requirements and the kit's
 figures, and the plan was fixed. The last column names the test or run of
 this project that covers the fix. Findings DR11 and DR12 were found while the
