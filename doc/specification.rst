@@ -399,7 +399,7 @@ clock-gated (runs/r08), gives:
      - 2.9% over
 
 The placed count at 6 lanes is that of the layout flow (12 macros and the
-2,376 cells of the 198 spare clusters included, fill excluded). The 4-lane
+2,388 cells of the 199 spare clusters included, fill excluded). The 4-lane
 figure is an estimate: its synthesis scaled by the 6-lane ratio of placed
 to synthesized cells (1.142). The trial of the previous revision at 5 lanes
 stays in runs/r07 as a record. The planned size of the block is therefore
