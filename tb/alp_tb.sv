@@ -1531,6 +1531,72 @@ module alp_tb;
     expect_reg(REG_DROP_COUNT, 32'd0, "DROP_COUNT after FIFO resets");
   endtask
 
+  // Core resets swept across a host read of the recipe table, from before the command acts to
+  // after its word has reached RECIPE_RDATA. After each reset RECIPE_RDATA reads 0, the table
+  // is intact, and a scan after the last reset takes its recipe from the table as before.
+  task automatic run_reset_recipe();
+    localparam int DELAYS = 10;
+    logic [5:0]  word;
+    logic [63:0] value;
+    logic [31:0] low;
+    logic [31:0] high;
+    int answered;
+    start_block();
+    load_recipe_set(0);
+    answered = 0;
+    for (int delay = 0; delay < DELAYS; delay++) begin
+      word = 6'(5 * delay + 1);
+      value = case_word(0, 1 + word)[63:0];
+      reg_write(REG_RECIPE_ADDR, {24'd0, case_mark(0), word});
+
+      // Issue the read in the background and reset the core some cycles after it is taken
+      start_host_write(REG_RECIPE_CMD, 32'd2);
+      while (host_go || axi_awvalid || axi_wvalid)
+        tick();
+      ticks(delay);
+      #2.0;
+      rst_core_n = 1'b0;
+      rst_adc_n = 1'b0;
+      rst_axi_n = 1'b0;
+      #200.0;
+      rst_core_n = 1'b1;
+      rst_adc_n = 1'b1;
+      rst_axi_n = 1'b1;
+      ctrl_enable = 1'b0;
+      ctrl_mark = 2'd0;
+      while (host_busy)
+        tick();
+      if (host_answered) begin
+        answered++;
+        if (host_resp !== RESP_OKAY)
+          note_error($sformatf("recipe read before a reset at delay %0d answered %02b", delay, host_resp));
+      end
+      #1;
+
+      // Check the reset values, then read the same word again
+      expect_reg(REG_RECIPE_RDATA_LO, 32'd0, $sformatf("RECIPE_RDATA_LO after a reset at delay %0d", delay));
+      expect_reg(REG_RECIPE_RDATA_HI, 32'd0, $sformatf("RECIPE_RDATA_HI after a reset at delay %0d", delay));
+      expect_reg(REG_RECIPE_ADDR, 32'd0, $sformatf("RECIPE_ADDR after a reset at delay %0d", delay));
+      expect_reg(REG_STATUS, 32'h2, $sformatf("STATUS after a reset at delay %0d", delay));
+      reg_write(REG_RECIPE_ADDR, {24'd0, case_mark(0), word});
+      reg_write(REG_RECIPE_CMD, 32'd2);
+      reg_read(REG_RECIPE_RDATA_LO, low);
+      reg_read(REG_RECIPE_RDATA_HI, high);
+      if ({high, low} !== value)
+        note_error($sformatf("recipe word %0d reads %016h after a reset at delay %0d, wrote %016h", word,
+                             {high, low}, delay, value));
+    end
+    $display("reset_recipe: %0d core resets across a recipe read, %0d after its answer", DELAYS, answered);
+    if (answered == 0 || answered == DELAYS)
+      note_error("the resets did not straddle the recipe read's answer");
+
+    // A scan after the resets
+    set_ctrl(1'b1, case_mark(0));
+    send_scan(0);
+    drain();
+    check_counts(1, 0, "after the recipe resets");
+  endtask
+
   // Random link stalls and sample gaps over all standard cases
   task automatic run_random();
     start_block();
@@ -2256,11 +2322,13 @@ module alp_tb;
       "random": run_random();
       "abort": run_abort();
 
-      // Each reset alone at fixed moments, then swept across a beat's transfer
+      // Each reset alone at fixed moments, then swept across a beat's transfer and a recipe read
       "reset_domains": begin
         run_reset_domains();
         next_part("reset_fifo");
         run_reset_fifo();
+        next_part("reset_recipe");
+        run_reset_recipe();
       end
 
       // Resets at random moments under two seeds, the run's own and the next
