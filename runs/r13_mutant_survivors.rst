@@ -6,7 +6,7 @@ The sign-off's mutant check passes its bars on the current RTL (commit
 was tried against it and what the simulator showed. None of the three could
 be shown at the ports under inputs that the specification allows, so no run
 catches them and they stay survivors. One directed part was added to the
-bench for the case that was asked for survivor 95. It checks behaviour that
+bench for the case that comes nearest to survivor 95. It checks behaviour that
 the interface document specifies, but it does not catch that mutant.
 
 The scratch copies of ``rtl/`` with each mutant applied by hand, the probes
@@ -127,7 +127,7 @@ and through the demodulation controller's recipe words, and either load
 follows a fresh load of ``pin_data`` by ``host_read`` or ``demod_read``.
 
 The new part ``reset_recipe`` of the run ``+test=reset_domains`` puts the case
-that was asked for this mutant in the bench. It issues a read of a recipe word
+that comes nearest to this mutant in the bench. It issues a read of a recipe word
 ten times, asserts all three reset pins 0 to 9 ``core_clk`` cycles after the
 slave took the command, and then checks that ``RECIPE_RDATA_LO``,
 ``RECIPE_RDATA_HI`` and ``RECIPE_ADDR`` read 0 and ``STATUS`` reads 0x2, that the
