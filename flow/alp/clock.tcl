@@ -78,6 +78,13 @@ set setup_margin 0.1
 set eco_setup_margin 0.2
 set eco_hold_margin 0.1
 
+# Long wires on the worst paths of the routed layout
+# A net of a single-drive cell on one of the eco_wire_paths worst paths whose
+# pins spread over more than eco_wire_um gets eco_wire_cell after its driver.
+set eco_wire_paths 300
+set eco_wire_um 100.0
+set eco_wire_cell sg13g2_buf_4
+
 # Hold margin of timing repair
 # The SRAM inputs need it: their hold times at the fast corner leave little
 # to the estimates of placement and global routing.

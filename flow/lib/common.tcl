@@ -81,3 +81,39 @@ proc find_sram {path} {
   }
   return [lindex $found 0]
 }
+
+# Read an extracted SPEF at both corners, as sign-off reads its own
+# The kit's extraction rules are nominal. Sign-off scales every capacitance
+# by 1.12 at the slow corner and 0.88 at the fast one, and the flow read
+# 0.108 ns more setup slack than sign-off on a lane multiplier path with
+# long wires on weak cells (0.159 against 0.051 ns) while it read the
+# nominal file at both. The copies differ from the file in their
+# capacitance unit alone.
+proc read_corner_spef {file} {
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    set copy [file rootname $file]_$corner.spef
+    set input [open $file rb]
+    set output [open $copy wb]
+    set found 0
+    while {[gets $input line] >= 0} {
+      if {[regexp {^\*C_UNIT\s+1\s+PF\s*$} $line]} {
+        puts $output "*C_UNIT $factor PF"
+        set found 1
+        break
+      }
+      if {[string match {\*D_NET*} $line]} {
+        break
+      }
+      puts $output $line
+    }
+    if {!$found} {
+      close $input
+      close $output
+      error "no '*C_UNIT 1 PF' line in the header of $file"
+    }
+    fcopy $input $output
+    close $input
+    close $output
+    read_spef -corner $corner $copy
+  }
+}

@@ -25,7 +25,7 @@ set ::clock_tree_built 1
 read_constraints $flow_mode
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $trunk_layers
-read_spef $build_dir/route/$design.spef
+read_corner_spef $build_dir/route/$design.spef
 set block [ord::get_db_block]
 
 set setup_before [sta::worst_slack -max]
@@ -54,10 +54,59 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair on the extracted wires
-# The margins cover the gap between these parasitics and sign-off's, about
-# 0.07 ns of setup and 0.01 ns of hold in the runs so far.
+# Repair on the extracted wires, with sign-off's capacitance at each corner
+# The margins cover the rest of the gap between these parasitics and
+# sign-off's.
 global_route -start_incremental
+
+# Buffer long wires behind single-drive cells on the worst paths
+# Repair left an o21ai_1 driving a 316 um wire (0.11 pF, 1.3 ns at the slow
+# corner) on a lane multiplier path, because each step it tried was taken
+# back as costing more area than it gained, also at a higher price of area.
+# Each net on a path within eco_setup_margin whose pins spread over more
+# than eco_wire_um (half perimeter) and whose driver has drive 1 gets
+# eco_wire_cell right after its driver, which then drives the long wire.
+set long_wires [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count $eco_wire_paths -endpoint_path_count 1 \
+    -slack_max $eco_setup_margin] {
+  foreach pin [[$path_end path] pins] {
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    if {$inst eq "NULL" || ![regexp {_1$} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $long_wires [$net getName]]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [um [$box xMin]]
+      lappend ys [um [$box yMin]]
+    }
+    set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$spread > $eco_wire_um} {
+      dict set long_wires [$net getName] [list $inst $spread]
+    }
+  }
+}
+set wire_buffers 0
+dict for {name item} $long_wires {
+  lassign $item inst spread
+  set box [$inst getBBox]
+  insert_buffer -buffer_cell $eco_wire_cell -net $name -location [list [um [$box xMin]] [um [$box yMin]]] \
+    -buffer_name eco_wire -net_name eco_wire
+  incr wire_buffers
+  say [format "eco: %s of %s (%s) spreads over %.0f um, buffered" $name [$inst getName] \
+    [[$inst getMaster] getName] $spread]
+}
+say "eco: $wire_buffers long wires buffered"
+
 set_max_fanout $fanout_limit [current_design]
 repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
 
@@ -120,10 +169,11 @@ save_stage eco
 # Report the timing on extracted wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/$design.spef
-read_spef $out/$design.spef
+read_corner_spef $out/$design.spef
 set report [open $out/eco.rpt w]
 puts $report [format "setup_slack_before %.3f" $setup_before]
 puts $report [format "hold_slack_before %.3f" $hold_before]
+puts $report "long_wires_buffered $wire_buffers"
 puts $report "cells_added $added"
 puts $report "nets_rerouted $changed"
 puts $report "router_markers $markers"

@@ -61,7 +61,7 @@ write_verilog -include_pwr_gnd -remove_cells $fill_cells $out/${design}_power.v
 # Extract the routed wires for hand-off and timing
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/$design.spef
-read_spef $out/$design.spef
+read_corner_spef $out/$design.spef
 
 # Stream the GDS with the cells' and SRAMs' own layouts
 # The technology file gets absolute LEF paths, so that the DEF's vias are
