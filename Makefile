@@ -25,9 +25,9 @@ early-place: place
 	signoff run signoff/alp.toml --early $(BUILD)/place/alp.def --out $(BUILD)/early-place
 
 # Rebuild everything to GDS, run the sign-off command, then the project's own
-# checks of what it does not measure, for A0 and then for the B1 respin on
-# it, and write the hand-off views of both
-# SIGNOFF_FLAGS go to both sign-off runs (--release for a release).
+# checks of what it does not measure, for A0 and then for the B1 respin on it
+# SIGNOFF_FLAGS go to both sign-off runs (--release for a release, which
+# compares with runs/signoff.csv as the runs with --record wrote it).
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) synth place cts route eco finish
@@ -40,8 +40,6 @@ signoff:
 	$(MAKE) xcheck XCHECK_NETLIST=$(BUILD)/b1/final/alp.v XCHECK_DIR=$(BUILD)/b1/xcheck
 	$(MAKE) spare-report clock-report CLOCK_STAGE=b1/final
 	$(MAKE) b1-gates b1-xor b1-bench
-	$(MAKE) handoff REV=a0
-	$(MAKE) handoff REV=b1
 
 # Continuous integration: the bench checks with coverage, the flow as far
 # as it goes, the early check, the floorplan check, the crossing check, the
