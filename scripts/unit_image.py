@@ -46,7 +46,7 @@ macro_colour = "#f7f7f7"
 
 # Cells named by the clock tree builder and by timing repair
 clock_names = re.compile(r"clk")
-repair_names = re.compile(r"(rebuffer|fanout|hold|load_slew|max_cap|max_slew|max_length|input|output|split|wire)\d")
+repair_names = re.compile(r"(rebuffer|fanout|hold|load_slew|max_cap|max_slew|max_length|input|output|split|wire|eco_wire)\d")
 # Cells named by synthesis without their hierarchy (_123_, clockgate$_4)
 anonymous_names = re.compile(r"(_\d+_|clockgate\$_\d+(_part\d+)?)$")
 # Logic that timing repair maps anew takes a name of its own, and a unit like
