@@ -2,16 +2,18 @@ Alignment processor integration
 ===============================
 
 ``alp`` is a hard block of 2,434.56 x 1,954.26 um in IHP SG13G2. It contains
-about 121,000 standard cells and 12 SRAMs, runs at 127.5 MHz on ``core_clk``
+about 120,000 standard cells and 12 SRAMs, runs at 127.5 MHz on ``core_clk``
 and takes a 25 MHz sample stream on its own ``adc_clk``. It uses Metal1 to
 TopMetal1 and leaves TopMetal2 to the chip, whose grid feeds it through the
 block's TopMetal1 straps. You place it as a macro from its LEF abstract, time
 it with its Liberty views or flat with its netlist and SPEF, and merge its GDS
 into the chip.
 
-The block is not signed off. Its last whole sign-off run (``full4``) passed
-every check but the throughput goal, which stays open in the project. The
-views below come from that layout.
+Release 1.0 of the block is signed off in two revisions, A0 and the
+metal-only respin B1 (see Respin B1). The figures below are those of the A0
+layout of release 1.0 (commit d15ad38 of the layout, run ``a0``), whose views
+``make handoff`` builds; B1 changes metal only, and its views are built the
+same way with ``REV=b1``.
 
 Pins
 ----
@@ -80,12 +82,11 @@ your straps are narrower or farther apart, the block's own drop grows and
 must be computed again.
 
 The static IR-drop limit of 3% per rail holds for the whole path from the
-pads to the cells, so the block's drop and the chip's add. In run ``full4``
-the block dropped 0.099% on ``VDD`` and 0.110% on ``VSS`` from the TopMetal2
-crossings down to its cells, at the workload's 72.0 mW. That is 3.3% and 3.7% of the budget, which leaves
-2.90% on ``VDD`` and 2.89% on ``VSS`` for the chip's grid, bumps and package.
-These figures are from run ``full4`` and will be replaced by those of the
-final sign-off run.
+pads to the cells, so the block's drop and the chip's add. In sign-off run
+``a0`` the block dropped 0.093% on ``VDD`` and 0.080% on ``VSS`` from the
+TopMetal2 crossings down to its cells, at the workload's 72.6 mW. That is
+3.1% and 2.7% of the budget, which leaves 2.91% on ``VDD`` and 2.92% on
+``VSS`` for the chip's grid, bumps and package.
 
 Clocks
 ------
@@ -108,9 +109,9 @@ Clocks
 
 The block's clock tree is built and fixed. For balancing you need its
 insertion delay, which is the latest arrival at a register or SRAM clock pin,
-and its skew, both from the clock report on the ``full4`` layout. The port
-budgets below count from the mean arrival at the registers, as read in run
-r11 on the same layout.
+and its skew, both from the clock report on the release layout. The port
+budgets below count from the mean arrival at the registers, as the hand-off
+target reads it on the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -123,26 +124,26 @@ r11 on the same layout.
      - ``adc_clk`` skew (ns)
      - ``adc_clk`` mean arrival (ns)
    * - slow
-     - 2.374
-     - 0.500
-     - 2.103
-     - 1.070
-     - 0.399
-     - 0.912
+     - 2.295
+     - 0.465
+     - 2.110
+     - 1.361
+     - 0.389
+     - 1.208
    * - typical
-     - 1.515
-     - 0.324
-     - 1.341
-     - 0.686
-     - 0.255
-     - 0.587
+     - 1.461
+     - 0.297
+     - 1.346
+     - 0.876
+     - 0.250
+     - 0.784
    * - fast
-     - 1.025
-     - 0.220
-     - 0.916
-     - 0.464
-     - 0.169
-     - 0.405
+     - 0.988
+     - 0.198
+     - 0.921
+     - 0.593
+     - 0.167
+     - 0.540
 
 The timing views carry the same tree as clock tree path arcs on each clock
 pin, so a chip tree builder that reads them can balance ``core_clk`` without
@@ -313,7 +314,8 @@ resolved. They name pins inside the block: the ``axi_clk`` gate outputs, the
 unwrap nets, and the register clock pin nearest the mean arrival, from which
 each port delay counts (``-reference_pin``). Use them to time the block alone
 from ``alp.v`` and a SPEF file. At the typical corner that gave the slack of
-the project's constraints in run r11. At the chip the ports are timed by the chip's own
+the project's constraints (1.815 ns of setup and 0.179 ns of hold on the
+release layout). At the chip the ports are timed by the chip's own
 constraints and the block's views.
 
 The target checks every view before it ends. Each timing view is read back
