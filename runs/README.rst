@@ -140,3 +140,43 @@ file give the paths and the fix that followed.
      - 
      - 121,399
      - 
+   * - r13
+     - 0c85c28
+     - bench only: reset across a recipe read; three mutant survivors stay
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r14a
+     - 534c28c
+     - routed, gated RTL; clock skew 0.605 ns at slow
+     - 0.228 (flow)
+     - 
+     - 0.114 (flow, fast)
+     - 0
+     - 0
+     - 119,870
+     - 
+   * - r14b
+     - 93a2382
+     - routed, gates moved up and parts halved; sign-off ``a0`` PASS at 0.051 ns
+     - 0.051 (sign-off)
+     - 0
+     - 0.106 (sign-off, fast)
+     - 0
+     - 0
+     - 
+     - 1,846,300 (cells)
+   * - r15
+     - d15ad38
+     - routed repair on scaled capacitance with wire buffers; sign-off ``a0`` PASS
+     - 0.161 (sign-off)
+     - 0
+     - 0.105 (sign-off, fast)
+     - 0
+     - 0
+     - 119,972
+     - 1,847,614 (cells)

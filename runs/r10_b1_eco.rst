@@ -329,3 +329,45 @@ Not done or weak
   wired in. Only the equivalence checks of sign-off rule that out.
 * The router's move of ``u_regs.acc_rdata[0]`` is allowed by the frozen
   table and was not held back.
+
+Third run, on the final A0
+--------------------------
+
+The third run applies ``eco/`` to the A0 layout of commit d15ad38 (r15) with
+``make b1``, which now times B1 without the rounding reserve
+(``ROUNDING_RESERVE=0``), since its spare gate spends it.
+
+* Clock wires. On the A0 layout of commit 93a2382 the router moved the leaf
+  ``clknet_leaf_39_clk_tap_1_3_out`` off the input of the spare inverter
+  ``spare_084_inv_1`` under it, and ``make b1-gates`` failed (``FAIL 1 clock
+  nets changed``). ``dont_touch`` on the clock nets and routing them first
+  (``-first_nets``) did not stop it. The ECO now leaves out the spare logic
+  cells under a Metal1 or Metal2 clock wire (``scripts/b1_shadowed.py``, 203 of
+  1,990 on the final A0), and no clock net changed.
+* Routed proof. The layout step of ``b1-equivalence-final`` ended undecided
+  after 582 s with ``u_regs.overrun`` and the spare flops listed as having no
+  partner. The prover's copy of the routed netlist now gives the overrun
+  spare flop the register's name (tools/README.rst, Equivalence). Both steps
+  then passed: ``rtl`` in 53 s and ``layout`` in 73 s on four threads.
+
+Results on the final A0 (``make b1``, then the B1 scripts):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Spares used
+     - rounding 1 (``spare_189_mux2_1``), overrun 10 (``spare_067_flop0``
+       and nine logic cells of clusters 047, 066, 067, 084 and 085)
+   * - Nets routed again
+     - 29, 0 router markers, 0 antenna violations, 0 other nets rewired by
+       the router
+   * - Cells added, removed, resized, moved
+     - 0, 0, 0, 0; 0 of 4,265 clock nets changed
+   * - Base-layer XOR
+     - 0 of 209 layers differ (161 s)
+   * - Spare report, B1
+     - 199 clusters, 398 spare flops on leaves and in chains
+   * - Scan shift simulation and four-state check on B1's netlist
+     - pass
