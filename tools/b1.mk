@@ -26,8 +26,9 @@ b1: b1-src b1-synth b1-equivalence b1-eco b1-finish b1-gates b1-xor b1-equivalen
 # Synthesize the patched copy of the RTL with the A0 script
 # The copy is written by b1-src (eco/b1.mk). Synthesis keeps its own stamp of
 # the RTL's content, so a fresh copy of unchanged files synthesizes nothing.
-$(B1_SYNTH): $(B1_SRC)/applied constraints/alp.sdc tools/synth.tcl
-	$(MAKE) --no-print-directory BUILD=$(B1_DIR) RTL_FILES="$(B1_RTL_FILES)" $(B1_SYNTH)
+$(B1_SYNTH): $(B1_SRC)/applied constraints/alp.sdc tools/synth.tcl $(BUILD)/synth/alp.v
+	$(MAKE) --no-print-directory BUILD=$(B1_DIR) RTL_FILES="$(B1_RTL_FILES)" \
+	  SYNTH_LIKE=$(BUILD)/synth/choices.txt $(B1_SYNTH)
 
 b1-synth: $(B1_SYNTH)
 

@@ -2,7 +2,11 @@
 
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_SDC := constraints/alp.sdc
-SYNTH_INPUTS := $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl
+# Operator choices of an earlier synthesis to build like (the B1 respin
+# gives A0's); empty for A0
+SYNTH_LIKE ?=
+export SYNTH_LIKE
+SYNTH_INPUTS := $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl $(SYNTH_LIKE)
 
 .PHONY: synth synth-units synth-always
 
@@ -20,7 +24,7 @@ $(1): synth-always $(2)
 	@{ sha256sum $(2); $(3) } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
-$(eval $(call synth_stamp,$(SYNTH_DIR)/inputs.sha256,$(SYNTH_INPUTS),echo NUM_LANES=$$(NUM_LANES); gatesyn --version;))
+$(eval $(call synth_stamp,$(SYNTH_DIR)/inputs.sha256,$(SYNTH_INPUTS),echo NUM_LANES=$$(NUM_LANES) SYNTH_LIKE=$$(SYNTH_LIKE); gatesyn --version;))
 $(eval $(call synth_stamp,$(SYNTH_DIR)/netlist.sha256,$(SYNTH_DIR)/alp.gates.v scripts/gate_test_enable.py))
 $(eval $(call synth_stamp,$(SYNTH_DIR)/units/counts.sha256,$(SYNTH_DIR)/units/alp.gates.v scripts/cell_counts.py))
 

@@ -75,9 +75,20 @@ set_input_delay 0.0 -clock core_clk [get_ports test_mode]
 set_false_path -from [get_ports rst_axi_n] -to [get_ports {axi_bvalid axi_rvalid}]
 
 # Keep the stages and hints for the equivalence proof
+# A respin's synthesis builds the operators as A0's did where they are the
+# same (synthesize -like with A0's report_choices), so that the proof of the
+# respin's routed netlist, which is A0's logic with spares wired in, against
+# its own synthesized netlist does not have to relate two differently built
+# multipliers. SYNTH_LIKE names A0's file; A0 is built without it.
+set like {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+  set like [list -like $::env(SYNTH_LIKE)]
+  puts "synth: operators built like $::env(SYNTH_LIKE)"
+}
 if {$layout eq "flat"} {
-  synthesize -stages $out_dir/stages
+  synthesize -stages $out_dir/stages {*}$like
   write_hints $out_dir/hints
+  report_choices > $out_dir/choices.txt
 } else {
   synthesize
 }
