@@ -26,15 +26,17 @@ b1: b1-src b1-synth b1-equivalence b1-eco b1-finish b1-gates b1-xor b1-equivalen
 # Synthesize the patched copy of the RTL with the A0 script
 # The copy is written by b1-src (eco/b1.mk). Synthesis keeps its own stamp of
 # the RTL's content, so a fresh copy of unchanged files synthesizes nothing.
+# Every make call on B1's synthesis names the same settings, or its stamp
+# would differ and the netlist be built again otherwise
+B1_SYNTH_VARS = BUILD=$(B1_DIR) RTL_FILES="$(B1_RTL_FILES)" SYNTH_LIKE=$(BUILD)/synth/choices.txt
 $(B1_SYNTH): $(B1_SRC)/applied constraints/alp.sdc tools/synth.tcl $(BUILD)/synth/alp.v
-	$(MAKE) --no-print-directory BUILD=$(B1_DIR) RTL_FILES="$(B1_RTL_FILES)" \
-	  SYNTH_LIKE=$(BUILD)/synth/choices.txt $(B1_SYNTH)
+	$(MAKE) --no-print-directory $(B1_SYNTH_VARS) $(B1_SYNTH)
 
 b1-synth: $(B1_SYNTH)
 
 # Prove the patched synthesized netlist against the patched RTL
 b1-equivalence: $(B1_SYNTH)
-	$(MAKE) --no-print-directory BUILD=$(B1_DIR) RTL_FILES="$(B1_RTL_FILES)" equivalence
+	$(MAKE) --no-print-directory $(B1_SYNTH_VARS) equivalence
 
 # Prove the routed B1 netlist against the patched RTL through the B1 synthesized netlist
 # The spare flop that holds the overrun flag keeps its cell name in the
