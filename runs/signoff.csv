@@ -13,3 +13,17 @@ alp,setup_slack_ns,0.161045
 alp,synth_cells,100881
 alp,timed_endpoints,56490
 alp,wire_length_um,5.32203e+06
+alp_b1,bench_scan_cycles,1663
+alp_b1,cell_area_um2,1.84761e+06
+alp_b1,core_area_um2,4.66361e+06
+alp_b1,die_area_um2,4.75776e+06
+alp_b1,excepted_endpoints,2248
+alp_b1,exceptions,11
+alp_b1,hold_slack_ns,0.105223
+alp_b1,max_delays_ns,57.843
+alp_b1,period_ns,7.843
+alp_b1,power_mw,72.576
+alp_b1,setup_slack_ns,0.161045
+alp_b1,synth_cells,100518
+alp_b1,timed_endpoints,56494
+alp_b1,wire_length_um,5.32433e+06
