@@ -180,3 +180,13 @@ file give the paths and the fix that followed.
      - 0
      - 119,972
      - 1,847,614 (cells)
+   * - r16
+     - 14f1205, 09e7371
+     - B1 synthesized like A0; sign-off ``b1`` PASS; release run ``rel2``
+     - 0.161 (sign-off, B1)
+     - 0
+     - 0.105 (sign-off, B1, fast)
+     - 0
+     - 0 (A0 with the kit's extra rules)
+     - 119,972
+     - 1,847,614 (cells)

@@ -371,3 +371,9 @@ Results on the final A0 (``make b1``, then the B1 scripts):
      - 199 clusters, 398 spare flops on leaves and in chains
    * - Scan shift simulation and four-state check on B1's netlist
      - pass
+
+B1's synthesis then changed once more, for the sign-off check ``equiv``: it
+now reads A0's operator choices (``synthesize -like``), because a fresh
+build had made the product of ``u_backend`` otherwise and left 6 bits
+undecided. The ECO maps fixed changes and did not run again, so the layout
+and the figures above stand. See r16.
