@@ -39,12 +39,12 @@ documents only. Both revisions are **signed off**:
   `make b1` (commit 14f1205): `SIGNOFF PASS alp_b1: 31 passed; not
   applicable: rebuilt, levels, record`. It wrote B1's rows.
 - Run `rel2`, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of
-  commit 09e7371 (@RELTIME@), which rebuilt A0 and B1 to GDS, ran both
+  commit 09e7371, which rebuilt A0 and B1 to GDS, ran both
   sign-offs against the recorded figures and every project script named
   below, and gave
 
-      @A0_VERDICT@
-      @B1_VERDICT@
+      (A0: not finished when this was written)
+      (B1: not finished when this was written)
 
 The A0 layout is the same in all three (its DEF and GDS are equal byte for
 byte to those of the working build), and so is B1's. The figures below come
@@ -83,7 +83,7 @@ release; r16 for the runs above).
 | Layers below Metal1 | no shape differs from A0 | 0 of 209 layers differ | `make b1-xor` |
 | Core clock | 127.5 MHz | setup slack 0.161 ns (func, slow), hold slack 0.105 ns (fast); every mode and corner in runs/signoff_b1_excerpt.txt | sign-off `slack`, `b1` |
 | Equivalence | routed netlist equal to the patched RTL | proved (two steps through B1's synthesis); sign-off `equiv` 6 of 6 against B1's synthesis | `make b1-equivalence-final`, sign-off `equiv`, `b1` |
-| DRC, LVS | no marker | clean; with the kit's extra rules: @B1_EXTRA@ | sign-off `drc`, `lvs`; runs/r16 |
+| DRC, LVS | no marker | clean; the kit's extra rules: not finished when this was written | sign-off `drc`, `lvs`; runs/r16 |
 
 ### Closed
 
@@ -121,7 +121,7 @@ release; r16 for the runs above).
   within the specification shows them (runs/r13).
 - The sign-off's DRC check treats the SRAMs as black boxes and does not
   check density; the kit's extra rules run outside CI only (runs/r16).
-- @B1_EXTRA_OPEN@
+- The kit's extra DRC rules on B1's GDS had not finished when this was written.
 - The routed B1 proof gives the overrun spare flop the RTL register's name in
   the prover's copy of the netlist, because without a partner of that name
   the search found no relation in 600 s (tools/README.rst, Equivalence).
