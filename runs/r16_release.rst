@@ -5,7 +5,10 @@ Release 1.0 signs off both revisions of the layout whose routed repair is
 that of commit d15ad38 (r15). Every later commit changes documents, make
 targets or B1's synthesis settings, and the A0 layout that they build is the
 same: its DEF has the SHA-256 ``a93a137478791402...`` and its GDS 125,738,326
-bytes in each build listed here.
+bytes in each build listed here. The GDS of ``rel2`` and that of the working
+build differ only in the library's and the 338 structures' header records
+(BGNLIB, BGNSTR), which hold the time of writing; every other record is
+equal.
 
 Runs
 ----

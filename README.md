@@ -46,8 +46,9 @@ documents only. Both revisions are **signed off**:
       (A0: not finished when this was written)
       (B1: not finished when this was written)
 
-The A0 layout is the same in all three (its DEF and GDS are equal byte for
-byte to those of the working build), and so is B1's. The figures below come
+The A0 layout is the same in all three: its DEF is equal byte for byte to
+the working build's, and its GDS has the same size (125,738,326 bytes) and
+differs only in its time stamps. The figures below come
 from `a0` and `b1` unless a row names another source; the project scripts'
 figures come from `rel2`. runs/ holds the records (r14 to r16 for this
 release; r16 for the runs above).
