@@ -112,7 +112,8 @@ A0's: neither change lies on a worst path.
 Extra-rule DRC
 --------------
 
-The kit's extra DRC rules ran once on each revision's GDS, outside CI, with
+The kit's extra DRC rules ran once on each revision's GDS, outside CI, side
+by side and beside the B1 sign-off run, with
 ``signoff run signoff/alp_drc_extra.toml --only drc -D layout=DIR`` on a copy
 of the layout (``DIR`` holding the synthesized netlist, the DEF and the GDS),
 which is the block's configuration with ``[decks] extra_rules = true``.
@@ -128,9 +129,11 @@ which is the block's configuration with ``[decks] extra_rules = true``.
        every deck (front, back, wells, extra0 to extra5); 0 shapes of the
        database missing from the GDS, 0 cells differing
      - 7,719 s
-   * - B1
-     - not finished when this was written
-     - 
+   * - B1 (GDS of the working build's ``make b1``, whose DEF equals that
+       of ``rel2``)
+     - ``PASS drc 3 of 3 items passed``: 862 KLayout rules, 0 markers in
+       every deck; 0 shapes missing, 0 cells differing
+     - 6,725 s
 
 As in every sign-off run, the check treats the four SRAMs as the kit's
 black boxes and does not check density (notes of the check).

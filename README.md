@@ -43,8 +43,8 @@ documents only. Both revisions are **signed off**:
   sign-offs against the recorded figures and every project script named
   below, and gave
 
-      (A0: not finished when this was written)
-      (B1: not finished when this was written)
+      SIGNOFF PASS alp: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+      (B1: running when this was written)
 
 The A0 layout is the same in all three: its DEF is equal byte for byte to
 the working build's, and its GDS has the same size (125,738,326 bytes) and
@@ -84,7 +84,7 @@ release; r16 for the runs above).
 | Layers below Metal1 | no shape differs from A0 | 0 of 209 layers differ | `make b1-xor` |
 | Core clock | 127.5 MHz | setup slack 0.161 ns (func, slow), hold slack 0.105 ns (fast); every mode and corner in runs/signoff_b1_excerpt.txt | sign-off `slack`, `b1` |
 | Equivalence | routed netlist equal to the patched RTL | proved (two steps through B1's synthesis); sign-off `equiv` 6 of 6 against B1's synthesis | `make b1-equivalence-final`, sign-off `equiv`, `b1` |
-| DRC, LVS | no marker | clean; the kit's extra rules: not finished when this was written | sign-off `drc`, `lvs`; runs/r16 |
+| DRC, LVS | no marker | clean; with the kit's extra rules: 0 markers of 862 rules (runs/r16) | sign-off `drc`, `lvs`; runs/r16 |
 
 ### Closed
 
@@ -106,7 +106,8 @@ release; r16 for the runs above).
 - Whole sign-off of A0 and of B1 with `--record` (`a0`, `b1`) and with
   `--release` from one `make signoff` on a clean clone (`rel2`), all SIGNOFF
   PASS.
-- The kit's extra DRC rules on A0's GDS: 862 rules, 0 markers (runs/r16).
+- The kit's extra DRC rules on A0's and on B1's GDS: 862 rules, 0 markers
+  each (runs/r16).
 - The B1 respin: half-to-even rounding and the sticky scan-overrun flag, each
   a patch in eco/ and its own ECO step, on spare cells only (runs/r10).
 - Hand-off views of A0 and B1 and the spare-cell map (`make handoff`), and
@@ -122,7 +123,6 @@ release; r16 for the runs above).
   within the specification shows them (runs/r13).
 - The sign-off's DRC check treats the SRAMs as black boxes and does not
   check density; the kit's extra rules run outside CI only (runs/r16).
-- The kit's extra DRC rules on B1's GDS had not finished when this was written.
 - The routed B1 proof gives the overrun spare flop the RTL register's name in
   the prover's copy of the netlist, because without a partner of that name
   the search found no relation in 600 s (tools/README.rst, Equivalence).
