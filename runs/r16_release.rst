@@ -39,7 +39,9 @@ Runs
    * - ``rel2``
      - ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone
      - 09e7371
-     - not finished when this was written
+     - ``SIGNOFF PASS alp: 29 passed; not applicable: lock, frozen, rebuilt,
+       levels, faults`` and ``SIGNOFF PASS alp_b1: 31 passed; not applicable:
+       lock, rebuilt, levels``; every script passed (146 min, exit 0)
 
 A release run compares its figures with ``runs/signoff.csv`` and cannot
 write them (``SIGNOFF ERROR: CI and releases compare figures with the
@@ -147,3 +149,26 @@ in 26 min 49 s, while the first B1 run and the A0 extra-rule DRC ran beside it
 of the working build's, and both proofs of ``make equivalence`` and ``make
 equivalence-final`` passed. The later commits change B1's synthesis
 settings, which CI does not build, and documents.
+
+Release run ``rel2``
+--------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of 09e7371 in
+/var/cache/release ran 146 min 26 s and exited 0. It rebuilt A0 (same DEF)
+and B1 (same DEF as ``b1``), and both release sign-offs compared their
+figures with runs/signoff.csv. ``lock`` is not applicable in a clone outside
+the project's folder. The A0 scripts passed (clock report at each corner:
+insertion 2.295 / 1.461 / 0.988 ns, skew 0.465 / 0.297 / 0.198 ns, SRAM
+local skew 0.091 / 0.059 / 0.040 ns; spare report; floorplan and route
+checks; scan shift; latency; four-state; crossing; register bench; both
+proofs), then ``make b1`` (1 and 10 gates, 29 nets rerouted, XOR 0 of 209
+layers, both B1 proofs) and the B1 scripts (scan shift and four-state on
+B1's netlist, spare report, clock report at each corner with slow insertion
+2.295 ns and skew 0.468 ns, gate count, XOR, B1 bench 12 of 12).
+
+``make handoff`` and ``make handoff REV=b1`` were run in the working tree on
+the same A0 and B1 layouts (DEF equal byte for byte), not in the clone: both
+passed ``check_handoff`` with 15 views each (GDS, LEF, netlists with and
+without supply pins, SPEF at three corners, SDC for func and shift, Liberty
+for func and shift at slow, typical and fast, each corner in a session of its
+own) and wrote the spare maps.

@@ -39,12 +39,12 @@ documents only. Both revisions are **signed off**:
   `make b1` (commit 14f1205): `SIGNOFF PASS alp_b1: 31 passed; not
   applicable: rebuilt, levels, record`. It wrote B1's rows.
 - Run `rel2`, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of
-  commit 09e7371, which rebuilt A0 and B1 to GDS, ran both
+  commit 09e7371 (146 min, exit 0), which rebuilt A0 and B1 to GDS, ran both
   sign-offs against the recorded figures and every project script named
   below, and gave
 
       SIGNOFF PASS alp: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
-      (B1: running when this was written)
+      SIGNOFF PASS alp_b1: 31 passed; not applicable: lock, rebuilt, levels
 
 The A0 layout is the same in all three: its DEF is equal byte for byte to
 the working build's, and its GDS has the same size (125,738,326 bytes) and
