@@ -164,7 +164,7 @@ checks; scan shift; latency; four-state; crossing; register bench; both
 proofs), then ``make b1`` (1 and 10 gates, 29 nets rerouted, XOR 0 of 209
 layers, both B1 proofs) and the B1 scripts (scan shift and four-state on
 B1's netlist, spare report, clock report at each corner with slow insertion
-2.295 ns and skew 0.468 ns, gate count, XOR, B1 bench 12 of 12).
+2.298 ns, skew 0.468 ns and SRAM local skew 0.092 ns, gate count, XOR, B1 bench 12 of 12).
 
 ``make handoff`` and ``make handoff REV=b1`` were run in the working tree on
 the same A0 and B1 layouts (DEF equal byte for byte), not in the clone: both
