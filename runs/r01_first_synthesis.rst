@@ -8,11 +8,10 @@ everything else 57,800 (back end 37,575, intake 5,982, bank read 3,601).
 
 Two findings decided the next steps. First, 132,272 cells at synthesis would
 place at about 155,000, far above the 112,000 of the requirements, so the lane
-count had to come down. Second, the synthesis note on clock gating read::
-
-   Note: [SEQ-011] module alp: 81 clock gates for 404 bits, of which 115 keep
-   a multiplexer; no gate for 0 bits in small sets and 3101 with a late or
-   untimed enable
+count had to come down. Second, the synthesis note on clock gating counted
+81 clock gates for 404 bits, 115 of which kept a multiplexer, and 3,101 bits
+left ungated for a late or untimed enable (the note is in
+``tools/r01_synthesis_excerpt.txt``).
 
 Relaxing the period to 9.5 ns, replacing the crossing bounds by clock groups
 and dropping the mean-arrival reference changed nothing. The cause was the

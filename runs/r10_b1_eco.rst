@@ -274,9 +274,10 @@ Hold is unchanged (0.363 ns slow, 0.116 ns fast).
 copy (exit 0), and the first step of ``b1-equivalence-final`` (that netlist
 against the patched RTL) passed in 25 s. Its second step, the routed B1
 netlist against B1's own synthesized netlist, had no verdict, so ``make b1``
-stopped there with exit 2::
+stopped there with exit 2: the prover paired no registers of the two
+netlists. Its verdict line is in ``tools/r10_equivalence_excerpt.txt``; the
+target ended with::
 
-   [info] [eqcheck] Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found; name the reset, which may be rst_core_n=0: without it the candidate may start in a state that the golden lacks, as a state machine in another code does
    equivalence-final: step layout exit 2 in 274 s
 
 The routed netlist comes from A0's synthesis with spares wired in, and B1's
@@ -373,7 +374,7 @@ Results on the final A0 (``make b1``, then the B1 scripts):
      - pass
 
 B1's synthesis then changed once more, for the sign-off check ``equiv``: it
-now reads A0's operator choices (``synthesize -like``), because a fresh
+now reads A0's operator choices (tools/README.rst, Synthesis), because a fresh
 build had made the product of ``u_backend`` otherwise and left 6 bits
 undecided. The ECO maps fixed changes and did not run again, so the layout
 and the figures above stand. See r16.

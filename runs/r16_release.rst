@@ -81,16 +81,16 @@ lie outside the cone of ``channel_weight_coef``, the signed product of
 ``u_backend`` that feeds the solver. B1's synthesis, a fresh build of the
 patched RTL, had built that product otherwise than A0's (100,558 cells
 against 100,893), and the check's search did not relate the two within its
-budget. eqcheck had proved the same pair (``make b1-equivalence-final``, step
-``layout``, 74 s).
+budget. The prover had proved the same pair (``make b1-equivalence-final``,
+step ``layout``, 74 s; tools/README.rst, Equivalence).
 
 The cause was fixed in synthesis (commits f0507f1 and 14f1205): A0's build
-writes its operator choices (``report_choices``) and B1's build reads them
-(``synthesize -like``), so that operators which the patch leaves alone are
-built as in A0 (tools/README.rst, Synthesis). A0's netlist stayed the same
-byte for byte. B1's synthesized netlist now has 100,530 cells, the layout
-step of ``make b1-equivalence-final`` took 21 s, and ``signoff run
-signoff/alp_b1.toml --only equiv`` passed 6 of 6 in 82 s. The first attempt
+writes its operator choices and B1's build reads them, so that operators
+which the patch leaves alone are built as in A0 (tools/README.rst,
+Synthesis). A0's netlist stayed the same byte for byte. B1's synthesized
+netlist now has 100,530 cells, the layout step of ``make
+b1-equivalence-final`` took 21 s, and ``signoff run signoff/alp_b1.toml
+--only equiv`` passed 6 of 6 in 82 s. The first attempt
 set the choices only on the first make call of B1's synthesis, and
 ``b1-equivalence`` built it again without them; the second commit gives every
 call the same settings. The ECO itself maps fixed changes onto spare cells
