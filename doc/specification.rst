@@ -559,8 +559,10 @@ Pipeline depths
    * - Queue bypass, ``in_valid`` to ``res_valid``
      - 1
 
-The latency bench measured at most 101 cycles at 4 lanes from the last bank read to the
-result on ``res_data``, against the requirement's 140.
+The latency bench measured at most 101 cycles at the design's 6 lanes from
+the last bank read to the result on ``res_data``, against the requirement's
+140 (``make bench-latency SIM_DIR=build/sim-records`` on commit d3f3d05, six
+scans back to back, 101 cycles each).
 
 Floorplan
 ---------
