@@ -14,6 +14,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 all: synth
 
 include $(sort $(wildcard eco/*.mk))
+include power/report.mk
 include $(sort $(wildcard tools/*.mk))
 
 # Check the constraints on the synthesized netlist
