@@ -7,8 +7,13 @@ PNR_NETLIST ?= build/alp/synth/alp.v
 PNR_SDC ?= constraints/alp.sdc
 export PNR_NETLIST PNR_SDC
 
-PNR_SETTINGS := flow/alp/setup.tcl flow/lib/common.tcl
-PNR_FLOORPLAN_INPUTS := $(PNR_SETTINGS) flow/lib/floorplan.tcl flow/lib/scan.tcl flow/alp/floorplan.tcl \
+# Settings of the revision: A0's in flow/alp, another's in its own folder
+PNR_DESIGN_DIR ?= flow/alp
+DESIGN_SETUP := $(PNR_DESIGN_DIR)/setup.tcl
+export DESIGN_SETUP
+PNR_SETTINGS := $(sort flow/alp/setup.tcl $(DESIGN_SETUP)) flow/lib/common.tcl
+PNR_FLOORPLAN_INPUTS := $(PNR_SETTINGS) flow/lib/floorplan.tcl flow/lib/scan.tcl \
+  $(sort flow/alp/floorplan.tcl $(PNR_DESIGN_DIR)/floorplan.tcl) \
   $(PNR_NETLIST) $(PNR_SDC)
 PNR_PDN_INPUTS := $(PNR_SETTINGS) flow/lib/pdn.tcl $(PNR_DIR)/floorplan/alp.odb
 PNR_PLACE_INPUTS := $(PNR_SETTINGS) flow/lib/place.tcl flow/lib/scan.tcl flow/lib/spares.tcl \

@@ -1,6 +1,6 @@
 # Clock tree, routing and finishing targets
 
-ROUTE_SETTINGS := $(PNR_SETTINGS) flow/alp/clock.tcl
+ROUTE_SETTINGS := $(PNR_SETTINGS) $(sort flow/alp/clock.tcl $(PNR_DESIGN_DIR)/clock.tcl)
 PNR_CTS_INPUTS := $(ROUTE_SETTINGS) flow/lib/cts.tcl $(PNR_SDC) $(PNR_DIR)/place/alp.odb
 PNR_ROUTE_INPUTS := $(ROUTE_SETTINGS) flow/lib/route.tcl $(PNR_SDC) $(PNR_DIR)/cts/alp.odb
 PNR_ECO_INPUTS := $(ROUTE_SETTINGS) flow/lib/eco.tcl $(PNR_SDC) $(PNR_DIR)/route/alp.odb

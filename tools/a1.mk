@@ -1,0 +1,80 @@
+# A1 revision targets
+
+A1_RTL_FILES = $(addprefix $(A1_SRC)/,$(RTL_FILES))
+A1_SYNTH := $(A1_DIR)/synth/alp.v
+
+# Options of laypnr's tree builder for A1
+# Leaf buffers of size 4 drive the sink clusters, in place of the sizes up to
+# 16 that the builder picks unasked.
+A1_CTS_ARGS ?= -max_skew 0.06 -sink_clustering_buffer sg13g2_buf_4 -sink_clustering_max_diameter 80
+
+# Every make call on A1 names the same settings, or a stamp would differ and
+# a stage be built again
+A1_SYNTH_VARS = BUILD=$(A1_DIR) RTL_FILES="$(A1_RTL_FILES)"
+A1_PNR_VARS = PNR_DIR=$(A1_DIR) PNR_NETLIST=$(A1_SYNTH) PNR_DESIGN_DIR=flow/alp_a1 CTS_ARGS="$(A1_CTS_ARGS)"
+
+.PHONY: a1 a1-synth a1-layout a1-equivalence a1-equivalence-final a1-clock-report a1-spare-report
+
+a1: a1-src a1-synth a1-layout
+
+# Synthesize the A1 copy of the RTL with A0's script
+# The call below builds the netlist under synth.mk's rule, so this rule
+# stands only outside it.
+ifneq ($(BUILD),$(A1_DIR))
+$(A1_SYNTH): $(A1_SRC)/applied constraints/alp.sdc tools/synth.tcl
+	$(MAKE) --no-print-directory $(A1_SYNTH_VARS) $(A1_SYNTH)
+endif
+
+a1-synth: $(A1_SYNTH)
+
+# Lay out A1 with its own settings in flow/alp_a1
+a1-layout: $(A1_SYNTH)
+	$(MAKE) --no-print-directory $(A1_PNR_VARS) place cts route eco finish
+
+# Prove A1's synthesized netlist against A1's RTL
+a1-equivalence: $(A1_SYNTH)
+	$(MAKE) --no-print-directory $(A1_SYNTH_VARS) equivalence
+
+# Prove A1's routed netlist against A1's RTL through its synthesized netlist
+a1-equivalence-final: $(A1_SYNTH)
+	$(MAKE) --no-print-directory EQ_FINAL_NETLIST=$(A1_DIR)/final/alp.v EQ_FINAL_SYNTH=$(A1_DIR)/synth \
+	  EQ_FINAL_RTL="$(A1_RTL_FILES)" EQ_FINAL_DIR=$(A1_DIR)/eqcheck-final equivalence-final
+
+a1-clock-report a1-spare-report: a1-%: $(A1_SYNTH)
+	$(MAKE) --no-print-directory $(A1_PNR_VARS) CLOCK_STAGE=$(or $(A1_CLOCK_STAGE),final) $*
+
+# A1 testbench: A0's bench on A1's RTL, every run of A1's design description
+A1_SIM_DIR ?= $(A1_DIR)/sim
+A1_BENCH_TB := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+.PHONY: a1-bench
+
+$(A1_SIM_DIR)/Valp_tb: $(A1_SRC)/applied $(A1_DESIGN) $(SIM_MODELS)
+	@echo "sim: building alp_tb of A1 ($(A1_CHANGES))"
+	@mkdir -p $(A1_SIM_DIR)
+	$(VERILATOR) $(VERILATOR_SIM_FLAGS) --top alp_tb -Mdir $(A1_SIM_DIR) \
+	  $(A1_RTL_FILES) $(SIM_MODELS) $(addprefix $(A1_SRC)/,$(A1_BENCH_TB)) \
+	  > $(A1_SIM_DIR)/build.log 2>&1 || (tail -30 $(A1_SIM_DIR)/build.log; exit 1)
+
+# Each run's status is caught, so every run is reported before the target fails
+a1-bench: $(A1_SIM_DIR)/Valp_tb
+	@failed=0; number=0; \
+	runs=$$($(PYTHON) -c 'import json; print(" ".join(p.replace(" ", ",") for p in json.load(open("$(A1_DESIGN)"))["bench"]["plusargs"]))'); \
+	for run in $$runs; do \
+	  number=$$((number + 1)); \
+	  args=$$(echo $$run | tr ',' ' '); \
+	  log=$(A1_SIM_DIR)/run_$$(echo $$run | tr ',=+' '_-_').log; \
+	  status=0; \
+	  $(A1_SIM_DIR)/Valp_tb $$args +verilator+rand+reset+$(BENCH_START) +verilator+seed+$$number \
+	    +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || status=$$?; \
+	  last=$$(grep -v '^- ' $$log | tail -n 1 || true); \
+	  grep -h '^FIGURE' $$log || true; \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "sim: $$args pass"; \
+	  else \
+	    echo "sim: $$args FAIL $$(grep -m1 'BENCH FAIL\|%Error\|Assertion' $$log)"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "sim: A1 ($(A1_CHANGES)): $$((number - failed)) passed, $$failed failed"; \
+	[ $$number -gt 0 ] && [ $$failed -eq 0 ]
