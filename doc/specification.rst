@@ -772,3 +772,76 @@ description, and adds these checks:
 Every CORDIC phase is odd, because seven of the 20 angles are odd. The ``t``
 of an order-3 channel against an order-1 position is therefore even, and two
 units is the nearest that a scan can come to a half without a tie.
+
+A1 revision
+-----------
+
+A1 is an all-layer revision of A0 with A0's function at lower power on the
+workload run. It keeps A0's outline, pins, macro places, power grid, port
+budgets, constraints, spare clusters and scan chains, and its RTL is A0's
+with the patches ``eco/a1_*.patch`` applied to a copy (``make a1-src``). The
+testbench stays A0's, so one workload gives the activity of both.
+
+A0 draws 72.6 mW on the workload (sign-off ``power``, func mode, typical
+corner). About two thirds of it is clocking: the tree below the 16 taps
+(824 leaf buffers, many of size 8 and 16) drives 2,876 clock gate copies and
+about 1,460 ungated registers every cycle, and each gate copy's clock pin
+toggles every cycle whatever its enable. The workload keeps the lanes busy
+for 47% of the cycles and the back end for about 2%, yet the gates of both
+hang on the free-running tree. The bank SRAMs read every beat three times,
+once for each slot of lanes, and take 8.5 mW.
+
+Changes
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Patch or setting
+     - What it does
+   * - Bank fetch
+     - ``eco/a1_bank_fetch.patch``
+     - The demodulation controller drives a new ``rd_fetch``, which is
+       ``rd_en`` in the first slot of each beat. It replaces ``rd_en`` at the
+       bank unit, so the SRAMs, the pin registers and the bank multiplexer load
+       once per beat, and ``rd_data`` and ``rd_pos`` hold the beat for the
+       later slots, which read the same address in A0.
+   * - Back-end gate
+     - ``eco/a1_backend_gate.patch``
+     - One clock gate (``u_backend.u_unit_gate``) above the phase, unwrap and
+       solver units and the back end's pipeline registers. Its enable is
+       ``start || running`` or any of three cycles after ``running`` falls,
+       which drain the solver's multiply pipeline. The step counter,
+       ``running`` and ``result_valid`` stay on the free clock.
+   * - Demodulator gate
+     - ``eco/a1_demod_gate.patch``
+     - One clock gate (``u_demod.u_unit_gate``) above the lanes, the recipe
+       staging registers and the I/Q buffer. It is open while the controller
+       is out of IDLE, from the recipe fetch to the copy into the I/Q buffer.
+       The controller stays on the free clock.
+   * - Clock leaves
+     - ``flow/alp_a1/clock.tcl``, ``A1_CTS_ARGS``
+     - The tree builder drives sink clusters with size-4 buffers, clusters
+       span up to 80 um, and tree cells below the taps are of size 2 to 8.
+       Gate copies take up to 8 registers within 80 um.
+
+A unit gate drives hundreds of registers and fine gates. The clock stage
+treats it like any other gate and splits it into copies over groups of at
+most eight loads, so a lane register then sits behind two gates in series,
+the unit gate's copy and its own fine gate. Each gate adds about 0.2 ns at
+the slow corner, which the tap padding and the gate padding of the clock
+stage must absorb within the skew limit of 0.6 ns.
+
+Checks
+~~~~~~
+
+The gates are correct only if no register below a closed unit gate would
+have changed. Each unit asserts it in the testbench (``gate_idle`` in
+``alp_backend`` and in ``alp_demod_ctrl``): the back end's solver and its
+multiply pipeline are idle, and the demodulator has no recipe word, beat,
+lane activity or copy due, whenever the gate is closed. The bench runs of
+A0's design description must pass on A1's RTL (``make a1-bench``). The
+prover compares A1's RTL with A0's register by register. Registers below the
+unit gates and the bank registers change their next-state function, so those
+points are expected to remain unproved, and the bench stands for them.
