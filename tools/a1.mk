@@ -4,9 +4,11 @@ A1_RTL_FILES = $(addprefix $(A1_SRC)/,$(RTL_FILES))
 A1_SYNTH := $(A1_DIR)/synth/alp.v
 
 # Options of laypnr's tree builder for A1
-# Leaf buffers of size 4 drive the sink clusters, in place of the sizes up to
-# 16 that the builder picks unasked.
-A1_CTS_ARGS ?= -max_skew 0.06 -sink_clustering_buffer sg13g2_buf_4 -sink_clustering_max_diameter 80
+# Unasked, the builder aims the leaves at 84 ps of slew at the slow corner and
+# builds them of size-8 and size-16 buffers. An aim of 160 ps keeps the clock
+# pins near 120 ps at the typical corner, under sign-off's 150 ps, and
+# needs 703 leaf buffers in place of A0's 930 (runs/r18).
+A1_CTS_ARGS ?= -max_skew 0.06 -max_slew 0.16
 
 # Every make call on A1 names the same settings, or a stamp would differ and
 # a stage be built again
@@ -21,7 +23,7 @@ a1: a1-src a1-synth a1-layout
 # The call below builds the netlist under synth.mk's rule, so this rule
 # stands only outside it.
 ifneq ($(BUILD),$(A1_DIR))
-$(A1_SYNTH): $(A1_SRC)/applied constraints/alp.sdc tools/synth.tcl
+$(A1_SYNTH): $(A1_SRC)/applied FORCE
 	$(MAKE) --no-print-directory $(A1_SYNTH_VARS) $(A1_SYNTH)
 endif
 
@@ -78,3 +80,24 @@ a1-bench: $(A1_SIM_DIR)/Valp_tb
 	done; \
 	echo "sim: A1 ($(A1_CHANGES)): $$((number - failed)) passed, $$failed failed"; \
 	[ $$number -gt 0 ] && [ $$failed -eq 0 ]
+
+# The project's own checks on A1, as make signoff runs them on A0
+A1_CHECK_VARS = SIM_RTL="$(A1_RTL_FILES)" SIM_DIR=$(A1_DIR)/sim-checks
+a1-checks:
+	$(MAKE) --no-print-directory $(A1_PNR_VARS) CLOCK_STAGE=final clock-report spare-report power-sources check-floorplan
+	$(MAKE) --no-print-directory BUILD=$(A1_DIR) check-route
+	$(MAKE) --no-print-directory SCAN_NETLIST=$(A1_DIR)/final/alp.v SCAN_DIR=$(A1_DIR)/scan \
+	  SCAN_REPORT=$(A1_DIR)/place/scan_chains.txt scan-sim
+	$(MAKE) --no-print-directory $(A1_CHECK_VARS) bench-latency xcheck crossing-sim regs-sim
+	$(MAKE) --no-print-directory $(A1_CHECK_VARS) XCHECK_NETLIST=$(A1_DIR)/final/alp.v \
+	  XCHECK_DIR=$(A1_DIR)/xcheck-netlist xcheck
+
+.PHONY: a1-checks
+
+# Prove A1's synthesized netlist against A0's RTL
+# The bank fetch changes the next state of the SRAM enables and of the bank
+# registers, so those points are expected to stay unproved; the log lists them.
+a1-equivalence-a0: $(A1_SYNTH)
+	$(MAKE) --no-print-directory EQ_SYNTH=$(A1_DIR)/synth EQ_DIR=$(A1_DIR)/eqcheck-a0 equivalence
+
+.PHONY: a1-equivalence-a0

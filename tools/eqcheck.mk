@@ -12,10 +12,12 @@ EQ_MACRO_LIBS := $(foreach size,512x64 512x32 256x64 256x32,\
 # Write the reference and the job, then prove
 # eqcheck refuses paths through the build link and inputs in its own folder,
 # so it runs in the real folder with its inputs in in/.
-equivalence: $(BUILD)/synth/alp.v
+# EQ_SYNTH names another synthesized netlist, such as A1's against A0's RTL.
+EQ_SYNTH ?= $(BUILD)/synth
+equivalence: $(EQ_SYNTH)/alp.v
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	cp $(BUILD)/synth/alp.v $(EQ_DIR)/in/alp.v
-	cp -r $(BUILD)/synth/hints $(EQ_DIR)/in/hints
+	cp $(EQ_SYNTH)/alp.v $(EQ_DIR)/in/alp.v
+	cp -r $(EQ_SYNTH)/hints $(EQ_DIR)/in/hints
 	gatesyn ref --top alp $(addprefix --lib ,$(EQ_LIB) $(EQ_MACRO_LIBS)) \
 	  -G NUM_LANES=$(NUM_LANES) -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.findings $(RTL_FILES)
 	@echo "eqcheck: reference written, findings in $(EQ_DIR)/in/ref.findings"

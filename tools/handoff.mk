@@ -1,15 +1,16 @@
 # Hand-off views of a signed-off revision
-# make handoff takes A0 from the flow's final stage. Another revision takes
-# build/alp/REV/final and the change list beside it (make handoff REV=b1), or
-# the folders that HANDOFF_DB and SPARE_CHANGES name.
+# make handoff takes A0 from the flow's final stage and A1 from its own
+# (make handoff REV=a1). A respin takes build/alp/REV/final and the change
+# list beside it (make handoff REV=b1), or the folders that HANDOFF_DB and
+# SPARE_CHANGES name.
 
 REV ?= a0
-HANDOFF_DB ?= $(if $(filter a0,$(REV)),$(BUILD)/final,$(BUILD)/$(REV)/final)
+HANDOFF_DB ?= $(if $(filter a0,$(REV)),$(BUILD)/final,$(if $(filter a1,$(REV)),$(A1_DIR)/final,$(BUILD)/$(REV)/final))
 HANDOFF_DIR ?= $(BUILD)/handoff/$(REV)
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_THREADS ?= 4
-SPARE_CHANGES ?= $(if $(filter a0,$(REV)),,$(wildcard $(BUILD)/$(REV)/eco/changes.txt))
+SPARE_CHANGES ?= $(if $(filter a0 a1,$(REV)),,$(wildcard $(BUILD)/$(REV)/eco/changes.txt))
 OPENROAD ?= openroad
 TCLSH ?= tclsh
 export HANDOFF_DB HANDOFF_DIR HANDOFF_THREADS
