@@ -26,7 +26,8 @@ early-place: place
 	signoff run signoff/alp.toml --early $(BUILD)/place/alp.def --out $(BUILD)/early-place
 
 # Rebuild everything to GDS, run the sign-off command, then the project's own
-# checks of what it does not measure, for A0 and then for the B1 respin on it
+# checks of what it does not measure, for A0, for the B1 respin on it and for
+# the A1 revision
 # SIGNOFF_FLAGS go to both sign-off runs (--release for a release, which
 # compares with runs/signoff.csv as the runs with --record wrote it).
 SIGNOFF_FLAGS ?=
@@ -41,6 +42,9 @@ signoff:
 	$(MAKE) xcheck XCHECK_NETLIST=$(BUILD)/b1/final/alp.v XCHECK_DIR=$(BUILD)/b1/xcheck
 	$(MAKE) spare-report clock-report CLOCK_STAGE=b1/final
 	$(MAKE) b1-gates b1-xor b1-bench
+	$(MAKE) a1
+	signoff run signoff/alp_a1.toml $(SIGNOFF_FLAGS)
+	$(MAKE) a1-checks a1-bench a1-equivalence a1-equivalence-final
 
 # Continuous integration: the bench checks with coverage, the flow as far
 # as it goes, the early check, the floorplan check, the crossing check, the

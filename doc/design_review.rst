@@ -263,3 +263,69 @@ findings are DR17 onwards. DR12 was superseded by DR15.
      - None in the design: the requirements ask for the lane count nearest
        112,000 cells. The miss stands in the pending list with its figure.
      - ``FIGURE scan_cycles`` of the workload run.
+
+A1 revision
+-----------
+
+The plan of the A1 revision (the specification, A1 revision, as first
+written with unit clock gates above the back end and the demodulator) was
+reviewed by a reviewer who had only the requirements and that plan, with
+its patches and the RTL that they touch. The reviewer worked reset, scan
+shift and capture, the ``axi_clk_en`` phase, the bank fetch at 4 to 8
+lanes, the last beat, back-to-back scans and results, and insertion and skew
+against the limits. A1-5 was found by the bench on the patched RTL. The unit
+gates were then dropped from A1 because the clock tree missed the insertion
+limit with them (runs/r18), so A1-1, A1-4 and A1-5 apply to that attempt
+only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - A1-1
+     - Medium
+     - The back-end gate's three tail flops (``run_tail``) are new registers,
+       so A0's scan chains cannot hold them, while the plan said A1 keeps
+       A0's chains.
+     - A1 stitches its own chains over its own flops with A0's 16 ports. The
+       tail was removed (A1-4).
+     - The scan shift simulation of A1 (``make a1-checks``).
+   * - A1-2
+     - Medium
+     - The plan's checks ran on A1's RTL only, while the requirements ask for
+       the bench on A1's netlists as well, and the prover leaves the changed
+       registers unproved against A0.
+     - Sign-off's bench and gate-level checks run on A1's netlists, and
+       A1's routed netlist is proved against A1's RTL.
+     - Sign-off ``bench`` and ``gatesim`` of ``signoff/alp_a1.toml``;
+       ``make a1-equivalence-final``.
+   * - A1-3
+     - Medium
+     - With ``rd_fetch`` on the bank unit's read enable, its
+       ``bank_exclusive`` check sees only the first slot of a beat. A write
+       into the bank that is read in slot 1 or 2 goes unreported, and there
+       A1's data would differ from A0's.
+     - The top checks the writer against the controller's ``rd_en`` in every
+       slot (``read_write_apart`` in ``alp.sv``).
+     - Every run of ``make a1-bench``.
+   * - A1-4
+     - Low
+     - The back-end gate's three-cycle tail drains nothing. The solver's last
+       register write falls on the edge that ends ``running``.
+     - The tail was removed, and the gate's own check (``gate_idle``) held
+       in every bench run without it.
+     - The twelve bench runs on the RTL of attempt 3 (runs/r18).
+   * - A1-5
+     - High
+     - A simulation that starts with the reset already low gives an
+       asynchronous reset no edge. Registers below a closed unit gate then
+       kept their random start (``lanes_in_read`` failed at 216 ns in the
+       ``workload`` and ``random`` runs).
+     - Each unit gate was held open while reset is asserted.
+     - The twelve bench runs on the RTL of attempt 3, the two that had
+       failed among them (runs/r18).

@@ -778,27 +778,24 @@ A1 revision
 
 A1 is an all-layer revision of A0 with A0's function at lower power on the
 workload run. It keeps A0's outline, pins, macro places, power grid, port
-budgets, constraints, spare clusters and scan chains, and its RTL is A0's
-with the patches ``eco/a1_*.patch`` applied to a copy (``make a1-src``). The
-testbench stays A0's, so one workload gives the activity of both.
+budgets, constraints and spare-cell rules, and its RTL is A0's with the
+patches ``eco/a1_*.patch`` applied to a copy (``make a1-src``). The
+testbench stays A0's, so one workload gives the activity of both. The layout
+runs A0's flow with the settings in ``flow/alp_a1`` and stitches its own 16
+scan chains.
 
 A0 draws 72.6 mW on the workload (sign-off ``power``, func mode, typical
-corner). About two thirds of it is clocking: the tree below the 16 taps
-(824 leaf buffers, many of size 8 and 16) drives 2,876 clock gate copies and
-about 1,460 ungated registers every cycle, and each gate copy's clock pin
-toggles every cycle whatever its enable. The workload keeps the lanes busy
-for 47% of the cycles and the back end for about 2%, yet the gates of both
-hang on the free-running tree. The bank SRAMs read every beat three times,
-once for each slot of lanes, and take 8.5 mW.
-
-Changes
-~~~~~~~
+corner). The clock tree and the clock gates take 29.6 mW of it, all on
+free-running nets: 824 leaf buffers below the 16 taps, 575 of them of size 8
+or 16, drive 2,876 gate copies and 1,462 ungated registers every cycle. The
+bank SRAMs take 8.5 mW, because every beat is read three times, once for
+each slot of lanes (runs/r17).
 
 .. list-table::
    :header-rows: 1
 
    * - Change
-     - Patch or setting
+     - Where
      - What it does
    * - Bank fetch
      - ``eco/a1_bank_fetch.patch``
@@ -806,42 +803,21 @@ Changes
        ``rd_en`` in the first slot of each beat. It replaces ``rd_en`` at the
        bank unit, so the SRAMs, the pin registers and the bank multiplexer load
        once per beat, and ``rd_data`` and ``rd_pos`` hold the beat for the
-       later slots, which read the same address in A0.
-   * - Back-end gate
-     - ``eco/a1_backend_gate.patch``
-     - One clock gate (``u_backend.u_unit_gate``) above the phase, unwrap and
-       solver units and the back end's pipeline registers. Its enable is
-       ``start || running`` or any of three cycles after ``running`` falls,
-       which drain the solver's multiply pipeline. The step counter,
-       ``running`` and ``result_valid`` stay on the free clock.
-   * - Demodulator gate
-     - ``eco/a1_demod_gate.patch``
-     - One clock gate (``u_demod.u_unit_gate``) above the lanes, the recipe
-       staging registers and the I/Q buffer. It is open while the controller
-       is out of IDLE, from the recipe fetch to the copy into the I/Q buffer.
-       The controller stays on the free clock.
+       later slots, which read the same address in A0. The top checks the
+       writer against ``rd_en`` in every slot (``read_write_apart``).
    * - Clock leaves
-     - ``flow/alp_a1/clock.tcl``, ``A1_CTS_ARGS``
-     - The tree builder drives sink clusters with size-4 buffers, clusters
-       span up to 80 um, and tree cells below the taps are of size 2 to 8.
-       Gate copies take up to 8 registers within 80 um.
+     - ``flow/alp_a1/clock.tcl``, ``A1_CTS_ARGS`` in tools/a1.mk
+     - Size-4 buffers drive the sink clusters, clusters span up to 80 um, and
+       the tree cells below the taps are of size 2 to 8. A gate copy takes up
+       to 8 registers within 80 um, against 5 within 60 um in A0.
 
-A unit gate drives hundreds of registers and fine gates. The clock stage
-treats it like any other gate and splits it into copies over groups of at
-most eight loads, so a lane register then sits behind two gates in series,
-the unit gate's copy and its own fine gate. Each gate adds about 0.2 ns at
-the slow corner, which the tap padding and the gate padding of the clock
-stage must absorb within the skew limit of 0.6 ns.
+Gating above the leaves, with one gate above the back end and one above the
+lanes and buffers of the demodulator, was tried and dropped. The trunk and
+the H-tree take about 2.0 ns at the slow corner to reach the taps, and a unit
+gate with a tree of its own below it, above the units' own gates, ended the
+tree between 3.2 and 4.0 ns, over the insertion limit of 3.0 ns (runs/r18).
 
-Checks
-~~~~~~
-
-The gates are correct only if no register below a closed unit gate would
-have changed. Each unit asserts it in the testbench (``gate_idle`` in
-``alp_backend`` and in ``alp_demod_ctrl``): the back end's solver and its
-multiply pipeline are idle, and the demodulator has no recipe word, beat,
-lane activity or copy due, whenever the gate is closed. The bench runs of
-A0's design description must pass on A1's RTL (``make a1-bench``). The
-prover compares A1's RTL with A0's register by register. Registers below the
-unit gates and the bank registers change their next-state function, so those
-points are expected to remain unproved, and the bench stands for them.
+You build A1 with ``make a1`` into ``build/alp_a1`` and check it with
+``signoff run signoff/alp_a1.toml``, ``make a1-checks``, ``make a1-bench``
+and the proofs ``make a1-equivalence``, ``make a1-equivalence-final`` and
+``make a1-equivalence-a0`` (A1's netlist against A0's RTL).

@@ -1,6 +1,6 @@
 # A1 revision sources
 
-A1_CHANGES ?= bank_fetch backend_gate demod_gate
+A1_CHANGES ?= bank_fetch
 A1_DIR ?= build/alp_a1
 A1_SRC ?= $(A1_DIR)/src
 A1_DESIGN ?= $(A1_DIR)/design.json

@@ -121,20 +121,6 @@ proc is_gate {inst} {
   return [expr {[[$inst getMaster] getName] in $::clock_gate_cells}]
 }
 
-# Unit gates of the revision's clock settings, and their copies
-if {![info exists unit_gates]} {
-  set unit_gates {}
-}
-
-proc is_unit_gate {name} {
-  foreach gate $::unit_gates {
-    if {$name eq $gate || [string match ${gate}_tile* $name]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -250,7 +236,7 @@ set split 0
 set copies 0
 set enable_groups {}
 foreach inst [$block getInsts] {
-  if {![is_gate $inst] || [[$inst findITerm GCLK] getNet] eq "NULL" || [is_unit_gate [$inst getName]]} {
+  if {![is_gate $inst] || [[$inst findITerm GCLK] getNet] eq "NULL"} {
     continue
   }
   set gated_net [[$inst findITerm GCLK] getNet]
@@ -307,7 +293,7 @@ say "cts: split $split clock gates, $copies copies"
 # clocks the east edge). The gate would then drive its registers over a long wire.
 set gates 0
 foreach inst [$block getInsts] {
-  if {![is_gate $inst] || [is_unit_gate [$inst getName]]} {
+  if {![is_gate $inst]} {
     continue
   }
   set loads [loads_of [[$inst findITerm GCLK] getNet]]
@@ -416,48 +402,6 @@ foreach sram [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 close $sram_report
 
-# Copy each unit gate into the tiles of its loads
-# A unit gate stands above a whole unit's gates and registers. Each tile's
-# part of them gets a copy of the gate on that tile's tap, with a tree of its
-# own below, so the tree above the unit stops while the unit is idle.
-set unit_nets {}
-set tile_size [list [expr {($core_right - $core_left) / $tap_columns}] [expr {($core_top - $core_bottom) / $tap_rows}]]
-foreach name $unit_gates {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "cts: unit gate $name is missing"
-  }
-  set clock_net [[$inst findITerm CLK] getNet]
-  set gated_net [[$inst findITerm GCLK] getNet]
-  set tiles [dict create]
-  foreach iterm [loads_of $gated_net] {
-    lassign [centre_of [list $iterm]] x y
-    set column [expr {min($tap_columns - 1, max(0, int(($x - $core_left) / [lindex $tile_size 0])))}]
-    set row [expr {min($tap_rows - 1, max(0, int(($y - $core_bottom) / [lindex $tile_size 1])))}]
-    dict lappend tiles ${row}_$column $iterm
-  }
-  set first 1
-  dict for {tile group} $tiles {
-    if {$first} {
-      lassign [open_place {*}[centre_of $group]] x y
-      $inst setLocation [dbu $x] [dbu $y]
-      $inst setPlacementStatus PLACED
-      lappend unit_nets $gated_net
-      set first 0
-      continue
-    }
-    set part_net [odb::dbNet_create $block "[$gated_net getName]_tile$tile"]
-    $part_net setSigType CLOCK
-    foreach iterm $group {
-      $iterm disconnect
-      $iterm connect $part_net
-    }
-    gate_copy $inst tile$tile {*}[open_place {*}[centre_of $group]] $clock_net $part_net
-    lappend unit_nets $part_net
-  }
-  say "cts: unit gate $name in [dict size $tiles] tiles"
-}
-
 # Collect the sinks of the core clock
 set sinks [loads_of $port_net]
 say "cts: [llength $sinks] sinks on $clock_port"
@@ -565,12 +509,12 @@ set_dont_touch [get_nets $trunk_names]
 # leaf by the gate delay alone. Buffer levels below the small gates made
 # their registers up to 0.9 ns late at the slow corner.
 foreach inst [$block getInsts] {
-  if {[is_gate $inst] && ![is_unit_gate [$inst getName]] && [[$inst findITerm GCLK] getNet] ne "NULL" &&
+  if {[is_gate $inst] && [[$inst findITerm GCLK] getNet] ne "NULL" &&
       [llength [loads_of [[$inst findITerm GCLK] getNet]]] > $fanout_limit} {
     error "cts: [$inst getName] drives over $fanout_limit registers"
   }
 }
-set tree_nets [concat $tap_nets $unit_nets [list [[$block findBTerm $sample_clock_port] getNet]]]
+set tree_nets [concat $tap_nets [list [[$block findBTerm $sample_clock_port] getNet]]]
 set tree_args {}
 if {[info exists ::env(CTS_ARGS)]} {
   set tree_args $::env(CTS_ARGS)
@@ -907,7 +851,7 @@ say [format "cts: ungated registers end %.3f ns, gated ones %.3f ns, gate clock 
   $ungated_end [tcl::mathfunc::max {*}[dict values $gate_ends]] [tcl::mathfunc::min {*}$gate_clocks]]
 set hoisted 0
 dict for {gate members_end} $gate_ends {
-  if {$members_end <= $ungated_end || [is_unit_gate $gate]} {
+  if {$members_end <= $ungated_end} {
     continue
   }
   set clock_pin [[$block findInst $gate] findITerm CLK]
@@ -937,7 +881,7 @@ set sink_end [tcl::mathfunc::max $ungated_end {*}[dict values $gate_ends]]
 set gate_pads {}
 dict for {gate members_end} $gate_ends {
   set before [gate_clock $gate]
-  if {$sink_end - $before <= $gate_skew_aim || [is_unit_gate $gate]} {
+  if {$sink_end - $before <= $gate_skew_aim} {
     continue
   }
   set inst [$block findInst $gate]
