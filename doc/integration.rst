@@ -344,3 +344,42 @@ into ``build/alp/b1``. Then ``make handoff REV=b1`` writes its views into
 each spare. To apply B1 in the chip, replace the block's GDS, netlists, SPEF
 and timing views with B1's and keep the LEF, after you have checked that
 B1's LEF equals A0's.
+
+Revision A1
+-----------
+
+A1 is an all-layer revision of A0 with the same function, outline, pins,
+supply straps, port budgets and constraints, at lower power. Its bank unit
+reads each beat from the SRAMs once instead of once per slot of lanes, and
+its clock tree below the taps is built of smaller leaf buffers. Every mask
+differs from A0's, so A1 replaces A0 as a whole in the chip, with its own
+GDS, LEF, netlists, SPEF and timing views (``make a1`` and ``make handoff
+REV=a1``). The B1 patches apply to A1's RTL as they do to A0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A0
+     - A1
+   * - Power on the workload (typical corner, func)
+     - 72.6 mW
+     - 61.7 mW
+   * - ``core_clk`` insertion, slow / typical / fast (ns)
+     - 2.295 / 1.461 / 0.988
+     - 2.708 / 1.726 / 1.161
+   * - ``core_clk`` skew, slow / typical / fast (ns)
+     - 0.465 / 0.297 / 0.198
+     - 0.458 / 0.300 / 0.203
+   * - SRAM local skew, slow / typical / fast (ns)
+     - 0.091 / 0.059 / 0.040
+     - 0.085 / 0.055 / 0.038
+   * - From the last bank read to the result (cycles)
+     - 101
+     - 103
+
+A1's ``core_clk`` arrives about 0.4 ns later than A0's at the slow corner,
+so a chip tree balanced to A0 must be balanced again. The two extra cycles
+of the back-end latency are a shift of the reference point, not a slower
+back end, because A1's last SRAM read comes two cycles earlier, in the first
+slot of the last beat. Results leave in the same cycle as in A0.

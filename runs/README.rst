@@ -190,3 +190,23 @@ file give the paths and the fix that followed.
      - 0 (A0 with the kit's extra rules)
      - 119,972
      - 1,847,614 (cells)
+   * - r17
+     - 3a47cbf (A0 layout)
+     - power of A0 by class and unit, run ``a0-power``: 72.575 mW
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 119,972
+     - 
+   * - r18
+     - d694760, 3c59848
+     - A1 attempts; sign-off ``a1`` OPEN on power (61.727 mW against 58.0)
+     - 0.098 (sign-off, A1)
+     - 0
+     - 0.112 (sign-off, A1, fast)
+     - 0
+     - 0
+     - 120,213
+     - 1,840,600 (cells)

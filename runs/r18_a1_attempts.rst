@@ -137,3 +137,68 @@ slew of attempt 2, 157 ps at the typical corner by the same timer, so A1
 keeps gate copies of at most six within 60 um. Its clock pins reach 126 ps at
 the typical corner, and the estimate is 55.7 mW. An aim of 200 ps gave 56.1
 mW at the tree stage against 53.6 mW for 160 ps, so the aim was left there.
+
+Sign-off of A1
+--------------
+
+Run ``a1`` was ``signoff run signoff/alp_a1.toml --record`` on the A1 layout
+of commit 3c59848 (``make a1``, DEF equal to that of the last row above). It
+ended::
+
+   SIGNOFF OPEN alp_a1 (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+The one open item is the goal ``power_mw``: 61.727 mW against 58.0, which
+stands in signoff/pending. Against A0's 72.575 mW that is 15% less. The
+estimate read 55.7 mW for the same layout, so it understated A1 by 10%
+against 8% for A0, mostly in the registers. The other figures of the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A0 (run ``a0``)
+     - A1 (run ``a1``)
+   * - Setup slack, func, slow (ns)
+     - 0.161
+     - 0.098
+   * - Hold slack, fast (ns)
+     - 0.105
+     - 0.112
+   * - ``core_clk`` insertion, slow / typical / fast (ns)
+     - 2.295 / 1.461 / 0.988
+     - 2.708 / 1.726 / 1.161
+   * - ``core_clk`` skew, slow / typical / fast (ns)
+     - 0.465 / 0.297 / 0.198
+     - 0.458 / 0.300 / 0.203
+   * - SRAM local skew, slow / typical / fast (ns)
+     - 0.091 / 0.059 / 0.040
+     - 0.085 / 0.055 / 0.038
+   * - Cells at synthesis / routed
+     - 100,893 / 119,972
+     - 100,592 / 120,213
+   * - Bench ``scan_cycles``
+     - 1,663
+     - 1,663
+
+The clock figures come from ``make a1-checks``, which also passed the
+spare report (2.49%, 94.5 um, 398 spare flops on leaves and in chains), the
+power sources, the floorplan and route checks, the scan shift simulation of
+16 chains, the latency bench (103 cycles, two more than A0 because the last
+SRAM read now falls in the first slot of the last beat), the four-state
+check on the RTL and on the routed netlist, the crossing check and the
+register bench. ``make a1-bench`` passed all twelve runs on A1's RTL,
+``make a1-equivalence`` and ``make a1-equivalence-final`` proved A1's
+synthesized and routed netlists equal to A1's RTL.
+
+``make a1-equivalence-a0``, A1's synthesized netlist against A0's RTL, ended
+undecided (exit 2) after 1,800 s: the search found no relation between the
+registers, because the bank registers and the SRAM enables of A1 follow
+another next-state function than A0's. A1's equality with A0 therefore rests
+on the bench: every run of A0's design description passed on A1's RTL, and
+sign-off's ``bench`` and ``gatesim`` checks passed on A1's netlists.
+
+Not done: the release run of 1.1 (``make signoff SIGNOFF_FLAGS=--release`` on
+a clean clone), which cannot pass while A1's power goal is open, A1's
+hand-off views (``make handoff REV=a1``), and the kit's extra DRC rules on
+A1's GDS. The new check ``read_write_apart`` was not seen to fail on a broken
+copy.

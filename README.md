@@ -86,6 +86,34 @@ release; r16 for the runs above).
 | Equivalence | routed netlist equal to the patched RTL | proved (two steps through B1's synthesis); sign-off `equiv` 6 of 6 against B1's synthesis | `make b1-equivalence-final`, sign-off `equiv`, `b1` |
 | DRC, LVS | no marker | clean; with the kit's extra rules: 0 markers of 862 rules (runs/r16) | sign-off `drc`, `lvs`; runs/r16 |
 
+### A1 revision (toward release 1.1, not released)
+
+A1 is an all-layer revision of A0 at lower power: the bank unit reads each
+beat from the SRAMs once instead of once per slot of lanes, and the clock
+tree below the taps is built of smaller leaves (doc/specification.rst, A1
+revision; runs/r18). A0 and B1 stay as released. Run `a1`, `signoff run
+signoff/alp_a1.toml --record` on the layout of `make a1` (commit 3c59848),
+gave
+
+    SIGNOFF OPEN alp_a1 (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+The open goal is A1's power, listed in signoff/pending, so A1 is **not
+signed off** and release 1.1 has not been made.
+
+| Target | Limit | A0 | A1 | Source |
+| --- | --- | --- | --- | --- |
+| Power on the workload | at most 58.0 mW | 72.575 mW | 61.727 mW (missed) | sign-off `power`, runs `a0-power` and `a1` |
+| Clock tree and gates (estimate) | | 29.7 mW | 24.5 mW | runs/r18 |
+| SRAMs (estimate) | | 8.6 mW | 2.9 mW | runs/r18 |
+| Setup slack, func, slow | at least 0.085 ns | 0.161 ns | 0.098 ns | sign-off `slack` |
+| Hold slack, fast | at least 0.059 ns | 0.105 ns | 0.112 ns | sign-off `slack` |
+| Clock insertion | at most 3.0 ns | 2.295 / 1.461 / 0.988 ns | 2.708 / 1.726 / 1.161 ns | clock report |
+| Clock skew | at most 0.6 ns | 0.465 / 0.297 / 0.198 ns | 0.458 / 0.300 / 0.203 ns | clock report |
+| SRAM local skew | at most 0.1 ns | 0.091 / 0.059 / 0.040 ns | 0.085 / 0.055 / 0.038 ns | clock report |
+| Spare cells | about 2%, 100 um | 2.49%, 94.3 um | 2.49%, 94.5 um | spare report |
+| Throughput, back end | 1,692 and 140 cycles | 1,663 and 101 | 1,663 and 103 | bench, latency bench |
+| Function | A0's | | all bench runs on A1's RTL and netlists; routed netlist proved against A1's RTL; proof against A0's RTL undecided | `make a1-bench`, `make a1-equivalence-final`, runs/r18 |
+
 ### Closed
 
 - Specification, interface, design review (DR1 to DR26) and the reference model.
@@ -128,6 +156,21 @@ release; r16 for the runs above).
   the search found no relation in 600 s (tools/README.rst, Equivalence).
 - The shift mode is covered by the scan shift simulation alone: both proofs
   hold `scan_en` and `test_mode` at 0.
+- A1 misses its power goal: 61.727 mW against 58.0 after four attempts
+  (runs/r18). The rest needs gating above the leaves, and unit gates above
+  the back end and the demodulator ended the clock tree at 3.2 to 4.0 ns at
+  the slow corner, over the 3.0 ns insertion limit.
+- Release 1.1 is not made: its release run cannot pass while A1's goal is
+  open, and A1's hand-off views and the kit's extra DRC rules on A1's GDS
+  were not run. A1's proof against A0's RTL ended undecided, so A1's
+  equality with A0 rests on the bench (runs/r18).
+- Sign-off's `rtl` check of A0 passes with the note "not a full proof: 1237
+  of 38491 compare points rest on 20000 random cycles
+  (u_backend.channel_weight_coef[10] ... and 1234 more)". The project's
+  proof that decides those points is `make equivalence-final`, which proves
+  the routed netlist equal to the RTL through the synthesized netlist with
+  `scan_en` and `test_mode` at 0; it passed in release run `rel2` and in CI
+  at 2acf157 (runs/r12, runs/r16).
 
 Sign-off report excerpts are in runs/signoff_excerpt.txt (A0) and
 runs/signoff_b1_excerpt.txt (B1).
@@ -152,13 +195,16 @@ at `$PDK_ROOT/ihp-sg13g2`, OpenROAD's flow platform at `$FLOW_HOME`, and the
 | `make regs-sim` | the register block alone against a reference model, with events on both `axi_clk_en` phases and back to back, W1C against sets, and resets between edges |
 | `make b1-src`, `make b1-bench` | the B1 sources (A0's with the patches in eco/) in `build/alp/b1/src` with their design description, and the B1 testbench runs (doc/specification.rst, B1 respin) |
 | `make b1` | the B1 respin from A0's final layout in `build/alp/b1`: patched sources, synthesis and its proof, the spare-cell ECO, GDS, gate count, base-layer XOR and the proof of the routed netlist (runs/r10_b1_eco.rst) |
-| `make signoff` | from a clean checkout: A0 to GDS, its whole sign-off, the project's scripts and both routed proofs, then the same for B1, with `SIGNOFF_FLAGS=--release` for a release, which compares with the figures that runs with `--record` wrote |
+| `make a1`, `make a1-checks`, `make a1-bench` | A1's sources (A0's with the patches `eco/a1_*.patch`), synthesis and layout in `build/alp_a1`, the project's checks on it, and A0's bench runs on A1's RTL |
+| `make a1-equivalence-final`, `make a1-equivalence-a0` | the proof of A1's routed netlist against A1's RTL, and of A1's synthesized netlist against A0's RTL |
+| `make power-report` | power by class, clock tree level and unit from a sign-off power table (runs/r17) |
+| `make signoff` | from a clean checkout: A0 to GDS, its whole sign-off, the project's scripts and both routed proofs, then the same for B1 and for A1, with `SIGNOFF_FLAGS=--release` for a release, which compares with the figures that runs with `--record` wrote |
 
 The test command is `make ci`. From a clean clone at commit 2acf157, run as
 `.ci/run` with an empty `HOME`, it passed in 26.8 minutes here beside other
 runs; its layout streamed a GDS of 125,738,326 bytes, the size of the working
-build's (runs/r16). Later commits change B1's synthesis settings, which CI
-does not build, and documents.
+build's (runs/r16). Later commits change B1's synthesis settings and add
+A1, which CI does not build; CI builds A0 alone.
 
 The tools that the project needs are the four named in tools/README.rst, the
 simulators, OpenROAD, KLayout and the `signoff` command, which is the
