@@ -13,7 +13,8 @@ A1_CTS_ARGS ?= -max_skew 0.06 -max_slew 0.16
 # Every make call on A1 names the same settings, or a stamp would differ and
 # a stage be built again
 A1_SYNTH_VARS = BUILD=$(A1_DIR) RTL_FILES="$(A1_RTL_FILES)"
-A1_PNR_VARS = PNR_DIR=$(A1_DIR) PNR_NETLIST=$(A1_SYNTH) PNR_DESIGN_DIR=flow/alp_a1 CTS_ARGS="$(A1_CTS_ARGS)"
+A1_PNR_VARS = PNR_DIR=$(A1_DIR) PNR_NETLIST=$(A1_SYNTH) PNR_DESIGN_DIR=flow/alp_a1 CTS_ARGS="$(A1_CTS_ARGS)" \
+  PNR_CTS_SCRIPT=$(A1_CTS_SCRIPT)
 
 .PHONY: a1 a1-synth a1-layout a1-equivalence a1-equivalence-final a1-clock-report a1-spare-report
 
@@ -30,7 +31,7 @@ endif
 a1-synth: $(A1_SYNTH)
 
 # Lay out A1 with its own settings in flow/alp_a1
-a1-layout: $(A1_SYNTH)
+a1-layout: $(A1_SYNTH) $(A1_CTS_SCRIPT)
 	$(MAKE) --no-print-directory $(A1_PNR_VARS) place cts route eco finish
 
 # Prove A1's synthesized netlist against A1's RTL
@@ -42,7 +43,7 @@ a1-equivalence-final: $(A1_SYNTH)
 	$(MAKE) --no-print-directory EQ_FINAL_NETLIST=$(A1_DIR)/final/alp.v EQ_FINAL_SYNTH=$(A1_DIR)/synth \
 	  EQ_FINAL_RTL="$(A1_RTL_FILES)" EQ_FINAL_DIR=$(A1_DIR)/eqcheck-final equivalence-final
 
-a1-clock-report a1-spare-report: a1-%: $(A1_SYNTH)
+a1-clock-report a1-spare-report: a1-%: $(A1_SYNTH) $(A1_CTS_SCRIPT)
 	$(MAKE) --no-print-directory $(A1_PNR_VARS) CLOCK_STAGE=$(or $(A1_CLOCK_STAGE),final) $*
 
 # A1 testbench: A0's bench on A1's RTL, every run of A1's design description

@@ -1,7 +1,9 @@
 # Clock tree, routing and finishing targets
 
 ROUTE_SETTINGS := $(PNR_SETTINGS) $(sort flow/alp/clock.tcl $(PNR_DESIGN_DIR)/clock.tcl)
-PNR_CTS_INPUTS := $(ROUTE_SETTINGS) flow/lib/cts.tcl $(PNR_SDC) $(PNR_DIR)/place/alp.odb
+# A revision can run a patched copy of the clock stage (A1's in eco/a1.mk)
+PNR_CTS_SCRIPT ?= flow/lib/cts.tcl
+PNR_CTS_INPUTS := $(ROUTE_SETTINGS) $(PNR_CTS_SCRIPT) $(PNR_SDC) $(PNR_DIR)/place/alp.odb
 PNR_ROUTE_INPUTS := $(ROUTE_SETTINGS) flow/lib/route.tcl $(PNR_SDC) $(PNR_DIR)/cts/alp.odb
 PNR_ECO_INPUTS := $(ROUTE_SETTINGS) flow/lib/eco.tcl $(PNR_SDC) $(PNR_DIR)/route/alp.odb
 PNR_FINISH_INPUTS := $(ROUTE_SETTINGS) flow/lib/finish.tcl $(PNR_SDC) $(PNR_DIR)/eco/alp.odb
@@ -24,7 +26,7 @@ $(eval $(call pnr_stamp,eco,ECO))
 $(eval $(call pnr_stamp,final,FINISH))
 
 $(PNR_DIR)/cts/alp.odb: $(PNR_DIR)/cts/inputs.sha256
-	$(call pnr_run,cts,flow/lib/cts.tcl)
+	$(call pnr_run,cts,$(PNR_CTS_SCRIPT))
 
 # Keep the global router's congestion tables, which it prints only to the log
 $(PNR_DIR)/route/alp.odb: $(PNR_DIR)/route/inputs.sha256
