@@ -14,7 +14,7 @@ A1_CTS_ARGS ?= -max_skew 0.06 -max_slew 0.16
 # a stage be built again
 A1_SYNTH_VARS = BUILD=$(A1_DIR) RTL_FILES="$(A1_RTL_FILES)"
 A1_PNR_VARS = PNR_DIR=$(A1_DIR) PNR_NETLIST=$(A1_SYNTH) PNR_DESIGN_DIR=flow/alp_a1 CTS_ARGS="$(A1_CTS_ARGS)" \
-  PNR_CTS_SCRIPT=$(A1_CTS_SCRIPT)
+  PNR_CTS_SCRIPT=$(A1_CTS_SCRIPT) PNR_ECO_SCRIPT=$(A1_ECO_SCRIPT)
 
 .PHONY: a1 a1-synth a1-layout a1-equivalence a1-equivalence-final a1-clock-report a1-spare-report
 

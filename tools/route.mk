@@ -1,11 +1,12 @@
 # Clock tree, routing and finishing targets
 
 ROUTE_SETTINGS := $(PNR_SETTINGS) $(sort flow/alp/clock.tcl $(PNR_DESIGN_DIR)/clock.tcl)
-# A revision can run a patched copy of the clock stage (A1's in eco/a1.mk)
+# A revision can run patched copies of the clock and repair stages (A1's in eco/a1.mk)
 PNR_CTS_SCRIPT ?= flow/lib/cts.tcl
 PNR_CTS_INPUTS := $(ROUTE_SETTINGS) $(PNR_CTS_SCRIPT) $(PNR_SDC) $(PNR_DIR)/place/alp.odb
 PNR_ROUTE_INPUTS := $(ROUTE_SETTINGS) flow/lib/route.tcl $(PNR_SDC) $(PNR_DIR)/cts/alp.odb
-PNR_ECO_INPUTS := $(ROUTE_SETTINGS) flow/lib/eco.tcl $(PNR_SDC) $(PNR_DIR)/route/alp.odb
+PNR_ECO_SCRIPT ?= flow/lib/eco.tcl
+PNR_ECO_INPUTS := $(ROUTE_SETTINGS) $(PNR_ECO_SCRIPT) $(PNR_SDC) $(PNR_DIR)/route/alp.odb
 PNR_FINISH_INPUTS := $(ROUTE_SETTINGS) flow/lib/finish.tcl $(PNR_SDC) $(PNR_DIR)/eco/alp.odb
 CLOCK_CORNERS := slow typ fast
 CLOCK_STAGE ?= route
@@ -37,7 +38,7 @@ $(PNR_DIR)/route/alp.odb: $(PNR_DIR)/route/inputs.sha256
 	@grep -E 'Number of violations|Total wire length =' $(PNR_DIR)/route/route.log | tail -n 2
 
 $(PNR_DIR)/eco/alp.odb: $(PNR_DIR)/eco/inputs.sha256
-	$(call pnr_run,eco,flow/lib/eco.tcl)
+	$(call pnr_run,eco,$(PNR_ECO_SCRIPT))
 
 $(PNR_DIR)/final/alp.odb: $(PNR_DIR)/final/inputs.sha256
 	$(call pnr_run,final,flow/lib/finish.tcl)
