@@ -329,3 +329,90 @@ only.
      - Each unit gate was held open while reset is asserted.
      - The twelve bench runs on the RTL of attempt 3, the two that had
        failed among them (runs/r18).
+
+The step that gated the SRAM read clusters (attempt 5 in runs/r19) was
+reviewed in the same way, from the requirements and a plan that described
+one gate per SRAM with the enable ``bank_en | pin_load`` and, for the clock
+stage, one gate copy per parent of each SRAM's local tree in place of its
+root buffer. The reviewer worked reset, scan shift and capture, read and
+write sequences on both banks, the enable timing of the latch gates, the
+local skew of the copies, insertion and skew at each corner, the spare flops
+and B1. A1-8 changed the clock stage before anything was signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - A1-6
+     - Low
+     - The plan did not say how ``pin_load`` resets. A register that clears
+       itself only on its own gated clock would stay unknown, and so would
+       the gate's enable and the SRAM clock.
+     - ``pin_load`` stays on the free-running clock with its asynchronous
+       clear, and the gated registers hold data only.
+     - The four-state check on A1's RTL and routed netlist
+       (``make a1-checks``).
+   * - A1-7
+     - Low
+     - Every SRAM gate is open during scan shift, so the SRAMs see clock
+       edges with enables from shifting flops.
+     - None: in A0 the SRAM clocks run in every cycle, shift included. The
+       SRAM contents are not part of any scan test.
+     - The scan shift simulation of A1 (``make a1-checks``).
+   * - A1-8
+     - High
+     - Two copies of one SRAM's gate, each hung on the nearest split with
+       room, can leave at different times, and the lead trim ran before they
+       were hung, so a read register could be clocked before its SRAM.
+     - The SRAM's tree keeps its root buffer. The SRAM keeps its own gate and
+       each group of up to three read registers gets a copy of it in place of
+       a leaf, all under the SRAM's parents, so the gates end the tree like
+       every other gate. The trim then places the SRAM's gate and its
+       buffers against the copies.
+     - The SRAM local skew of the clock report at three corners on the
+       routed layout (``make a1-checks``).
+   * - A1-9
+     - Medium
+     - The plan let ``pin_load`` follow ``rd_en`` in every slot, where the
+       read registers would reload a held SRAM output.
+     - None needed: in A1 the bank unit's ``rd_en`` is the controller's
+       ``rd_fetch``, so ``pin_load`` comes once per beat. The writer is kept
+       off the bank being read in every slot (``read_write_apart``).
+     - The twelve bench runs on A1's RTL, and the assertion in each.
+   * - A1-10
+     - Medium
+     - The gate enables are decoded from the read and write controls and
+       reach up to 19 copies per SRAM, so a late enable could open the SRAM
+       and its registers in different cycles.
+     - The copies share the enable net, buffered in groups of seven, and the
+       gating checks are timed with the rest.
+     - Sign-off ``slack``, which times setup and hold at every gate at every
+       corner.
+   * - A1-11
+     - Medium
+     - The SRAM clocks end later behind a gate, which costs hold into the
+       SRAM inputs at the fast corner, and the read registers end later,
+       which costs setup into ``rd_data``.
+     - The repair stages time both, and the trim keeps each SRAM 0.015 to
+       0.085 ns ahead of its read registers on the clock stage's estimate.
+     - Sign-off ``slack`` and the clock report.
+   * - A1-12
+     - Low
+     - A spare flop hung on a gated read leaf would be clocked only while
+       its bank works.
+     - None: the spare flops are placed on free-running leaves before the
+       tree is built, and no read register tree takes them.
+     - The spare report (``make a1-checks``).
+   * - A1-13
+     - Low
+     - B1's patches were written against A0's spare map and layout.
+     - None in A1: A1 keeps the 1.0 ns reserve on the unwrap rounding nets
+       so that B1's RTL patches can also be applied to A1. A B1 of A1 was
+       not built.
+     - Both B1 patches apply to A1's sources without fuzz
+       (``patch --dry-run``); nothing beyond that.

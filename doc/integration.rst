@@ -350,8 +350,10 @@ Revision A1
 
 A1 is an all-layer revision of A0 with the same function, outline, pins,
 supply straps, port budgets and constraints, at lower power. Its bank unit
-reads each beat from the SRAMs once instead of once per slot of lanes, and
-its clock tree below the taps is built of smaller leaf buffers. Every mask
+reads each beat from the SRAMs once instead of once per slot of lanes, its
+clock tree below the taps is built of smaller leaf buffers, and the bank and
+result queue SRAMs are clocked with their read registers only while they
+work. Every mask
 differs from A0's, so A1 replaces A0 as a whole in the chip, with its own
 GDS, LEF, netlists, SPEF and timing views (``make a1`` and ``make handoff
 REV=a1``). The B1 patches apply to A1's RTL as they do to A0's.
@@ -364,22 +366,24 @@ REV=a1``). The B1 patches apply to A1's RTL as they do to A0's.
      - A1
    * - Power on the workload (typical corner, func)
      - 72.6 mW
-     - 61.7 mW
+     - 57.1 mW
    * - ``core_clk`` insertion, slow / typical / fast (ns)
      - 2.295 / 1.461 / 0.988
-     - 2.708 / 1.726 / 1.161
+     - 2.406 / 1.534 / 1.030
    * - ``core_clk`` skew, slow / typical / fast (ns)
      - 0.465 / 0.297 / 0.198
-     - 0.458 / 0.300 / 0.203
+     - 0.597 / 0.385 / 0.252
    * - SRAM local skew, slow / typical / fast (ns)
      - 0.091 / 0.059 / 0.040
-     - 0.085 / 0.055 / 0.038
+     - 0.100 / 0.067 / 0.048
    * - From the last bank read to the result (cycles)
      - 101
      - 103
 
-A1's ``core_clk`` arrives about 0.4 ns later than A0's at the slow corner,
-so a chip tree balanced to A0 must be balanced again. The two extra cycles
+A1's ``core_clk`` arrives about 0.1 ns later than A0's at the slow corner,
+so a chip tree balanced to A0 must be balanced again. Its skew counts the
+clock pins of the gates, which in A1 reach up to 0.6 ns ahead of the latest
+register; the registers alone spread over 0.38 ns. The two extra cycles
 of the back-end latency are a shift of the reference point, not a slower
 back end, because A1's last SRAM read comes two cycles earlier, in the first
 slot of the last beat. Results leave in the same cycle as in A0.

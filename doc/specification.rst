@@ -807,9 +807,32 @@ each slot of lanes (runs/r17).
        writer against ``rd_en`` in every slot (``read_write_apart``).
    * - Clock leaves
      - ``flow/alp_a1/clock.tcl``, ``A1_CTS_ARGS`` in tools/a1.mk
-     - Size-4 buffers drive the sink clusters, clusters span up to 80 um, and
-       the tree cells below the taps are of size 2 to 8. A gate copy takes up
-       to 8 registers within 80 um, against 5 within 60 um in A0.
+     - The tree builder aims the leaves at 160 ps of slew at the slow corner,
+       and the tree cells below the taps are of size 2 to 8. A gate copy
+       takes up to 6 registers within 60 um, against 5 in A0.
+   * - SRAM clock gates
+     - ``eco/a1_sram_gates.patch``, ``eco/a1_sram_tree.patch``
+     - Each of the ten bank SRAMs and the result queue's SRAM move behind a
+       gate of their own with their read registers (``pin_data``,
+       ``pin_pos``, ``res_data``), open in the cycles of the SRAM's reads and
+       writes and in the cycle after a read, when the registers take its
+       output. In A0 these 640 registers and their local trees ran on every
+       edge, because the registers must be clocked 0 to 0.1 ns after their
+       SRAM. The bank read registers take the SRAM output at every edge of
+       their gate, without a load enable. The clock stage builds the SRAM's
+       local tree with copies of its gate: the root and parents stay
+       free-running, each group of up to three read registers within about
+       40 um gets a copy of the gate in place of a leaf buffer, and the SRAM
+       keeps the gate itself, which the trim places with a buffer behind it
+       so that the SRAM leads its registers. The repair stage trims those
+       buffers again on the routed wires. The recipe SRAM, whose read
+       registers lie spread beside the lanes, keeps A0's tree.
+
+The gates of the SRAM trees stay out of the clock stage's gate hoisting and
+padding, and their registers count there as free-running ones. A gate moves
+up a level only where its registers end more than ``gate_skew_aim`` after
+the earliest gate clock pin, and pads in front of early gates are of size 1
+with an aim of 0.55 ns (A0: size 2, 0.5 ns).
 
 Gating above the leaves, with one gate above the back end and one above the
 lanes and buffers of the demodulator, was tried and dropped. The trunk and
