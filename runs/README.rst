@@ -210,3 +210,13 @@ file give the paths and the fix that followed.
      - 0
      - 120,213
      - 1,840,600 (cells)
+   * - r19
+     - b3d7e5d
+     - A1 attempt 5, SRAM clusters gated; sign-off ``a1-rec`` PASS, 57.120 mW
+     - 0.258 (sign-off, A1)
+     - 0
+     - 0.104 (sign-off, A1, fast)
+     - 0
+     - 0
+     - 
+     - 1,827,110 (cells)

@@ -202,3 +202,6 @@ a clean clone), which cannot pass while A1's power goal is open, A1's
 hand-off views (``make handoff REV=a1``), and the kit's extra DRC rules on
 A1's GDS. The new check ``read_write_apart`` was not seen to fail on a broken
 copy.
+
+Attempt 5, which gates the SRAM read clusters and meets the goal, and A1's
+sign-off after it are in runs/r19.

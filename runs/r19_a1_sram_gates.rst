@@ -173,3 +173,37 @@ Not done here: the trim and the groups were tuned on this one placement, and
 another netlist can end nearer the limits or over them. The design review
 of the plan (A1-6 to A1-13 in doc/design_review.rst) covers the function
 and the tree.
+
+Sign-off of A1
+--------------
+
+Run ``a1-rec`` was ``signoff run signoff/alp_a1.toml --record`` on the A1
+layout of ``make a1`` (commit b3d7e5d builds the same DEF, SHA-256
+bf68c6c6...). It took 35 minutes and ended::
+
+   SIGNOFF PASS alp_a1: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with ``power_mw`` 57.120, setup slack 0.258 ns (func, slow) and hold slack
+0.104 ns (fast). The excerpt is in runs/signoff_a1_excerpt.txt, and the
+figures are in runs/signoff.csv. The goal of 58.0 mW is met, so the
+pending row of A1's power was dropped.
+
+``make a1-checks`` passed on the same layout: the clock report above, the
+spare report (2.48%, 197 clusters, reach 99.9 um, 394 spare flops on leaves
+and in chains), the power sources, the floorplan and route checks, the scan
+shift simulation of 16 chains, the latency bench (103 cycles), the
+four-state check on the RTL and the routed netlist, the crossing check and
+the register bench. ``make a1-bench`` passed its twelve runs on A1's RTL,
+and ``make a1-equivalence`` proved A1's synthesized netlist equal to its RTL.
+
+``make a1-equivalence-final`` ended undecided (exit 2) at its second step,
+the routed netlist against the synthesized one: the prover found no
+relation between the registers within 331 s of its 600 s budget, with 1,511
+more storage cells in the routed netlist (394 spare flops and the gate
+copies). A run by hand with the three resets named in its job and a budget
+of 1,500 s ended the same way at 807 s. Sign-off's ``equiv`` (routed against
+synthesized netlist) and ``rtl`` checks passed, the latter with 1,183 of
+38,502 compare points resting on 20,000 random cycles.
+
+Not done: the release run of 1.1, the kit's extra DRC rules on A1's GDS, and
+a proof of A1's netlists against A0's RTL.

@@ -14,19 +14,19 @@ alp,synth_cells,100881
 alp,timed_endpoints,56490
 alp,wire_length_um,5.32203e+06
 alp_a1,bench_scan_cycles,1663
-alp_a1,cell_area_um2,1.84062e+06
+alp_a1,cell_area_um2,1.82711e+06
 alp_a1,core_area_um2,4.66361e+06
 alp_a1,die_area_um2,4.75776e+06
-alp_a1,excepted_endpoints,2246
+alp_a1,excepted_endpoints,2248
 alp_a1,exceptions,12
-alp_a1,hold_slack_ns,0.111753
+alp_a1,hold_slack_ns,0.103632
 alp_a1,max_delays_ns,113.686
 alp_a1,period_ns,7.843
-alp_a1,power_mw,61.7275
-alp_a1,setup_slack_ns,0.098473
-alp_a1,synth_cells,100580
-alp_a1,timed_endpoints,56484
-alp_a1,wire_length_um,5.25645e+06
+alp_a1,power_mw,57.1199
+alp_a1,setup_slack_ns,0.258432
+alp_a1,synth_cells,99306
+alp_a1,timed_endpoints,56910
+alp_a1,wire_length_um,5.30936e+06
 alp_b1,bench_scan_cycles,1663
 alp_b1,cell_area_um2,1.84761e+06
 alp_b1,core_area_um2,4.66361e+06

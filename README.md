@@ -89,30 +89,42 @@ release; r16 for the runs above).
 ### A1 revision (toward release 1.1, not released)
 
 A1 is an all-layer revision of A0 at lower power: the bank unit reads each
-beat from the SRAMs once instead of once per slot of lanes, and the clock
-tree below the taps is built of smaller leaves (doc/specification.rst, A1
-revision; runs/r18). A0 and B1 stay as released. Run `a1`, `signoff run
-signoff/alp_a1.toml --record` on the layout of `make a1` (commit 3c59848),
-gave
+beat from the SRAMs once instead of once per slot of lanes, the clock tree
+below the taps is built of smaller leaves, and the bank SRAMs and the result
+queue's SRAM run with their read registers behind clock gates of their own
+(doc/specification.rst, A1 revision; runs/r18, runs/r19). A0 and B1 stay as
+released. Run `a1-rec`, `signoff run signoff/alp_a1.toml --record` on the
+layout of `make a1` at commit b3d7e5d, gave
 
-    SIGNOFF OPEN alp_a1 (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS alp_a1: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The open goal is A1's power, listed in signoff/pending, so A1 is **not
-signed off** and release 1.1 has not been made.
+A1 is signed off with its power goal met. Release 1.1 has not been made:
+its release run (`make signoff SIGNOFF_FLAGS=--release` on a clean clone,
+A0, B1 and A1 in turn) was not run. Sign-off's `rtl` check of A1 passes
+with the note "not a full proof: 1183 of 38502 compare points rest on 20000
+random cycles (u_backend.channel_weight_coef[10] ... and 1180 more)", and
+A1's own proof decides those points only as far as the synthesized netlist
+(`make a1-equivalence`, passed); the step from it to the routed netlist
+ended undecided (Open, below).
 
 | Target | Limit | A0 | A1 | Source |
 | --- | --- | --- | --- | --- |
-| Power on the workload | at most 58.0 mW | 72.575 mW | 61.727 mW (missed) | sign-off `power`, runs `a0-power` and `a1` |
-| Clock tree and gates (estimate) | | 29.7 mW | 24.5 mW | runs/r18 |
-| SRAMs (estimate) | | 8.6 mW | 2.9 mW | runs/r18 |
-| Setup slack, func, slow | at least 0.085 ns | 0.161 ns | 0.098 ns | sign-off `slack` |
-| Hold slack, fast | at least 0.059 ns | 0.105 ns | 0.112 ns | sign-off `slack` |
-| Clock insertion | at most 3.0 ns | 2.295 / 1.461 / 0.988 ns | 2.708 / 1.726 / 1.161 ns | clock report |
-| Clock skew | at most 0.6 ns | 0.465 / 0.297 / 0.198 ns | 0.458 / 0.300 / 0.203 ns | clock report |
-| SRAM local skew | at most 0.1 ns | 0.091 / 0.059 / 0.040 ns | 0.085 / 0.055 / 0.038 ns | clock report |
-| Spare cells | about 2%, 100 um | 2.49%, 94.3 um | 2.49%, 94.5 um | spare report |
+| Power on the workload | at most 58.0 mW | 72.575 mW | 57.120 mW | sign-off `power`, runs `a0-power` and `a1-rec` |
+| Clock tree and gates | | 29.609 mW | 24.113 mW | runs/r17, runs/r19 |
+| Registers on ungated clocks | | 5.140 mW | 1.648 mW | runs/r17, runs/r19 |
+| SRAMs | | 8.544 mW | 1.285 mW | runs/r17, runs/r19 |
+| Setup slack, func, slow | at least 0.085 ns | 0.161 ns | 0.258 ns | sign-off `slack` |
+| Hold slack, fast | at least 0.059 ns | 0.105 ns | 0.104 ns | sign-off `slack` |
+| Clock insertion | at most 3.0 ns | 2.295 / 1.461 / 0.988 ns | 2.406 / 1.534 / 1.030 ns | clock report |
+| Clock skew | at most 0.6 ns | 0.465 / 0.297 / 0.198 ns | 0.597 / 0.385 / 0.252 ns | clock report |
+| SRAM local skew | at most 0.1 ns | 0.091 / 0.059 / 0.040 ns | 0.100 / 0.067 / 0.048 ns | clock report |
+| Spare cells | about 2%, 100 um | 2.49%, 94.3 um | 2.48%, 99.9 um | spare report |
 | Throughput, back end | 1,692 and 140 cycles | 1,663 and 101 | 1,663 and 103 | bench, latency bench |
-| Function | A0's | | all bench runs on A1's RTL and netlists; routed netlist proved against A1's RTL; proof against A0's RTL undecided | `make a1-bench`, `make a1-equivalence-final`, runs/r18 |
+| Function | A0's | | all bench runs on A1's RTL and netlists; synthesized netlist proved against A1's RTL; routed netlist proof undecided | `make a1-bench`, `make a1-equivalence`, sign-off `bench`, `gatesim`, `equiv`, `rtl` |
+
+The clock figures are slow / typical / fast from `make a1-checks` on the
+same layout. The skew, the SRAM local skew and the spare reach of A1 lie
+within 3 ps and 0.1 um of their limits (runs/r19).
 
 ### Closed
 
@@ -156,14 +168,20 @@ signed off** and release 1.1 has not been made.
   the search found no relation in 600 s (tools/README.rst, Equivalence).
 - The shift mode is covered by the scan shift simulation alone: both proofs
   hold `scan_en` and `test_mode` at 0.
-- A1 misses its power goal: 61.727 mW against 58.0 after four attempts
-  (runs/r18). The rest needs gating above the leaves, and unit gates above
-  the back end and the demodulator ended the clock tree at 3.2 to 4.0 ns at
-  the slow corner, over the 3.0 ns insertion limit.
-- Release 1.1 is not made: its release run cannot pass while A1's goal is
-  open, and A1's hand-off views and the kit's extra DRC rules on A1's GDS
-  were not run. A1's proof against A0's RTL ended undecided, so A1's
-  equality with A0 rests on the bench (runs/r18).
+- Release 1.1 is not made: its release run (`make signoff
+  SIGNOFF_FLAGS=--release` on a clean clone, about three hours for the
+  three revisions) was not run, nor were the kit's extra DRC rules on A1's
+  GDS.
+- A1's routed netlist is not proved against its synthesized netlist: the
+  prover found no relation between the registers of the two (undecided,
+  exit 2), while the proof of A1's synthesized netlist against its RTL
+  passes. Sign-off's `equiv` and `rtl` checks of A1 pass. A1's proof
+  against A0's RTL ended undecided in runs/r18, so A1's equality with A0
+  rests on the bench.
+- A1's skew at the slow corner (0.597 ns, gate clock pins included), its
+  SRAM local skew (0.100 ns) and its spare reach (99.9 um) lie at their
+  limits. The trims that reach them were tuned on A1's one placement
+  (runs/r19).
 - Sign-off's `rtl` check of A0 passes with the note "not a full proof: 1237
   of 38491 compare points rest on 20000 random cycles
   (u_backend.channel_weight_coef[10] ... and 1234 more)". The project's
@@ -172,8 +190,8 @@ signed off** and release 1.1 has not been made.
   `scan_en` and `test_mode` at 0; it passed in release run `rel2` and in CI
   at 2acf157 (runs/r12, runs/r16).
 
-Sign-off report excerpts are in runs/signoff_excerpt.txt (A0) and
-runs/signoff_b1_excerpt.txt (B1).
+Sign-off report excerpts are in runs/signoff_excerpt.txt (A0),
+runs/signoff_b1_excerpt.txt (B1) and runs/signoff_a1_excerpt.txt (A1).
 
 ## Building
 
@@ -198,6 +216,7 @@ at `$PDK_ROOT/ihp-sg13g2`, OpenROAD's flow platform at `$FLOW_HOME`, and the
 | `make a1`, `make a1-checks`, `make a1-bench` | A1's sources (A0's with the patches `eco/a1_*.patch`), synthesis and layout in `build/alp_a1`, the project's checks on it, and A0's bench runs on A1's RTL |
 | `make a1-equivalence-final`, `make a1-equivalence-a0` | the proof of A1's routed netlist against A1's RTL, and of A1's synthesized netlist against A0's RTL |
 | `make power-report` | power by class, clock tree level and unit from a sign-off power table (runs/r17) |
+| `make power-estimate` | the router's estimate of the workload power of one layout stage (`POWER_LAYOUT`, `POWER_STAGE`), for judging a change before sign-off (runs/r18, runs/r19) |
 | `make signoff` | from a clean checkout: A0 to GDS, its whole sign-off, the project's scripts and both routed proofs, then the same for B1 and for A1, with `SIGNOFF_FLAGS=--release` for a release, which compares with the figures that runs with `--record` wrote |
 
 The test command is `make ci`. From a clean clone at commit 2acf157, run as
