@@ -203,7 +203,16 @@ more storage cells in the routed netlist (394 spare flops and the gate
 copies). A run by hand with the three resets named in its job and a budget
 of 1,500 s ended the same way at 807 s. Sign-off's ``equiv`` (routed against
 synthesized netlist) and ``rtl`` checks passed, the latter with 1,183 of
-38,502 compare points resting on 20,000 random cycles.
+38,502 compare points resting on 20,000 random cycles. In mode ``settled``
+the step ended the same way, and so did a copy of the routed netlist with
+the SRAM pin buffers taken out. The same step on attempt 4's layout,
+prepared by hand in the same way, passed in 13 s on this machine, so it is
+the gated SRAM clocks or their gate copies that the prover's search does
+not follow.
 
-Not done: the release run of 1.1, the kit's extra DRC rules on A1's GDS, and
-a proof of A1's netlists against A0's RTL.
+``make handoff REV=a1`` wrote A1's views into ``build/alp/handoff/a1`` and
+its check passed on 15 views.
+
+Not done: the release run of 1.1, which ``make signoff`` cannot pass while
+``make a1-equivalence-final`` ends undecided, and a proof of A1's netlists
+against A0's RTL.

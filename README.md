@@ -150,8 +150,12 @@ within 3 ps and 0.1 um of their limits (runs/r19).
   each (runs/r16).
 - The B1 respin: half-to-even rounding and the sticky scan-overrun flag, each
   a patch in eco/ and its own ECO step, on spare cells only (runs/r10).
-- Hand-off views of A0 and B1 and the spare-cell map (`make handoff`), and
-  the integration notes (doc/integration.rst).
+- Hand-off views of A0, B1 and A1 and the spare-cell maps (`make handoff`,
+  `REV=b1`, `REV=a1`; A1's passed its check of 15 views), and the
+  integration notes (doc/integration.rst).
+- A1, the power revision: SIGNOFF PASS with `--record` at 57.120 mW
+  against its goal of 58.0 (runs/r19), its checks, bench and the proof of
+  its synthesized netlist.
 
 ### Open
 
@@ -174,10 +178,14 @@ within 3 ps and 0.1 um of their limits (runs/r19).
   GDS.
 - A1's routed netlist is not proved against its synthesized netlist: the
   prover found no relation between the registers of the two (undecided,
-  exit 2), while the proof of A1's synthesized netlist against its RTL
-  passes. Sign-off's `equiv` and `rtl` checks of A1 pass. A1's proof
+  exit 2), also with the resets named, in mode `settled` and with the SRAM
+  pin buffers taken out of a copy of the netlist, while the same step on
+  attempt 4's layout passes here in 13 s and the proof of A1's synthesized
+  netlist against its RTL passes (runs/r19). Sign-off's `equiv` and `rtl` checks of A1 pass. A1's proof
   against A0's RTL ended undecided in runs/r18, so A1's equality with A0
-  rests on the bench.
+  rests on the bench. Because `make signoff` ends with this proof, it now
+  stops there with an error after A1's sign-off, and a release run cannot
+  pass until the proof is decided.
 - A1's skew at the slow corner (0.597 ns, gate clock pins included), its
   SRAM local skew (0.100 ns) and its spare reach (99.9 um) lie at their
   limits. The trims that reach them were tuned on A1's one placement
@@ -207,7 +215,7 @@ at `$PDK_ROOT/ihp-sg13g2`, OpenROAD's flow platform at `$FLOW_HOME`, and the
 | `make synth` | synthesis to `build/alp/synth/alp.v`, with cell counts per unit |
 | `make place` | floorplan, power grid, placement, scan chains and spare cells |
 | `make cts route eco finish` | clock tree, routing, timing repair on the routed layout, fill and GDS |
-| `make handoff` | the hand-off views of A0 (GDS, LEF, Liberty and SPEF at three corners, netlists, constraints) and its spare-cell map, checked, in `build/alp/handoff/a0`; `REV=b1` for the respin |
+| `make handoff` | the hand-off views of A0 (GDS, LEF, Liberty and SPEF at three corners, netlists, constraints) and its spare-cell map, checked, in `build/alp/handoff/a0`; `REV=b1` for the respin, `REV=a1` for A1 |
 | `make bench` | the twelve testbench runs in the simulator |
 | `make crossing-sim` | the crossing monitors under partial resets at random moments, and the bank overrun count of a stalled link |
 | `make regs-sim` | the register block alone against a reference model, with events on both `axi_clk_en` phases and back to back, W1C against sets, and resets between edges |
@@ -219,11 +227,11 @@ at `$PDK_ROOT/ihp-sg13g2`, OpenROAD's flow platform at `$FLOW_HOME`, and the
 | `make power-estimate` | the router's estimate of the workload power of one layout stage (`POWER_LAYOUT`, `POWER_STAGE`), for judging a change before sign-off (runs/r18, runs/r19) |
 | `make signoff` | from a clean checkout: A0 to GDS, its whole sign-off, the project's scripts and both routed proofs, then the same for B1 and for A1, with `SIGNOFF_FLAGS=--release` for a release, which compares with the figures that runs with `--record` wrote |
 
-The test command is `make ci`. From a clean clone at commit 2acf157, run as
-`.ci/run` with an empty `HOME`, it passed in 26.8 minutes here beside other
-runs; its layout streamed a GDS of 125,738,326 bytes, the size of the working
-build's (runs/r16). Later commits change B1's synthesis settings and add
-A1, which CI does not build; CI builds A0 alone.
+The test command is `make ci`. From a clean clone at commit bb67bca, run as
+`.ci/run` with an empty `HOME`, it passed in 10.2 minutes here beside an
+A1 DRC run; its layout streamed a GDS of 125,738,326 bytes, the size of
+release 1.0's (runs/r16). CI builds A0 alone, not B1 or A1. A0's final DEF
+of the same commit equals release 1.0's (SHA-256 a93a1374...).
 
 The tools that the project needs are the four named in tools/README.rst, the
 simulators, OpenROAD, KLayout and the `signoff` command, which is the
