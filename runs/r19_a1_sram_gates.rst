@@ -205,10 +205,15 @@ of 1,500 s ended the same way at 807 s. Sign-off's ``equiv`` (routed against
 synthesized netlist) and ``rtl`` checks passed, the latter with 1,183 of
 38,502 compare points resting on 20,000 random cycles. In mode ``settled``
 the step ended the same way, and so did a copy of the routed netlist with
-the SRAM pin buffers taken out. The same step on attempt 4's layout,
-prepared by hand in the same way, passed in 13 s on this machine, so it is
-the gated SRAM clocks or their gate copies that the prover's search does
-not follow.
+the SRAM pin buffers taken out, and so did a copy whose gate copies take
+their enables straight from their gate's nets. The same step on attempt 4's
+layout, prepared by hand in the same way, passed in 13 s on this machine,
+and so did a copy of the final routed netlist with the 224 gate copies of
+the SRAM trees folded back into their gates (and the pin buffers taken
+out). The prover's search therefore does not follow the registers behind
+those copies, while it follows the copies of A0's inferred gates. These
+runs were made by hand in folders outside the project and are not part of
+any make target.
 
 ``make handoff REV=a1`` wrote A1's views into ``build/alp/handoff/a1`` and
 its check passed on 15 views.

@@ -178,10 +178,11 @@ within 3 ps and 0.1 um of their limits (runs/r19).
   GDS.
 - A1's routed netlist is not proved against its synthesized netlist: the
   prover found no relation between the registers of the two (undecided,
-  exit 2), also with the resets named, in mode `settled` and with the SRAM
-  pin buffers taken out of a copy of the netlist, while the same step on
-  attempt 4's layout passes here in 13 s and the proof of A1's synthesized
-  netlist against its RTL passes (runs/r19). Sign-off's `equiv` and `rtl` checks of A1 pass. A1's proof
+  exit 2), also with the resets named and in mode `settled`. With the gate
+  copies of the SRAM trees folded back into their gates in a copy of the
+  routed netlist, the step passes, as it does on attempt 4's layout, so the
+  prover does not follow the registers behind those copies. The proof of
+  A1's synthesized netlist against its RTL passes (runs/r19). Sign-off's `equiv` and `rtl` checks of A1 pass. A1's proof
   against A0's RTL ended undecided in runs/r18, so A1's equality with A0
   rests on the bench. Because `make signoff` ends with this proof, it now
   stops there with an error after A1's sign-off, and a release run cannot
