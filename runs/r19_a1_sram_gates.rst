@@ -215,6 +215,13 @@ those copies, while it follows the copies of A0's inferred gates. These
 runs were made by hand in folders outside the project and are not part of
 any make target.
 
+The top's check ``read_write_apart`` (from the bank fetch patch) was seen to
+fail once on a broken copy of A1's RTL whose bank writer writes the bank
+being read (``assign wr_bank = read_bank;`` in ``alp_bank_writer.sv``): the
+bench run ``+test=workload`` stopped with ``Assertion failed in
+alp_tb.dut.read_write_apart`` at 102.8 us and exit status 1. The copy was
+built by hand outside the project and is not kept.
+
 ``make handoff REV=a1`` wrote A1's views into ``build/alp/handoff/a1`` and
 its check passed on 15 views.
 
