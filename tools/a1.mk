@@ -39,9 +39,13 @@ a1-equivalence: $(A1_SYNTH)
 	$(MAKE) --no-print-directory $(A1_SYNTH_VARS) equivalence
 
 # Prove A1's routed netlist against A1's RTL through its synthesized netlist
+# The prover does not follow registers behind the copies of the SRAM trees'
+# gates, so the copies are folded into their gates first, where a script
+# shows that each copy's enable, test enable and clock are its gate's.
+A1_EQ_FOLD ?= _leaf[0-9]+
 a1-equivalence-final: $(A1_SYNTH)
 	$(MAKE) --no-print-directory EQ_FINAL_NETLIST=$(A1_DIR)/final/alp.v EQ_FINAL_SYNTH=$(A1_DIR)/synth \
-	  EQ_FINAL_RTL="$(A1_RTL_FILES)" EQ_FINAL_DIR=$(A1_DIR)/eqcheck-final equivalence-final
+	  EQ_FINAL_RTL="$(A1_RTL_FILES)" EQ_FINAL_DIR=$(A1_DIR)/eqcheck-final EQ_FINAL_FOLD='$(A1_EQ_FOLD)' equivalence-final
 
 a1-clock-report a1-spare-report: a1-%: $(A1_SYNTH) $(A1_CTS_SCRIPT)
 	$(MAKE) --no-print-directory $(A1_PNR_VARS) CLOCK_STAGE=$(or $(A1_CLOCK_STAGE),final) $*

@@ -52,6 +52,9 @@ EQ_FINAL_WALL ?= 600
 # File of cells of the routed netlist that take a register's name in the
 # prover's copy, one "OLD NEW" a line (B1's spare flop); none if empty
 EQ_FINAL_RENAMES ?=
+# Suffix of clock gate copies to fold into their gates before the layout step
+# (scripts/fold_gate_copies.py); empty folds nothing
+EQ_FINAL_FOLD ?=
 
 # Lines of both job files
 EQ_FINAL_JOB := \
@@ -96,6 +99,8 @@ equivalence-final: $(EQ_FINAL_NETLIST) $(EQ_FINAL_SYNTH)/alp.v
 	$(PYTHON) scripts/scan_ports.py $(EQ_FINAL_SYNTH)/alp.v $(EQ_FINAL_DIR)/rtl/in/alp.v --port scan_out
 	$(PYTHON) scripts/scan_ports.py $(EQ_FINAL_NETLIST) $(EQ_FINAL_DIR)/layout/in/alp.v --port scan_out \
 	  $(addprefix --renames ,$(EQ_FINAL_RENAMES))
+	$(if $(EQ_FINAL_FOLD),$(PYTHON) scripts/fold_gate_copies.py $(EQ_FINAL_DIR)/layout/in/alp.v \
+	  $(EQ_FINAL_DIR)/layout/in/alp.v --suffix '$(EQ_FINAL_FOLD)')
 	cp $(EQ_FINAL_DIR)/rtl/in/alp.v $(EQ_FINAL_DIR)/layout/in/synth.v
 	cp -r $(EQ_FINAL_SYNTH)/hints $(EQ_FINAL_DIR)/rtl/in/hints
 	gatesyn ref --top alp $(addprefix --lib ,$(EQ_LIB) $(EQ_MACRO_LIBS)) --remove-port scan_out \
