@@ -196,7 +196,7 @@ four-state check on the RTL and the routed netlist, the crossing check and
 the register bench. ``make a1-bench`` passed its twelve runs on A1's RTL,
 and ``make a1-equivalence`` proved A1's synthesized netlist equal to its RTL.
 
-``make a1-equivalence-final`` ended undecided (exit 2) at its second step,
+``make a1-equivalence-final`` first ended undecided (exit 2) at its second step,
 the routed netlist against the synthesized one: the prover found no
 relation between the registers within 331 s of its 600 s budget, with 1,511
 more storage cells in the routed netlist (394 spare flops and the gate
@@ -215,6 +215,30 @@ those copies, while it follows the copies of A0's inferred gates. These
 runs were made by hand in folders outside the project and are not part of
 any make target.
 
+``make a1-equivalence-final`` now runs its layout step on such a copy:
+``scripts/fold_gate_copies.py`` folds the 224 copies into their gates after
+it has traced each copy's ``GATE``, ``SCE`` and ``CLK`` through buffers and
+inverters to its gate's nets with the same polarity (commit d9104c3). The
+target passed in 54 s, its layout step in 14 s. The script stopped with
+exit status 1 on each of four broken copies of the routed netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Message
+   * - a copy's ``GATE`` on another SRAM gate's enable
+     - ``.../u_cell_leaf3/GATE reaches _037405_, its base .../u_cell/GATE reaches _037400_``
+   * - a copy's ``CLK`` on ``adc_clk``
+     - ``.../u_cell_leaf3/CLK reaches adc_clk, its base .../u_cell/CLK reaches core_clk``
+   * - a copy's ``GATE`` behind one inverter of its gate's enable
+     - ``.../u_cell_leaf3/GATE reaches not _037400_, its base .../u_cell/GATE reaches _037400_``
+   * - an instance run on into the next statement
+     - ``cannot parse the instance \u_regs.scan_count[9]$_DFFE_PP0P_ ...``
+
+The step of the routed proof across the SRAM trees therefore rests on this
+structural check of the copies rather than on the prover alone.
+
 The top's check ``read_write_apart`` (from the bank fetch patch) was seen to
 fail once on a broken copy of A1's RTL whose bank writer writes the bank
 being read (``assign wr_bank = read_bank;`` in ``alp_bank_writer.sv``): the
@@ -225,6 +249,5 @@ built by hand outside the project and is not kept.
 ``make handoff REV=a1`` wrote A1's views into ``build/alp/handoff/a1`` and
 its check passed on 15 views.
 
-Not done: the release run of 1.1, which ``make signoff`` cannot pass while
-``make a1-equivalence-final`` ends undecided, and a proof of A1's netlists
-against A0's RTL.
+Not done: the release run of 1.1 and a proof of A1's netlists against A0's
+RTL.

@@ -103,9 +103,9 @@ its release run (`make signoff SIGNOFF_FLAGS=--release` on a clean clone,
 A0, B1 and A1 in turn) was not run. Sign-off's `rtl` check of A1 passes
 with the note "not a full proof: 1183 of 38502 compare points rest on 20000
 random cycles (u_backend.channel_weight_coef[10] ... and 1180 more)", and
-A1's own proof decides those points only as far as the synthesized netlist
-(`make a1-equivalence`, passed); the step from it to the routed netlist
-ended undecided (Open, below).
+`make a1-equivalence-final` decides them, with the SRAM trees' gate copies
+folded into their gates in the prover's copy of the routed netlist (Open,
+below).
 
 | Target | Limit | A0 | A1 | Source |
 | --- | --- | --- | --- | --- |
@@ -120,7 +120,7 @@ ended undecided (Open, below).
 | SRAM local skew | at most 0.1 ns | 0.091 / 0.059 / 0.040 ns | 0.100 / 0.067 / 0.048 ns | clock report |
 | Spare cells | about 2%, 100 um | 2.49%, 94.3 um | 2.48%, 99.9 um | spare report |
 | Throughput, back end | 1,692 and 140 cycles | 1,663 and 101 | 1,663 and 103 | bench, latency bench |
-| Function | A0's | | all bench runs on A1's RTL and netlists; synthesized netlist proved against A1's RTL; routed netlist proof undecided | `make a1-bench`, `make a1-equivalence`, sign-off `bench`, `gatesim`, `equiv`, `rtl` |
+| Function | A0's | | all bench runs on A1's RTL and netlists; synthesized and routed netlists proved against A1's RTL, the routed one with the gate copies of the SRAM trees folded | `make a1-bench`, `make a1-equivalence-final`, sign-off `bench`, `gatesim`, `equiv`, `rtl` |
 
 The clock figures are slow / typical / fast from `make a1-checks` on the
 same layout. The skew, the SRAM local skew and the spare reach of A1 lie
@@ -174,19 +174,15 @@ within 3 ps and 0.1 um of their limits (runs/r19).
   hold `scan_en` and `test_mode` at 0.
 - Release 1.1 is not made: its release run (`make signoff
   SIGNOFF_FLAGS=--release` on a clean clone, about three hours for the
-  three revisions) was not run, nor were the kit's extra DRC rules on A1's
-  GDS.
-- A1's routed netlist is not proved against its synthesized netlist: the
-  prover found no relation between the registers of the two (undecided,
-  exit 2), also with the resets named and in mode `settled`. With the gate
-  copies of the SRAM trees folded back into their gates in a copy of the
-  routed netlist, the step passes, as it does on attempt 4's layout, so the
-  prover does not follow the registers behind those copies. The proof of
-  A1's synthesized netlist against its RTL passes (runs/r19). Sign-off's `equiv` and `rtl` checks of A1 pass. A1's proof
-  against A0's RTL ended undecided in runs/r18, so A1's equality with A0
-  rests on the bench. Because `make signoff` ends with this proof, it now
-  stops there with an error after A1's sign-off, and a release run cannot
-  pass until the proof is decided.
+  three revisions) was not run.
+- A1's routed proof (`make a1-equivalence-final`) passes only on a copy of
+  the routed netlist in which scripts/fold_gate_copies.py has folded the
+  224 gate copies of the SRAM trees back into their gates, after showing
+  that their enables and clocks are their gates'. On the netlist as routed
+  the prover found no relation between the registers (undecided, exit 2).
+  That step of the proof therefore rests on the script's structural check
+  for those copies (runs/r19). A1's proof against A0's RTL ended undecided
+  in runs/r18, so A1's equality with A0 rests on the bench.
 - A1's skew at the slow corner (0.597 ns, gate clock pins included), its
   SRAM local skew (0.100 ns) and its spare reach (99.9 um) lie at their
   limits. The trims that reach them were tuned on A1's one placement
