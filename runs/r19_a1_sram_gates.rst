@@ -246,6 +246,14 @@ bench run ``+test=workload`` stopped with ``Assertion failed in
 alp_tb.dut.read_write_apart`` at 102.8 us and exit status 1. The copy was
 built by hand outside the project and is not kept.
 
+The kit's extra DRC rules ran once on A1's GDS (124,943,572 bytes, of the
+layout above), outside CI, as on A0's and B1's in runs/r16:
+``signoff run signoff/alp_drc_extra.toml --only drc -D layout=DIR`` on a
+copy of the layout, run ``a1-drc-extra``. It gave ``PASS drc 3 of 3 items
+passed`` in 3,037 s: 862 KLayout rules, 0 markers, 0 shapes of the database
+missing from the GDS and 0 cells differing. The SRAMs are black boxes there
+and density was not checked.
+
 ``make handoff REV=a1`` wrote A1's views into ``build/alp/handoff/a1`` and
 its check passed on 15 views.
 

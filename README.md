@@ -146,8 +146,8 @@ within 3 ps and 0.1 um of their limits (runs/r19).
 - Whole sign-off of A0 and of B1 with `--record` (`a0`, `b1`) and with
   `--release` from one `make signoff` on a clean clone (`rel2`), all SIGNOFF
   PASS.
-- The kit's extra DRC rules on A0's and on B1's GDS: 862 rules, 0 markers
-  each (runs/r16).
+- The kit's extra DRC rules on A0's, B1's and A1's GDS: 862 rules, 0
+  markers each (runs/r16, runs/r19).
 - The B1 respin: half-to-even rounding and the sticky scan-overrun flag, each
   a patch in eco/ and its own ECO step, on spare cells only (runs/r10).
 - Hand-off views of A0, B1 and A1 and the spare-cell maps (`make handoff`,
