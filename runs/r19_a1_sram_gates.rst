@@ -257,5 +257,15 @@ and density was not checked.
 ``make handoff REV=a1`` wrote A1's views into ``build/alp/handoff/a1`` and
 its check passed on 15 views.
 
-Not done: the release run of 1.1 and a proof of A1's netlists against A0's
-RTL.
+A release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
+bb12c8a, gave::
+
+   SIGNOFF PASS alp: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS alp_b1: 31 passed; not applicable: lock, rebuilt, levels
+
+and was stopped after 84 minutes in B1's bench runs, before A1's build, for
+want of time in the session. The lock is not applicable in a clone that
+has no lock beside it.
+
+Not done: a whole release run of 1.1 and a proof of A1's netlists against
+A0's RTL.

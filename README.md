@@ -172,9 +172,11 @@ within 3 ps and 0.1 um of their limits (runs/r19).
   the search found no relation in 600 s (tools/README.rst, Equivalence).
 - The shift mode is covered by the scan shift simulation alone: both proofs
   hold `scan_en` and `test_mode` at 0.
-- Release 1.1 is not made: its release run (`make signoff
-  SIGNOFF_FLAGS=--release` on a clean clone, about three hours for the
-  three revisions) was not run.
+- Release 1.1 is not made. A release run (`make signoff
+  SIGNOFF_FLAGS=--release` on a clean clone of bb12c8a) gave `SIGNOFF PASS
+  alp: 29 passed` and `SIGNOFF PASS alp_b1: 31 passed` with B1's gate,
+  XOR and proof steps, and was stopped in B1's bench runs before A1, for
+  want of time. A whole release run takes about three hours here.
 - A1's routed proof (`make a1-equivalence-final`) passes only on a copy of
   the routed netlist in which scripts/fold_gate_copies.py has folded the
   224 gate copies of the SRAM trees back into their gates, after showing
