@@ -49,7 +49,8 @@ signoff:
 # Continuous integration: the bench checks with coverage, the flow as far
 # as it goes, the early check, the floorplan check, the crossing check, the
 # register bench and the equivalence proofs of the synthesized and the routed
-# netlist
+# netlist; then A1 through routing, with its checks, its bench runs and both
+# of its proofs. B1 and the sign-off runs stay out of CI.
 ci:
 	signoff run signoff/alp.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci-function
 	$(MAKE) synth
@@ -65,6 +66,9 @@ ci:
 	$(MAKE) regs-sim
 	$(MAKE) equivalence
 	$(MAKE) equivalence-final
+	$(MAKE) a1
+	$(MAKE) a1-checks a1-bench
+	$(MAKE) a1-equivalence a1-equivalence-final
 
 # Hold the routed layout to no router marker and no unlisted negative slack
 check-route: $(BUILD)/final/alp.odb
