@@ -209,7 +209,7 @@ at `$PDK_ROOT/ihp-sg13g2`, OpenROAD's flow platform at `$FLOW_HOME`, and the
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: bench, coverage, mutants, synthesis, the layout, early sign-off, floorplan check, latency bench, four-state check, crossing check, register bench, and the equivalence proofs of the synthesized and the routed netlist |
+| `make ci` | the test command: bench, coverage, mutants, synthesis, the layout, early sign-off, floorplan check, latency bench, four-state check, crossing check, register bench, and the equivalence proofs of the synthesized and the routed netlist; then A1 through routing with `a1-checks`, `a1-bench` and both of A1's proofs |
 | `make equivalence-final` | the proof of the routed netlist against the RTL, through the synthesized netlist |
 | `make synth` | synthesis to `build/alp/synth/alp.v`, with cell counts per unit |
 | `make place` | floorplan, power grid, placement, scan chains and spare cells |
@@ -226,11 +226,13 @@ at `$PDK_ROOT/ihp-sg13g2`, OpenROAD's flow platform at `$FLOW_HOME`, and the
 | `make power-estimate` | the router's estimate of the workload power of one layout stage (`POWER_LAYOUT`, `POWER_STAGE`), for judging a change before sign-off (runs/r18, runs/r19) |
 | `make signoff` | from a clean checkout: A0 to GDS, its whole sign-off, the project's scripts and both routed proofs, then the same for B1 and for A1, with `SIGNOFF_FLAGS=--release` for a release, which compares with the figures that runs with `--record` wrote |
 
-The test command is `make ci`. From a clean clone at commit bb67bca, run as
-`.ci/run` with an empty `HOME`, it passed in 10.2 minutes here beside an
-A1 DRC run; its layout streamed a GDS of 125,738,326 bytes, the size of
-release 1.0's (runs/r16). CI builds A0 alone, not B1 or A1. A0's final DEF
-of the same commit equals release 1.0's (SHA-256 a93a1374...).
+The test command is `make ci`. From a clean clone at commit 3d826f3, run as
+`.ci/run` with an empty `HOME`, it passed in 29.6 minutes here beside a
+release run (exit 0): A0 to GDS with its checks and both proofs, then A1
+synthesized, laid out to GDS and checked (`a1-checks`, the twelve runs of
+`a1-bench`, `a1-equivalence`, `a1-equivalence-final`). CI builds A0 and A1;
+B1 and the sign-off runs stay out of it. In that run A0's final DEF was release 1.0's
+(SHA-256 a93a1374...) and A1's that of run `a1-rec` (bf68c6c6...).
 
 The tools that the project needs are the four named in tools/README.rst, the
 simulators, OpenROAD, KLayout and the `signoff` command, which is the
