@@ -106,3 +106,85 @@ a1-equivalence-a0: $(A1_SYNTH)
 	$(MAKE) --no-print-directory EQ_SYNTH=$(A1_DIR)/synth EQ_DIR=$(A1_DIR)/eqcheck-a0 equivalence
 
 .PHONY: a1-equivalence-a0
+
+# A1's output ports against A0's, change by change, in every bench run
+# Each run of the design description plays through power/alp_workload_dump.sv
+# once on A0's RTL and once on A1's, with the bench's seeds, and
+# scripts/compare_ports.py compares every output port's changes and their
+# times. It stands for the points that the prover did not decide between A1's
+# and A0's RTL. A run's dumps are kept when it differs or cannot be compared.
+A1_PORTS_DIR ?= $(A1_DIR)/ports
+A1_PORTS_SIM = $(VERILATOR) $(VERILATOR_SIM_FLAGS) --trace --top alp_workload_dump
+
+$(A1_PORTS_DIR)/a0/Valp_workload_dump: $(SIM_RTL) $(SIM_MODELS) $(A1_BENCH_TB) power/alp_workload_dump.sv
+	@mkdir -p $(@D)
+	$(A1_PORTS_SIM) -Mdir $(@D) $(SIM_RTL) $(SIM_MODELS) $(A1_BENCH_TB) power/alp_workload_dump.sv \
+	  > $(@D)/build.log 2>&1 || (tail -30 $(@D)/build.log; exit 1)
+
+$(A1_PORTS_DIR)/a1/Valp_workload_dump: $(A1_SRC)/applied $(A1_DESIGN) $(SIM_MODELS) power/alp_workload_dump.sv
+	@mkdir -p $(@D)
+	$(A1_PORTS_SIM) -Mdir $(@D) $(A1_RTL_FILES) $(SIM_MODELS) $(addprefix $(A1_SRC)/,$(A1_BENCH_TB)) \
+	  power/alp_workload_dump.sv > $(@D)/build.log 2>&1 || (tail -30 $(@D)/build.log; exit 1)
+
+.PHONY: a1-ports
+
+a1-ports: $(A1_PORTS_DIR)/a0/Valp_workload_dump $(A1_PORTS_DIR)/a1/Valp_workload_dump
+	@failed=0; number=0; \
+	runs=$$($(PYTHON) -c 'import json; print(" ".join(p.replace(" ", ",") for p in json.load(open("design.json"))["bench"]["plusargs"]))'); \
+	for run in $$runs; do \
+	  number=$$((number + 1)); \
+	  args=$$(echo $$run | tr ',' ' '); \
+	  name=$$(echo $$run | tr ',=+' '_-_'); \
+	  for rev in a0 a1; do \
+	    $(A1_PORTS_DIR)/$$rev/Valp_workload_dump $$args +verilator+rand+reset+$(BENCH_START) +verilator+seed+$$number \
+	      +period_ns=$(BENCH_PERIOD) +vcd=$(A1_PORTS_DIR)/$$rev/$$name.vcd > $(A1_PORTS_DIR)/$$rev/$$name.log 2>&1 || true; \
+	  done; \
+	  passes=$$(for rev in a0 a1; do grep -v '^- ' $(A1_PORTS_DIR)/$$rev/$$name.log | tail -n 1; done | grep -cx 'BENCH PASS'); \
+	  if [ $$passes -ne 2 ]; then \
+	    echo "ports: $$args: FAIL the bench did not pass on both revisions ($(A1_PORTS_DIR)/*/$$name.log)"; \
+	    failed=$$((failed + 1)); \
+	  elif python3 scripts/compare_ports.py rtl/alp.sv $(A1_PORTS_DIR)/a0/$$name.vcd $(A1_PORTS_DIR)/a1/$$name.vcd \
+	      --label "$$args"; then \
+	    rm -f $(A1_PORTS_DIR)/a0/$$name.vcd $(A1_PORTS_DIR)/a1/$$name.vcd; \
+	  else \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "ports: A1 against A0: $$((number - failed)) of $$number runs equal at every output port"; \
+	[ $$number -gt 0 ] && [ $$failed -eq 0 ]
+
+# Show that the port comparison fails: on A1 with its beat fetched in the
+# second slot of a beat in place of the first, and on three broken copies of
+# A0's dump (one value of res_data flipped, res_valid renamed, the changes cut
+# off). Each must be refused, or the target fails.
+A1_PORTS_FAULT := $(A1_PORTS_DIR)/fault
+A1_PORTS_FAULT_LINE := assign rd_fetch = rd_en \&\& slot == '0;
+
+.PHONY: a1-ports-fault
+
+a1-ports-fault: $(A1_PORTS_DIR)/a0/Valp_workload_dump $(A1_SRC)/applied
+	@rm -rf $(A1_PORTS_FAULT) && mkdir -p $(A1_PORTS_FAULT)/rtl
+	@cp $(A1_RTL_FILES) $(A1_PORTS_FAULT)/rtl/
+	@sed -i "s/$(A1_PORTS_FAULT_LINE)/assign rd_fetch = rd_en \&\& slot == 1;/" $(A1_PORTS_FAULT)/rtl/alp_demod_ctrl.sv
+	@[ "$$(grep -c "assign rd_fetch = rd_en && slot == 1;" $(A1_PORTS_FAULT)/rtl/alp_demod_ctrl.sv)" = 1 ] \
+	  || (echo "ports fault: the fetch line was not found in A1's alp_demod_ctrl.sv"; exit 1)
+	$(A1_PORTS_SIM) -Mdir $(A1_PORTS_FAULT)/obj $(addprefix $(A1_PORTS_FAULT)/rtl/,$(notdir $(A1_RTL_FILES))) $(SIM_MODELS) \
+	  $(addprefix $(A1_SRC)/,$(A1_BENCH_TB)) power/alp_workload_dump.sv > $(A1_PORTS_FAULT)/build.log 2>&1 \
+	  || (tail -30 $(A1_PORTS_FAULT)/build.log; exit 1)
+	@for rev in a0 fault; do \
+	  if [ $$rev = a0 ]; then sim=$(A1_PORTS_DIR)/a0/Valp_workload_dump; else sim=$(A1_PORTS_FAULT)/obj/Valp_workload_dump; fi; \
+	  $$sim +test=workload +verilator+rand+reset+$(BENCH_START) +verilator+seed+1 +period_ns=$(BENCH_PERIOD) \
+	    +vcd=$(A1_PORTS_FAULT)/$$rev.vcd > $(A1_PORTS_FAULT)/$$rev.log 2>&1 || true; \
+	done
+	@python3 scripts/vcd_fault.py flip $(A1_PORTS_FAULT)/a0.vcd $(A1_PORTS_FAULT)/flip.vcd --port res_data
+	@python3 scripts/vcd_fault.py rename $(A1_PORTS_FAULT)/a0.vcd $(A1_PORTS_FAULT)/rename.vcd --port res_valid
+	@python3 scripts/vcd_fault.py cut $(A1_PORTS_FAULT)/a0.vcd $(A1_PORTS_FAULT)/cut.vcd
+	@status=0; \
+	for case in fault:1 flip:1 rename:2 cut:2; do \
+	  name=$${case%%:*}; want=$${case##*:}; \
+	  got=0; python3 scripts/compare_ports.py rtl/alp.sv $(A1_PORTS_FAULT)/a0.vcd $(A1_PORTS_FAULT)/$$name.vcd \
+	    --label $$name || got=$$?; \
+	  if [ $$got = $$want ]; then echo "ports fault: $$name refused (exit $$got)"; \
+	  else echo "ports fault: $$name gave exit $$got, not $$want"; status=1; fi; \
+	done; \
+	[ $$status = 0 ] && echo "ports fault: PASS, all four broken inputs refused"
