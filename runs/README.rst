@@ -220,3 +220,13 @@ file give the paths and the fix that followed.
      - 0
      - 
      - 1,827,110 (cells)
+   * - r20
+     - 73e4709, 3d826f3, b195cf7
+     - release run ``rel11``: SIGNOFF PASS on alp, alp_b1 and alp_a1 with ``--release``; CI with A1; A1's ports equal to A0's in 12 bench runs
+     - 0.258 (sign-off, A1)
+     - 0
+     - 0.104 (sign-off, A1, fast)
+     - 0
+     - 0
+     - 
+     - 1,827,100 (cells, A1)

@@ -27,31 +27,40 @@ The documents are the specification (doc/specification.rst), the interface
 integration notes for the chip (doc/integration.rst) and the run records
 (runs/). The tools and their versions are listed in tools/README.rst.
 
-## Status: release 1.0
+## Status: release 1.1
 
-Release 1.0 is commit 09e7371; the commits after it add records and
-documents only. Both revisions are **signed off**:
+Release 1.1 is commit 73e4709. It holds three revisions, all **signed
+off**: A0 and B1 as released in 1.0, and A1, the all-layer power revision
+of A0. The commits after it add CI's A1 steps, the port comparison of A1
+with A0 and records; none changes a layout, a proof or a sign-off
+configuration.
 
-- Run `a0`, `signoff run signoff/alp.toml --record` on the A0 layout
-  (commit 3a47cbf): `SIGNOFF PASS alp: 29 passed; not applicable: frozen,
-  rebuilt, levels, faults, record`. It wrote A0's rows of runs/signoff.csv.
-- Run `b1`, `signoff run signoff/alp_b1.toml --record` on the B1 layout of
-  `make b1` (commit 14f1205): `SIGNOFF PASS alp_b1: 31 passed; not
-  applicable: rebuilt, levels, record`. It wrote B1's rows.
-- Run `rel2`, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of
-  commit 09e7371 (146 min, exit 0), which rebuilt A0 and B1 to GDS, ran both
-  sign-offs against the recorded figures and every project script named
-  below, and gave
+- Run `rel11`, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of
+  commit 73e4709 (133 min, exit 0), rebuilt A0 to GDS, B1 from A0's layout
+  and A1 to GDS, ran the three sign-offs against the recorded figures and
+  every project script named below, and gave
 
-      SIGNOFF PASS alp: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
-      SIGNOFF PASS alp_b1: 31 passed; not applicable: lock, rebuilt, levels
+      SIGNOFF PASS alp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+      SIGNOFF PASS alp_b1: 32 passed; not applicable: rebuilt, levels
+      SIGNOFF PASS alp_a1: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The A0 layout is the same in all three: its DEF is equal byte for byte to
-the working build's, and its GDS has the same size (125,738,326 bytes) and
-differs only in its time stamps. The figures below come
-from `a0` and `b1` unless a row names another source; the project scripts'
-figures come from `rel2`. runs/ holds the records (r14 to r16 for this
-release; r16 for the runs above).
+  The clone stood where sign-off's `lock` check finds the locked files, so
+  `lock` ran and passed on all three. `make handoff` for `REV=a0`, `b1`
+  and `a1` ran in the same clone afterwards, and each revision's check of
+  its 15 views passed (runs/r20).
+- The recorded figures come from the runs with `--record`: `a0` (commit
+  3a47cbf) and `b1` (commit 14f1205) of release 1.0, and `a1-rec` (commit
+  b3d7e5d): `SIGNOFF PASS alp_a1: 29 passed; not applicable: frozen,
+  rebuilt, levels, faults, record`. They wrote runs/signoff.csv, and
+  `record` passed 16 of 16 items on each configuration in `rel11`.
+- Release 1.0 is commit 09e7371, signed off by release run `rel2` (runs/r16).
+
+In `rel11` A0's final DEF equals release 1.0's byte for byte (SHA-256
+a93a1374...) and A1's equals that of `a1-rec` (bf68c6c6...). The figures
+below come from `a0`, `b1` and `a1-rec` unless a row names another source;
+they agree with `rel11` (runs/r20), and the project scripts' figures come
+from `rel11`. runs/ holds the records (r14 to r16 for release 1.0, r17 to
+r20 for A1 and release 1.1).
 
 ### Targets, A0
 
@@ -86,26 +95,20 @@ release; r16 for the runs above).
 | Equivalence | routed netlist equal to the patched RTL | proved (two steps through B1's synthesis); sign-off `equiv` 6 of 6 against B1's synthesis | `make b1-equivalence-final`, sign-off `equiv`, `b1` |
 | DRC, LVS | no marker | clean; with the kit's extra rules: 0 markers of 862 rules (runs/r16) | sign-off `drc`, `lvs`; runs/r16 |
 
-### A1 revision (toward release 1.1, not released)
+### Targets, A1 (release 1.1)
 
 A1 is an all-layer revision of A0 at lower power: the bank unit reads each
 beat from the SRAMs once instead of once per slot of lanes, the clock tree
 below the taps is built of smaller leaves, and the bank SRAMs and the result
 queue's SRAM run with their read registers behind clock gates of their own
-(doc/specification.rst, A1 revision; runs/r18, runs/r19). A0 and B1 stay as
-released. Run `a1-rec`, `signoff run signoff/alp_a1.toml --record` on the
-layout of `make a1` at commit b3d7e5d, gave
-
-    SIGNOFF PASS alp_a1: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-
-A1 is signed off with its power goal met. Release 1.1 has not been made:
-its release run (`make signoff SIGNOFF_FLAGS=--release` on a clean clone,
-A0, B1 and A1 in turn) was not run. Sign-off's `rtl` check of A1 passes
-with the note "not a full proof: 1183 of 38502 compare points rest on 20000
-random cycles (u_backend.channel_weight_coef[10] ... and 1180 more)", and
-`make a1-equivalence-final` decides them, with the SRAM trees' gate copies
-folded into their gates in the prover's copy of the routed netlist (Open,
-below).
+(doc/specification.rst, A1 revision; runs/r18, runs/r19). It keeps A0's
+outline, pins, macro places, port budgets and constraints. The A0 column is
+the power before, the A1 column the power after. Sign-off's `rtl` check of
+A1 passes with the note "not a full proof: 1183 of 38502 compare points rest
+on 20000 random cycles (u_backend.channel_weight_coef[10] ... and 1180
+more)", and `make a1-equivalence-final` decides them, with the SRAM trees'
+gate copies folded into their gates in the prover's copy of the routed
+netlist (Open, below).
 
 | Target | Limit | A0 | A1 | Source |
 | --- | --- | --- | --- | --- |
@@ -120,7 +123,7 @@ below).
 | SRAM local skew | at most 0.1 ns | 0.091 / 0.059 / 0.040 ns | 0.100 / 0.067 / 0.048 ns | clock report |
 | Spare cells | about 2%, 100 um | 2.49%, 94.3 um | 2.48%, 99.9 um | spare report |
 | Throughput, back end | 1,692 and 140 cycles | 1,663 and 101 | 1,663 and 103 | bench, latency bench |
-| Function | A0's | | all bench runs on A1's RTL and netlists; synthesized and routed netlists proved against A1's RTL, the routed one with the gate copies of the SRAM trees folded | `make a1-bench`, `make a1-equivalence-final`, sign-off `bench`, `gatesim`, `equiv`, `rtl` |
+| Function | A0's | | all bench runs on A1's RTL and netlists; synthesized and routed netlists proved against A1's RTL, the routed one with the gate copies of the SRAM trees folded; in all 12 bench runs every output port of A1 changes as A0's, value and time | `make a1-bench`, `make a1-equivalence-final`, `make a1-ports`, sign-off `bench`, `gatesim`, `equiv`, `rtl` |
 
 The clock figures are slow / typical / fast from `make a1-checks` on the
 same layout. The skew, the SRAM local skew and the spare reach of A1 lie
@@ -146,16 +149,20 @@ within 3 ps and 0.1 um of their limits (runs/r19).
 - Whole sign-off of A0 and of B1 with `--record` (`a0`, `b1`) and with
   `--release` from one `make signoff` on a clean clone (`rel2`), all SIGNOFF
   PASS.
+- Release 1.1: one `make signoff SIGNOFF_FLAGS=--release` on a clean clone
+  of 73e4709 (`rel11`) gave SIGNOFF PASS on alp, alp_b1 and alp_a1, with
+  every project script and proof of the three revisions passing (runs/r20).
 - The kit's extra DRC rules on A0's, B1's and A1's GDS: 862 rules, 0
   markers each (runs/r16, runs/r19).
 - The B1 respin: half-to-even rounding and the sticky scan-overrun flag, each
   a patch in eco/ and its own ECO step, on spare cells only (runs/r10).
 - Hand-off views of A0, B1 and A1 and the spare-cell maps (`make handoff`,
-  `REV=b1`, `REV=a1`; A1's passed its check of 15 views), and the
-  integration notes (doc/integration.rst).
+  `REV=b1`, `REV=a1`), each passing its check of 15 views in the clone of
+  `rel11`, and the integration notes (doc/integration.rst).
 - A1, the power revision: SIGNOFF PASS with `--record` at 57.120 mW
   against its goal of 58.0 (runs/r19), its checks, bench and the proof of
-  its synthesized netlist.
+  its synthesized netlist; A1 through routing, with its checks, bench and
+  proofs, in CI.
 
 ### Open
 
@@ -172,19 +179,22 @@ within 3 ps and 0.1 um of their limits (runs/r19).
   the search found no relation in 600 s (tools/README.rst, Equivalence).
 - The shift mode is covered by the scan shift simulation alone: both proofs
   hold `scan_en` and `test_mode` at 0.
-- Release 1.1 is not made. A release run (`make signoff
-  SIGNOFF_FLAGS=--release` on a clean clone of bb12c8a) gave `SIGNOFF PASS
-  alp: 29 passed` and `SIGNOFF PASS alp_b1: 31 passed` with B1's gate,
-  XOR and proof steps, and was stopped in B1's bench runs before A1, for
-  want of time. A whole release run takes about three hours here.
 - A1's routed proof (`make a1-equivalence-final`) passes only on a copy of
   the routed netlist in which scripts/fold_gate_copies.py has folded the
   224 gate copies of the SRAM trees back into their gates, after showing
   that their enables and clocks are their gates'. On the netlist as routed
   the prover found no relation between the registers (undecided, exit 2).
   That step of the proof therefore rests on the script's structural check
-  for those copies (runs/r19). A1's proof against A0's RTL ended undecided
-  in runs/r18, so A1's equality with A0 rests on the bench.
+  for those copies (runs/r19).
+- A1 is not proved equal to A0. The prover on A1's synthesized netlist
+  against A0's RTL ended undecided (runs/r18): the bank fetch and the SRAM
+  gates give the bank read registers, the SRAM enables and the read-slot
+  tracking another next-state function, and the prover found no relation
+  between the registers. What stands for it is the bench and `make
+  a1-ports`, which found every output port of A1 equal to A0's, value and
+  time, in all 12 bench runs, and which fails on a broken fetch and on
+  three broken dumps (runs/r20). It covers the bench's inputs only, runs
+  outside CI and `make signoff`, and does not cover the shift mode.
 - A1's skew at the slow corner (0.597 ns, gate clock pins included), its
   SRAM local skew (0.100 ns) and its spare reach (99.9 um) lie at their
   limits. The trims that reach them were tuned on A1's one placement
@@ -194,10 +204,13 @@ within 3 ps and 0.1 um of their limits (runs/r19).
   (u_backend.channel_weight_coef[10] ... and 1234 more)". The project's
   proof that decides those points is `make equivalence-final`, which proves
   the routed netlist equal to the RTL through the synthesized netlist with
-  `scan_en` and `test_mode` at 0; it passed in release run `rel2` and in CI
-  at 2acf157 (runs/r12, runs/r16).
+  `scan_en` and `test_mode` at 0; it passed in release runs `rel2` and
+  `rel11` and in CI at 3d826f3 (runs/r12, runs/r16, runs/r20). For B1 and A1
+  the notes count 1221 of 38494 and 1183 of 38502 points, decided by B1's
+  routed proof in `make b1` and by `make a1-equivalence-final`.
 
-Sign-off report excerpts are in runs/signoff_excerpt.txt (A0),
+Sign-off report excerpts are in runs/signoff_rel11_excerpt.txt (release run
+`rel11`, all three), runs/signoff_excerpt.txt (A0),
 runs/signoff_b1_excerpt.txt (B1) and runs/signoff_a1_excerpt.txt (A1).
 
 ## Building
@@ -221,7 +234,8 @@ at `$PDK_ROOT/ihp-sg13g2`, OpenROAD's flow platform at `$FLOW_HOME`, and the
 | `make b1-src`, `make b1-bench` | the B1 sources (A0's with the patches in eco/) in `build/alp/b1/src` with their design description, and the B1 testbench runs (doc/specification.rst, B1 respin) |
 | `make b1` | the B1 respin from A0's final layout in `build/alp/b1`: patched sources, synthesis and its proof, the spare-cell ECO, GDS, gate count, base-layer XOR and the proof of the routed netlist (runs/r10_b1_eco.rst) |
 | `make a1`, `make a1-checks`, `make a1-bench` | A1's sources (A0's with the patches `eco/a1_*.patch`), synthesis and layout in `build/alp_a1`, the project's checks on it, and A0's bench runs on A1's RTL |
-| `make a1-equivalence-final`, `make a1-equivalence-a0` | the proof of A1's routed netlist against A1's RTL, and of A1's synthesized netlist against A0's RTL |
+| `make a1-equivalence-final`, `make a1-equivalence-a0` | the proof of A1's routed netlist against A1's RTL, and of A1's synthesized netlist against A0's RTL (undecided, runs/r18) |
+| `make a1-ports`, `make a1-ports-fault` | every bench run on A0's and on A1's RTL with the output ports compared change by change, and the same comparison shown failing on four broken inputs (runs/r20) |
 | `make power-report` | power by class, clock tree level and unit from a sign-off power table (runs/r17) |
 | `make power-estimate` | the router's estimate of the workload power of one layout stage (`POWER_LAYOUT`, `POWER_STAGE`), for judging a change before sign-off (runs/r18, runs/r19) |
 | `make signoff` | from a clean checkout: A0 to GDS, its whole sign-off, the project's scripts and both routed proofs, then the same for B1 and for A1, with `SIGNOFF_FLAGS=--release` for a release, which compares with the figures that runs with `--record` wrote |
