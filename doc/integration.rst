@@ -386,4 +386,6 @@ clock pins of the gates, which in A1 reach up to 0.6 ns ahead of the latest
 register; the registers alone spread over 0.38 ns. The two extra cycles
 of the back-end latency are a shift of the reference point, not a slower
 back end, because A1's last SRAM read comes two cycles earlier, in the first
-slot of the last beat. Results leave in the same cycle as in A0.
+slot of the last beat. Results leave in the same cycle as in A0: in all twelve
+bench runs every output port of A1 changes as A0's, in value and time
+(``make a1-ports``, runs/r20).

@@ -269,3 +269,6 @@ has no lock beside it.
 
 Not done: a whole release run of 1.1 and a proof of A1's netlists against
 A0's RTL.
+
+The whole release run of 1.1 was made afterwards (``rel11``, runs/r20), with
+A1's output ports compared with A0's in every bench run there.
