@@ -154,8 +154,8 @@ With A0's CI taking about 10 minutes of its 180, ``make ci`` now builds A1
 too (commit 3d826f3): after A0's steps, ``make a1`` (A1's sources,
 synthesis and layout to GDS), ``a1-checks``, ``a1-bench`` and A1's two
 proofs. ``.ci/run`` on a clean clone of 3d826f3 with an empty ``HOME``
-passed in 29.6 minutes (exit 0), beside ``rel11``. Its A0 and A1 DEFs were
-those above. B1 and the sign-off runs are not in CI.
+passed in 29.6 minutes (exit 0), beside ``rel11``, and on a clean clone of
+fb89669, alone, in 21.5 minutes. Their A0 and A1 DEFs were those above. B1 and the sign-off runs are not in CI.
 
 A1 against A0
 -------------

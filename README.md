@@ -240,9 +240,9 @@ at `$PDK_ROOT/ihp-sg13g2`, OpenROAD's flow platform at `$FLOW_HOME`, and the
 | `make power-estimate` | the router's estimate of the workload power of one layout stage (`POWER_LAYOUT`, `POWER_STAGE`), for judging a change before sign-off (runs/r18, runs/r19) |
 | `make signoff` | from a clean checkout: A0 to GDS, its whole sign-off, the project's scripts and both routed proofs, then the same for B1 and for A1, with `SIGNOFF_FLAGS=--release` for a release, which compares with the figures that runs with `--record` wrote |
 
-The test command is `make ci`. From a clean clone at commit 3d826f3, run as
-`.ci/run` with an empty `HOME`, it passed in 29.6 minutes here beside a
-release run (exit 0): A0 to GDS with its checks and both proofs, then A1
+The test command is `make ci`. From a clean clone at commit fb89669, run as
+`.ci/run` with an empty `HOME`, it passed in 21.5 minutes here (exit 0; at
+3d826f3 it took 29.6 minutes beside a release run): A0 to GDS with its checks and both proofs, then A1
 synthesized, laid out to GDS and checked (`a1-checks`, the twelve runs of
 `a1-bench`, `a1-equivalence`, `a1-equivalence-final`). CI builds A0 and A1;
 B1 and the sign-off runs stay out of it. In that run A0's final DEF was release 1.0's
