@@ -11,8 +11,14 @@ B1_START_NETLIST ?= $(B1_START_DIR)alp.v
 B1_RTL_DIR ?= $(B1_SRC)/rtl
 B1_RTL_FILES = $(addprefix $(B1_RTL_DIR)/,$(notdir $(RTL_FILES)))
 B1_SYNTH := $(B1_DIR)/synth/alp.v
+# Synthesis of the revision under the respin, whose choices B1's synthesis keeps
+B1_BASE_SYNTH ?= $(BUILD)/synth
+# Stage folder of the layout under laypnr's build folder
+B1_STAGE ?= b1
+# Suffix of clock gate copies that the routed proof folds into their gates
+B1_EQ_FOLD ?=
 PYTHON_EXE ?= python3
-export B1_CHANGES
+export B1_CHANGES B1_STAGE
 
 # Time B1 at the full clock period, since its spare gate spends A0's
 # rounding reserve (constraints/alp.sdc)
@@ -28,9 +34,13 @@ b1: b1-src b1-synth b1-equivalence b1-eco b1-finish b1-gates b1-xor b1-equivalen
 # the RTL's content, so a fresh copy of unchanged files synthesizes nothing.
 # Every make call on B1's synthesis names the same settings, or its stamp
 # would differ and the netlist be built again otherwise
-B1_SYNTH_VARS = BUILD=$(B1_DIR) RTL_FILES="$(B1_RTL_FILES)" SYNTH_LIKE=$(BUILD)/synth/choices.txt
-$(B1_SYNTH): $(B1_SRC)/applied constraints/alp.sdc tools/synth.tcl $(BUILD)/synth/alp.v
+B1_SYNTH_VARS = BUILD=$(B1_DIR) RTL_FILES="$(B1_RTL_FILES)" SYNTH_LIKE=$(B1_BASE_SYNTH)/choices.txt
+# The call below builds the netlist under synth.mk's rule, so this rule stands
+# only outside it.
+ifneq ($(BUILD),$(B1_DIR))
+$(B1_SYNTH): $(B1_SRC)/applied constraints/alp.sdc tools/synth.tcl $(B1_BASE_SYNTH)/alp.v
 	$(MAKE) --no-print-directory $(B1_SYNTH_VARS) $(B1_SYNTH)
+endif
 
 b1-synth: $(B1_SYNTH)
 
@@ -56,11 +66,12 @@ b1-equivalence-final: $(B1_DIR)/final/alp.odb $(B1_SYNTH)
 	  echo "b1-equivalence-final: $$(cat $(B1_DIR)/renames.txt) in the prover's copy"; fi
 	$(MAKE) --no-print-directory EQ_FINAL_NETLIST=$(B1_DIR)/final/alp.v EQ_FINAL_SYNTH=$(B1_DIR)/synth \
 	  EQ_FINAL_RTL="$(B1_RTL_FILES)" EQ_FINAL_DIR=$(B1_DIR)/eqcheck-final \
-	  EQ_FINAL_RENAMES=$$(test -s $(B1_DIR)/renames.txt && echo $(B1_DIR)/renames.txt) equivalence-final
+	  EQ_FINAL_RENAMES=$$(test -s $(B1_DIR)/renames.txt && echo $(B1_DIR)/renames.txt) \
+	  EQ_FINAL_FOLD='$(B1_EQ_FOLD)' equivalence-final
 
 # Registers whose next state the patch changes, from the two synthesized netlists
-$(B1_DIR)/cones.txt: $(BUILD)/synth/alp.v $(B1_SYNTH) scripts/b1_logic.py
-	python3 scripts/b1_logic.py compare $(BUILD)/synth/alp.v $(B1_SYNTH) -o $@
+$(B1_DIR)/cones.txt: $(B1_BASE_SYNTH)/alp.v $(B1_SYNTH) scripts/b1_logic.py
+	python3 scripts/b1_logic.py compare $(B1_BASE_SYNTH)/alp.v $(B1_SYNTH) -o $@
 
 b1-cones: $(B1_DIR)/cones.txt
 

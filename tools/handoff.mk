@@ -1,22 +1,24 @@
 # Hand-off views of a signed-off revision
 # make handoff takes A0 from the flow's final stage and A1 from its own
-# (make handoff REV=a1). A respin takes build/alp/REV/final and the change
-# list beside it (make handoff REV=b1), or the folders that HANDOFF_DB and
-# SPARE_CHANGES name.
+# (make handoff REV=a1). A respin takes its final stage and the change list
+# beside it (make handoff REV=b1 from build/alp/b1, REV=b2 from build/alp_b2),
+# or the folders that HANDOFF_DB and SPARE_CHANGES name.
 
 REV ?= a0
-HANDOFF_DB ?= $(if $(filter a0,$(REV)),$(BUILD)/final,$(if $(filter a1,$(REV)),$(A1_DIR)/final,$(BUILD)/$(REV)/final))
+HANDOFF_REV_DIR = $(if $(filter a1,$(REV)),$(A1_DIR),$(if $(filter b2,$(REV)),$(B2_DIR),$(BUILD)/$(REV)))
+HANDOFF_DB ?= $(if $(filter a0,$(REV)),$(BUILD)/final,$(HANDOFF_REV_DIR)/final)
 HANDOFF_DIR ?= $(BUILD)/handoff/$(REV)
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_THREADS ?= 4
-SPARE_CHANGES ?= $(if $(filter a0 a1,$(REV)),,$(wildcard $(BUILD)/$(REV)/eco/changes.txt))
+SPARE_CHANGES ?= $(if $(filter a0 a1,$(REV)),,$(wildcard $(HANDOFF_REV_DIR)/eco/changes.txt))
 OPENROAD ?= openroad
 TCLSH ?= tclsh
 export HANDOFF_DB HANDOFF_DIR HANDOFF_THREADS
 
-# B1's views are timed without A0's rounding reserve, as its sign-off is
-ifeq ($(REV),b1)
+# The respins' views are timed without the rounding reserve, as their
+# sign-offs are
+ifneq ($(filter b1 b2,$(REV)),)
 export ROUNDING_RESERVE = 0
 endif
 
