@@ -26,9 +26,9 @@ early-place: place
 	signoff run signoff/alp.toml --early $(BUILD)/place/alp.def --out $(BUILD)/early-place
 
 # Rebuild everything to GDS, run the sign-off command, then the project's own
-# checks of what it does not measure, for A0, for the B1 respin on it and for
-# the A1 revision
-# SIGNOFF_FLAGS go to both sign-off runs (--release for a release, which
+# checks of what it does not measure, for A0, for the B1 respin on it, for the
+# A1 revision and for the B2 respin on A1
+# SIGNOFF_FLAGS go to every sign-off run (--release for a release, which
 # compares with runs/signoff.csv as the runs with --record wrote it).
 SIGNOFF_FLAGS ?=
 signoff:
@@ -45,6 +45,9 @@ signoff:
 	$(MAKE) a1
 	signoff run signoff/alp_a1.toml $(SIGNOFF_FLAGS)
 	$(MAKE) a1-checks a1-bench a1-equivalence a1-equivalence-final
+	$(MAKE) b2
+	signoff run signoff/alp_b2.toml $(SIGNOFF_FLAGS)
+	$(MAKE) b2-checks b2-bench b2-faults
 
 # Continuous integration: the bench checks with coverage, the flow as far
 # as it goes, the early check, the floorplan check, the crossing check, the

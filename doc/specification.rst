@@ -844,3 +844,53 @@ You build A1 with ``make a1`` into ``build/alp_a1`` and check it with
 ``signoff run signoff/alp_a1.toml``, ``make a1-checks``, ``make a1-bench``
 and the proofs ``make a1-equivalence``, ``make a1-equivalence-final`` and
 ``make a1-equivalence-a0`` (A1's netlist against A0's RTL).
+
+B2 respin
+---------
+
+B2 is a metal-only respin of A1 with B1's two changes, so that the revision
+that ships next can take them as A0 does. Its RTL is A1's with B1's patches
+applied after A1's, both without fuzz (``make b2-src`` writes
+``build/alp_b2/src``). No patch needed a change to fit A1. The testbench is
+B1's, and the function of both changes is as given for B1 above.
+
+``make b2`` runs B1's change script on A1's final database with A1's layout
+settings, and writes ``build/alp_b2/eco`` and ``build/alp_b2/final``. The
+rules are B1's: spare cells only, at most 30 for each change, no cell added,
+removed, resized or moved, the clock tree, pins and outline frozen, and only
+the nets whose pins change routed again. B2 is timed without the rounding
+reserve, as B1 is.
+
+Two things differ from B1 on A0:
+
+* A1's synthesis folded ``axi_clk_en`` into later gates, so the register
+  block's read and write access are not a net of A1's netlist. The script
+  forms them from spares when it finds no net for them: one NAND2 of
+  ``acc_req`` and ``axi_clk_en`` and one NOR2 for each direction with
+  ``acc_write`` or its complement. The overrun change takes 12 spare cells on
+  A1, against 10 on A0.
+* The flag must keep its clock in every cycle. The script takes the nearest
+  spare flop whose clock reaches ``core_clk`` through buffers alone, so a
+  spare flop behind an SRAM gate or one of its copies is passed over. On A1
+  the nearest spare flop to the read data register already hangs on a
+  free-running leaf.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make b2``
+     - patches the sources, synthesizes and proves them, runs the change
+       script on A1's database, writes the GDS, counts the gates of each
+       change (``b2-gates``), compares the layers below Metal1 with A1's
+       (``b2-xor``) and proves the routed netlist against B2's RTL
+   * - ``make b2-bench``
+     - runs B1's bench on B2's RTL
+   * - ``make b2-checks``
+     - the clock and spare reports, the scan shift simulation, the
+       four-state checks and the register bench on B2
+   * - ``make b2-faults``
+     - shows the gate count and the XOR failing on a moved cell
+   * - ``signoff run signoff/alp_b2.toml``
+     - B2's sign-off, with A1's final DEF as the frozen start

@@ -5,6 +5,8 @@ B1_DIR ?= $(BUILD)/b1
 B1_SRC ?= $(B1_DIR)/src
 B1_DESIGN ?= $(B1_DIR)/design.json
 B1_PATCHES = $(foreach change,$(B1_CHANGES),eco/b1_$(change).patch)
+# Patches of the revision under the respin, applied first (none for A0)
+B1_BASE_PATCHES ?=
 B1_INPUTS := $(wildcard rtl/*.sv tb/*.sv tb/cells/*.v)
 
 .PHONY: b1-src b1-cases
@@ -14,20 +16,21 @@ b1-src: $(B1_SRC)/applied $(B1_DESIGN)
 # Note the chosen changes, so that another choice rebuilds the copy
 $(B1_DIR)/changes.txt: FORCE
 	@mkdir -p $(@D)
-	@echo "$(B1_CHANGES)" | cmp -s - $@ || echo "$(B1_CHANGES)" > $@
+	@echo "$(strip $(B1_BASE_PATCHES) $(B1_CHANGES))" | cmp -s - $@ || echo "$(strip $(B1_BASE_PATCHES) $(B1_CHANGES))" > $@
 
-# Copy A0's RTL and testbench and apply the patches of the chosen changes. Patching
+# Copy A0's RTL and testbench and apply the revision's patches, then those of
+# the chosen changes. Patching
 # takes no fuzz and keeps no reject file, so a hunk whose context has moved on stops
 # the build instead of landing in the wrong place.
-$(B1_SRC)/applied: $(B1_DIR)/changes.txt $(B1_PATCHES) $(B1_INPUTS)
+$(B1_SRC)/applied: $(B1_DIR)/changes.txt $(B1_BASE_PATCHES) $(B1_PATCHES) $(B1_INPUTS)
 	@echo "b1: copying rtl/ and tb/ to $(B1_SRC)"
 	rm -rf $(B1_SRC)
 	mkdir -p $(B1_SRC)
 	cp -r rtl tb $(B1_SRC)/
-	@for patch_file in $(B1_PATCHES); do \
+	@for patch_file in $(B1_BASE_PATCHES) $(B1_PATCHES); do \
 	  echo "b1: applying $$patch_file"; \
 	  patch -d $(B1_SRC) -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- \
-	    < $$patch_file || { echo "b1: $$patch_file does not apply to A0's sources"; exit 1; }; \
+	    < $$patch_file || { echo "b1: $$patch_file does not apply to the sources"; exit 1; }; \
 	done
 	@echo "$(B1_CHANGES)" > $@
 

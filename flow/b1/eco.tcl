@@ -5,7 +5,14 @@ source $design_dir/clock.tcl
 source [file join [file dirname [info script]] .. lib spares.tcl]
 source [file join [file dirname [info script]] patch.tcl]
 set b1_dir [file dirname [info script]]
-set out [stage_dir b1/eco]
+
+# Write under b1/ of the build folder, or under the stage that a respin of
+# another revision names
+set b1_stage b1
+if {[info exists ::env(B1_STAGE)]} {
+  set b1_stage $::env(B1_STAGE)
+}
+set out [stage_dir $b1_stage/eco]
 set started [clock seconds]
 set_thread_count 4
 
@@ -131,7 +138,7 @@ puts $report "router_markers $markers"
 puts $report "antenna_violations $antennas"
 puts $report "unrouted_nets $open_nets"
 close $report
-save_stage b1/eco
+save_stage $b1_stage/eco
 say "b1: [string map {\n {, }} [string trim [exec cat $out/eco.rpt]]]"
 say "b1: done in [expr {[clock seconds] - $started}] s"
 if {$markers > 0 || $open_nets > 0} {

@@ -1,7 +1,11 @@
 # B1 hand-off views
 
 source [file join [file dirname [info script]] .. lib common.tcl]
-set out [stage_dir b1/final]
+set b1_stage b1
+if {[info exists ::env(B1_STAGE)]} {
+  set b1_stage $::env(B1_STAGE)
+}
+set out [stage_dir $b1_stage/final]
 set started [clock seconds]
 set_thread_count 4
 
@@ -11,12 +15,12 @@ read_lef $cell_lef
 foreach lef $sram_lefs {
   read_lef $lef
 }
-read_db $build_dir/b1/eco/$design.odb
+read_db $build_dir/$b1_stage/eco/$design.odb
 
 # Save the database, DEF and netlists
 # The fill cells are A0's and stay in place; only the netlists leave them out.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-save_stage b1/final
+save_stage $b1_stage/final
 write_verilog -remove_cells $fill_cells $out/$design.v
 write_verilog -include_pwr_gnd -remove_cells $fill_cells $out/${design}_power.v
 

@@ -10,6 +10,7 @@ set b1_functions {
   nand2  {{sg13g2_nand2_1 Y {A B} 0} {sg13g2_a21oi_1 Y {A1 A2} 40} {sg13g2_o21ai_1 Y {A1 B1} 40}}
   o21ai  {{sg13g2_o21ai_1 Y {A1 A2 B1} 0}}
   inv    {{sg13g2_inv_1 Y {A} 0} {sg13g2_nor2_1 Y {A} 40}}
+  nor2   {{sg13g2_nor2_1 Y {A B} 0}}
 }
 set b1_used {}
 set b1_touched {}
