@@ -255,3 +255,61 @@ b2-review-clock:
 	  done; \
 	done; \
 	exit $$status
+
+# Every net that B2's ECO drives, on B2's routed database: setup and the worst slew against
+# the library limit at the slow corner, hold at the fast corner
+define REVIEW_ECO_NETS_TCL
+source flow/lib/common.tcl
+set corner $$::env(REVIEW_CORNER)
+read_lef $$tech_lef
+read_lef $$cell_lef
+foreach lef $$sram_lefs {
+  read_lef $$lef
+}
+foreach lib [set $${corner}_libs] {
+  read_liberty $$lib
+}
+read_db $(REVIEW_B2_FINAL)/alp.odb
+set ::clock_tree_built 1
+read_constraints func
+set_propagated_clock [all_clocks]
+read_spef $(REVIEW_B2_FINAL)/alp.spef
+set delay [expr {$$corner eq "slow" ? "max" : "min"}]
+foreach net [get_nets b1_*] {
+  set name [get_full_name $$net]
+  set path [lindex [find_timing_paths -through $$net -path_delay $$delay] 0]
+  set slack [expr {$$path eq "" ? "none" : [format %.3f [get_property $$path slack]]}]
+  set slew 0.0
+  foreach pin [get_pins -quiet -of_objects $$net] {
+    set value [get_property $$pin slew_max]
+    if {[string is double -strict $$value] && $$value > $$slew} {
+      set slew $$value
+    }
+  }
+  puts [format "eco_net %s %s %s_slack %s slew %.3f" $$corner $$name $$delay $$slack $$slew]
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+endef
+
+.PHONY: b2-review-eco-nets
+
+b2-review-eco-nets:
+	@: $(shell mkdir -p $(REVIEW_TIMING_DIR))
+	$(file >$(REVIEW_TIMING_DIR)/eco_nets.tcl,$(REVIEW_ECO_NETS_TCL))
+	@test -s $(REVIEW_B2_FINAL)/alp.odb || { echo "review: no routed B2 database in $(REVIEW_B2_FINAL)"; exit 1; }
+	@for corner in slow fast; do \
+	  log=$(REVIEW_TIMING_DIR)/eco_nets_$$corner.log; \
+	  echo "review: B2's ECO nets at $$corner"; \
+	  DESIGN_SETUP=flow/alp_a1/setup.tcl ROUNDING_RESERVE=0 REVIEW_CORNER=$$corner \
+	    $(LAYPNR) -exit $(REVIEW_TIMING_DIR)/eco_nets.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  [ $$(grep -c '^eco_net' $$log) -gt 0 ] || { echo "review: no ECO net reported in $$log"; exit 1; }; \
+	  grep '^eco_net' $$log | sort -k5 -n | head -n 4; \
+	  echo "review: $$(grep -c '^eco_net' $$log) nets, $$(grep 'VIOLATED' $$log | grep -c 'spare_\|b1_') violators of slew, capacitance or fanout on the ECO's cells, $$(grep -c 'VIOLATED' $$log) in the whole design"; \
+	done
+
+# Scan shift simulation of B2's routed netlist, whose flag flop stays in A1's chains
+.PHONY: b2-review-scan
+
+b2-review-scan:
+	$(MAKE) --no-print-directory SCAN_NETLIST=$(REVIEW_NETLIST) SCAN_DIR=$(REVIEW_DIR)/scan \
+	  SCAN_REPORT=$(A1_DIR)/place/scan_chains.txt scan-sim
