@@ -230,3 +230,13 @@ file give the paths and the fix that followed.
      - 0
      - 
      - 1,827,100 (cells, A1)
+   * - releases
+     - 09e7371, 73e4709
+     - release history: releases 1.0 (``rel2``) and 1.1 (``rel11``), the CI runs and the closed work; figures in r16 and r20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
