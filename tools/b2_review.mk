@@ -256,8 +256,8 @@ b2-review-clock:
 	done; \
 	exit $$status
 
-# Every net that B2's ECO drives, on B2's routed database: setup and the worst slew against
-# the library limit at the slow corner, hold at the fast corner
+# Every net that B2's ECO drives or reroutes, on A1's and B2's routed databases: setup and the
+# worst slew at the slow corner, hold at the fast corner, and the worst slacks of the design
 define REVIEW_ECO_NETS_TCL
 source flow/lib/common.tcl
 set corner $$::env(REVIEW_CORNER)
@@ -269,14 +269,19 @@ foreach lef $$sram_lefs {
 foreach lib [set $${corner}_libs] {
   read_liberty $$lib
 }
-read_db $(REVIEW_B2_FINAL)/alp.odb
+read_db $$::env(REVIEW_STAGE)/alp.odb
 set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
-read_spef $(REVIEW_B2_FINAL)/alp.spef
+read_spef $$::env(REVIEW_STAGE)/alp.spef
 set delay [expr {$$corner eq "slow" ? "max" : "min"}]
-foreach net [get_nets b1_*] {
-  set name [get_full_name $$net]
+puts [format "design %s worst_%s_slack %.3f" $$corner $$delay [sta::worst_slack -$$delay]]
+foreach name [split [string trim $$::env(REVIEW_NETS)]] {
+  set net [get_nets -quiet $$name]
+  if {$$net eq ""} {
+    puts "eco_net $$corner $$name absent"
+    continue
+  }
   set path [lindex [find_timing_paths -through $$net -path_delay $$delay] 0]
   set slack [expr {$$path eq "" ? "none" : [format %.3f [get_property $$path slack]]}]
   set slew 0.0
@@ -293,18 +298,27 @@ endef
 
 .PHONY: b2-review-eco-nets
 
+# Nets of the change list that are neither ties nor spare outputs
+REVIEW_ROUTED = awk -F'\t' '$$1 == "route" && $$2 !~ /^spare_.*_(low|high)$$/ { print $$2 }' $(REVIEW_CHANGES)
+
 b2-review-eco-nets:
 	@: $(shell mkdir -p $(REVIEW_TIMING_DIR))
 	$(file >$(REVIEW_TIMING_DIR)/eco_nets.tcl,$(REVIEW_ECO_NETS_TCL))
 	@test -s $(REVIEW_B2_FINAL)/alp.odb || { echo "review: no routed B2 database in $(REVIEW_B2_FINAL)"; exit 1; }
-	@for corner in slow fast; do \
-	  log=$(REVIEW_TIMING_DIR)/eco_nets_$$corner.log; \
-	  echo "review: B2's ECO nets at $$corner"; \
-	  DESIGN_SETUP=flow/alp_a1/setup.tcl ROUNDING_RESERVE=0 REVIEW_CORNER=$$corner \
+	@nets=$$($(REVIEW_ROUTED) | tr '\n' ' '); [ -n "$$nets" ] || { echo "review: no routed nets in $(REVIEW_CHANGES)"; exit 1; }; \
+	for run in a1:$(A1_DIR)/final b2:$(REVIEW_B2_FINAL); do for corner in slow fast; do \
+	  name=$${run%%:*}; stage=$${run#*:}; log=$(REVIEW_TIMING_DIR)/eco_nets_$${name}_$$corner.log; \
+	  DESIGN_SETUP=flow/alp_a1/setup.tcl ROUNDING_RESERVE=0 REVIEW_CORNER=$$corner REVIEW_STAGE=$$stage REVIEW_NETS="$$nets" \
 	    $(LAYPNR) -exit $(REVIEW_TIMING_DIR)/eco_nets.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
-	  [ $$(grep -c '^eco_net' $$log) -gt 0 ] || { echo "review: no ECO net reported in $$log"; exit 1; }; \
-	  grep '^eco_net' $$log | sort -k5 -n | head -n 4; \
-	  echo "review: $$(grep -c '^eco_net' $$log) nets, $$(grep 'VIOLATED' $$log | grep -c 'spare_\|b1_') violators of slew, capacitance or fanout on the ECO's cells, $$(grep -c 'VIOLATED' $$log) in the whole design"; \
+	  [ $$(grep -c '^eco_net' $$log) -gt 0 ] && grep -q '^design' $$log || { echo "review: nothing reported in $$log"; exit 1; }; \
+	  echo "review: $$name at $$corner, $$(grep '^design' $$log | cut -d' ' -f3-), $$(grep -c '_slack [-0-9]' $$log) nets timed," \
+	    "$$(grep 'VIOLATED' $$log | grep -c 'spare_\|b1_') violators of slew, capacitance or fanout on the ECO's cells" \
+	    "($$(grep -c 'VIOLATED' $$log) in the design, $$(grep 'VIOLATED' $$log | grep -c 'u_macro/A_DOUT') of them SRAM outputs)"; \
+	done; done
+	@for corner in slow fast; do \
+	  join <(grep '^eco_net' $(REVIEW_TIMING_DIR)/eco_nets_a1_$$corner.log | awk '{ print $$3, $$5, $$7 }' | sort) \
+	    <(grep '^eco_net' $(REVIEW_TIMING_DIR)/eco_nets_b2_$$corner.log | awk '{ print $$3, $$5, $$7 }' | sort) -a 2 -e absent -o auto \
+	    | awk -v corner=$$corner '{ printf "review: %s %-36s slack A1 %-7s B2 %-7s slew A1 %-7s B2 %s\n", corner, $$1, $$2, $$4, $$3, $$5 }'; \
 	done
 
 # Scan shift simulation of B2's routed netlist, whose flag flop stays in A1's chains
