@@ -227,7 +227,8 @@ b2-review-netlist-fault: $(REVIEW_NET_DIR)/sg13g2_stdcell.v $(REVIEW_NET_DIR)/ga
 	fi
 
 # Clock report of A1's and B2's routed databases at three corners, each extracted into a
-# folder of the review, so that B2's skew and SRAM local skew can be set against A1's
+# folder of the review, so that B2's skew and SRAM local skew can be set against A1's, and
+# the spare report of both
 REVIEW_CLOCK_DIR := $(REVIEW_DIR)/clock
 
 .PHONY: b2-review-clock
@@ -246,6 +247,12 @@ b2-review-clock:
 	      $(LAYPNR) -exit scripts/clock_report.tcl > $$log 2>&1 || status=1; \
 	    grep -E '^(insertion_ns|skew_ns|register_skew_ns|sram_local_skew_ns)_[a-z]* |^MISS' $$log || status=1; \
 	  done; \
+	done; \
+	for name in a1 b2; do \
+	  REPORT_STAGE=$$name DESIGN_SETUP=flow/alp_a1/setup.tcl PNR_DIR=$(REVIEW_CLOCK_DIR) \
+	    $(LAYPNR) -exit scripts/spare_report.tcl > $(REVIEW_CLOCK_DIR)/$$name/spares.log 2>&1 || status=1; \
+	  echo "review: spare report of $$name:" $$(grep -E '^(spare_reach_um|spare_flops_on_leaves|spare_flops_in_chains|misses) ' \
+	    $(REVIEW_CLOCK_DIR)/$$name/spares.log); \
 	done; \
 	for corner in slow typ fast; do \
 	  for figure in insertion_ns skew_ns sram_local_skew_ns; do \
@@ -320,6 +327,65 @@ b2-review-eco-nets:
 	    <(grep '^eco_net' $(REVIEW_TIMING_DIR)/eco_nets_b2_$$corner.log | awk '{ print $$3, $$5, $$7 }' | sort) -a 2 -e absent -o auto \
 	    | awk -v corner=$$corner '{ printf "review: %s %-36s slack A1 %-7s B2 %-7s slew A1 %-7s B2 %s\n", corner, $$1, $$2, $$4, $$3, $$5 }'; \
 	done
+
+# Clock path of every spare flop of A1's routed database, traced from its clock pin to the
+# port through buffers alone
+define REVIEW_SPARE_CLOCK_TCL
+source flow/lib/common.tcl
+read_lef $$tech_lef
+read_lef $$cell_lef
+foreach lef $$sram_lefs {
+  read_lef $$lef
+}
+read_db $(A1_DIR)/final/alp.odb
+set free 0
+set other 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^spare_\d+_flop} [$$inst getName]]} {
+    continue
+  }
+  set net [[$$inst findITerm CLK] getNet]
+  set root ""
+  for {set depth 0} {$$depth < 64 && $$root eq ""} {incr depth} {
+    foreach bterm [$$net getBTerms] {
+      set root [$$bterm getName]
+    }
+    if {$$root ne ""} {
+      break
+    }
+    set driver ""
+    foreach iterm [$$net getITerms] {
+      if {[$$iterm isOutputSignal]} {
+        set driver [$$iterm getInst]
+      }
+    }
+    if {$$driver eq "" || ![string match sg13g2_buf* [[$$driver getMaster] getName]]} {
+      set root "gated"
+      break
+    }
+    set net [[$$driver findITerm A] getNet]
+  }
+  if {$$root eq "core_clk"} {
+    incr free
+  } else {
+    incr other
+    puts "spare_clock [$$inst getName] $$root"
+  }
+}
+puts "spare_flops_free_running $$free"
+puts "spare_flops_other $$other"
+endef
+
+.PHONY: b2-review-spare-clocks
+
+b2-review-spare-clocks:
+	@: $(shell mkdir -p $(REVIEW_CLOCK_DIR))
+	$(file >$(REVIEW_CLOCK_DIR)/spare_clocks.tcl,$(REVIEW_SPARE_CLOCK_TCL))
+	@DESIGN_SETUP=flow/alp_a1/setup.tcl $(LAYPNR) -exit $(REVIEW_CLOCK_DIR)/spare_clocks.tcl \
+	  > $(REVIEW_CLOCK_DIR)/spare_clocks.log 2>&1 || { tail -20 $(REVIEW_CLOCK_DIR)/spare_clocks.log; exit 1; }
+	@grep '^spare_' $(REVIEW_CLOCK_DIR)/spare_clocks.log
+	@free=$$(awk '$$1 == "spare_flops_free_running" { print $$2 }' $(REVIEW_CLOCK_DIR)/spare_clocks.log); \
+	[ -n "$$free" ] && [ "$$free" -gt 0 ] || { echo "review: no spare flop traced"; exit 1; }
 
 # Scan shift simulation of B2's routed netlist, whose flag flop stays in A1's chains
 .PHONY: b2-review-scan
