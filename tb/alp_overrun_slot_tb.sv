@@ -388,10 +388,11 @@ module alp_overrun_slot_tb;
   task automatic start_read(input int anchor_beat, output longint anchor_cycle, output longint last_read,
                             output logic bank);
     release_result();
+    anchor_cycle = core_cycle;
     while (!(rd_en && rd_addr == 9'(anchor_beat) && slot == '0)) begin
       @(negedge core_clk);
-      if (core_cycle > 1_000_000_000)
-        fail_now("no bank read");
+      if (core_cycle - anchor_cycle > 20000)
+        fail_now("no bank read after a result left");
     end
     anchor_cycle = core_cycle;
     bank = rd_bank;
@@ -408,7 +409,6 @@ module alp_overrun_slot_tb;
   int   overruns = 0;
   int   release_after = -1000;
   int   w1c_cases = 0;
-  logic flag_present;
 
   // One start of scan aimed at cycle last_read + offset of a bank read
   task automatic slot_case(input int offset);
@@ -485,11 +485,9 @@ module alp_overrun_slot_tb;
     end
     wait_cycle(core_cycle + 20);
     expect_field(REG_DROP_COUNT, 0, 32, drops, where);
-    if (flag_present) begin
-      expect_field(REG_STATUS, STATUS_OVERRUN, 1, expect_drop, where);
-      axi_write(REG_STATUS, 32'd1 << STATUS_OVERRUN, 4'b0010);
-      expect_field(REG_STATUS, STATUS_OVERRUN, 1, 0, {where, ", after the W1C"});
-    end
+    expect_field(REG_STATUS, STATUS_OVERRUN, 1, expect_drop, where);
+    axi_write(REG_STATUS, 32'd1 << STATUS_OVERRUN, 4'b0010);
+    expect_field(REG_STATUS, STATUS_OVERRUN, 1, 0, {where, ", after the W1C"});
 
     // Refill the bank of a dropped scan
     if (expect_drop)
@@ -567,8 +565,6 @@ module alp_overrun_slot_tb;
     longint issue;
     logic [31:0] status;
 
-    if (!$value$plusargs("flag=%d", flag_present))
-      flag_present = 1'b1;
     $display("overrun_slot: %0d lanes, %0d slots a beat", NUM_LANES, SLOTS);
 
     // Reset every domain
@@ -643,8 +639,7 @@ module alp_overrun_slot_tb;
       if (overrun_cycle >= 0)
         note_error("a start of scan with enable low gave bank_overrun");
       expect_field(REG_DROP_COUNT, 0, 32, drops, "enable low");
-      if (flag_present)
-        expect_field(REG_STATUS, STATUS_OVERRUN, 1, 0, "enable low");
+      expect_field(REG_STATUS, STATUS_OVERRUN, 1, 0, "enable low");
       axi_write(REG_CTRL, 32'd1, 4'hF);
       send_beats(BEATS, 1'b1);
       scans++;
@@ -653,22 +648,20 @@ module alp_overrun_slot_tb;
     end
 
     // Find the delay from a write's first cycle to the cycle where the registers take it
-    if (flag_present) begin
-      while (axi_clk_en != 1'b0)
-        tick();
-      issue = core_cycle;
-      write_cycle = -1;
-      axi_write(REG_STATUS, 32'd0, 4'b0010);
-      write_delay = int'(write_cycle - issue);
-      $display("overrun_slot: a write acts %0d cycles after it is issued", write_delay);
+    while (axi_clk_en != 1'b0)
+      tick();
+    issue = core_cycle;
+    write_cycle = -1;
+    axi_write(REG_STATUS, 32'd0, 4'b0010);
+    write_delay = int'(write_cycle - issue);
+    $display("overrun_slot: a write acts %0d cycles after it is issued", write_delay);
 
-      // Sweep a W1C across an overrun on each phase of axi_clk_en
-      w1c_case(1'b1, -2, write_delay);
-      w1c_case(1'b1, 0, write_delay);
-      w1c_case(1'b1, 2, write_delay);
-      w1c_case(1'b0, -1, write_delay);
-      w1c_case(1'b0, 1, write_delay);
-    end
+    // Sweep a W1C across an overrun on each phase of axi_clk_en
+    w1c_case(1'b1, -2, write_delay);
+    w1c_case(1'b1, 0, write_delay);
+    w1c_case(1'b1, 2, write_delay);
+    w1c_case(1'b0, -1, write_delay);
+    w1c_case(1'b0, 1, write_delay);
 
     // Close
     expect_field(REG_DROP_COUNT, 0, 32, drops, "end");
