@@ -416,3 +416,140 @@ and B1. A1-8 changed the clock stage before anything was signed off.
        not built.
      - Both B1 patches apply to A1's sources without fuzz
        (``patch --dry-run``); nothing beyond that.
+
+B2 respin
+---------
+
+The plan of the B2 respin, which takes B1's two changes as a metal-only ECO on
+the spare cells of A1's routed layout, was reviewed by a reviewer who had only
+the requirements, the specification and that plan. The reviewer worked the
+overrun event against A1's bank fetch, with a scan that starts in each slot of
+a bank's last beat at the built 6 lanes and, on the RTL only, at 4 and 8
+lanes. The other cases were a W1C of ``STATUS.overrun`` against an overrun on
+both phases of ``axi_clk_en``, the rounding gate on A1's unwrap nets and their
+reserve, the spare clusters that each change reaches, the spare flop for the
+flag, the frozen clock tree with A1's SRAM gate copies, and the proofs through
+those copies. The overrun and W1C cases were then run on the RTL of B2 and of
+B1, and every case on the routed B2 database in ``build/alp_b2``, which uses
+13 spare cells. No case broke B2. B2-1, B2-2 and B2-4 are gaps in the plan's
+wording, and the other rows record what held and the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - B2-1
+     - Low
+     - The plan does not say when a bank leaves READING on A1's bank fetch,
+       where the last SRAM read of a scan comes in slot 0 of beat 511. A bank
+       freed there would let a scan that starts in a later slot of that beat
+       (slots 1 and 2 at 6 lanes, 1 to 3 at 4 lanes, 1 at 8 lanes) fill the
+       bank where B1 drops it as an overrun, and write the bank while the
+       lanes still read it.
+     - None needed. The controller frees the bank with ``read_done`` after the
+       last slot, as in A0, and on B1 and B2 alike the bank leaves READING 2
+       cycles after its last read at 4, 6 and 8 lanes. A scan that starts in
+       any slot of the last beat or in the cycle after it is dropped and sets
+       the flag, and one that starts 2 cycles after it fills the bank. The
+       plan should state this. By reasoning, at 8 lanes the first write of
+       such a scan clocks the bank's read registers one cycle after the
+       multiplexer took the last beat, which is A1's margin and is unchanged.
+     - ``make b2-review-slot`` (``tb/alp_overrun_slot_tb.sv`` on both
+       revisions at each lane count, release cycles compared);
+       ``make b2-review-slot-fault``, where a copy that frees the bank after
+       the last fetch stops at the start in slot 2.
+   * - B2-2
+     - Low
+     - The plan's "an overrun in the write's cycle wins" can be read as the
+       write's ``axi_clk`` cycle, which spans two core cycles. The registers
+       take the write only at the core edge where ``axi_clk_en`` is high, so
+       an overrun in the first core cycle of the access is cleared by it. B1's
+       bench sweeps its W1C across overruns on ``axi_clk`` edges only.
+     - The plan should name the core cycle in which the write acts, as the
+       specification does (Scan-overrun flag). The ECO qualifies the clear with
+       a copy of ``axi_clk_en``, which matches.
+     - A W1C 2 cycles before, in and 2 cycles after an overrun on an
+       ``axi_clk`` edge, and 1 cycle either side of one between edges, in
+       ``make b2-review-slot`` and on B2's routed netlist
+       (``make b2-review-netlist``). A copy whose flag moves only at
+       ``axi_clk`` edges is refused (``make b2-review-slot-fault``).
+   * - B2-3
+     - None
+     - The spare MUX2 sits between ``tie_now`` and ``round_up_held``, where
+       A1 kept 1.0 ns of reserve, and B2 is timed at the full period there.
+     - None needed. On A1's routed database the path through ``tie_now`` has
+       0.622 ns of slack with the reserve and 1.622 ns without it. On B2's
+       the path through the MUX2 into ``round_up_held`` has 1.120 ns, so the
+       gate and its wires take 0.50 ns of the reserve.
+     - ``make b2-review-rounding``, slow corner on the router's extraction
+       without the 5% derate of sign-off.
+   * - B2-4
+     - Low
+     - The plan counts about 7 gates for the flag, five of them NAND2, while a
+       cluster holds one NAND2. It leaves out the inverter for the polarity
+       of the state bit and the read strobe, which synthesis folded into
+       later gates. The ECO took 12 spare cells for the flag from clusters 066,
+       067, 068 and 085, one of them 124.8 um from its pins against A1's reach
+       of 99.9 um, and the rounding MUX2 from cluster 043 at 37.3 um.
+     - None needed. Both changes stay within 30 cells, and no ECO cell has a
+       slew, capacitance or fanout violation. The worst slack through the
+       nets that the ECO drives or reroutes is 0.795 ns in setup at the slow
+       corner and 0.216 ns in hold at the fast corner, and the design's worst
+       slacks stay A1's (0.249 ns and 0.114 ns in that run). Two rerouted
+       nets (``net15425`` and ``net9782``) also feed the enables of six clock
+       gates made by synthesis, whose checks are among those paths. Clusters
+       066, 067 and 085 beside the register block have lost their NAND2, so a
+       later change there reaches further. The plan should take its count
+       from the change list.
+     - The change list and gate report of ``build/alp_b2`` (read);
+       ``make b2-review-eco-nets``, which sets every rerouted net against
+       A1.
+   * - B2-5
+     - None
+     - A flag behind an SRAM gate or a gate copy would miss an overrun in a
+       cycle with the gate closed, such as slot 2 of a read at 6 lanes, or
+       every cycle of a stalled link behind the result queue's gate.
+     - None needed. All 394 spare flops of A1 reach ``core_clk`` through
+       buffers alone, so the plan's exclusion never applies on A1, and the
+       ECO checks the clock of the flop that it takes (``spare_066_flop1`` on
+       ``clknet_leaf_59_clk_tap_0_3_out``). Its clear is on ``core_rst_n``
+       and it stays in its chain.
+     - ``make b2-review-spare-clocks``; ``make b2-review-netlist-fault``,
+       where the bench refuses a copy of B2's netlist with the flag flop on
+       an ``axi_clk`` gate copy; ``make b2-review-scan`` (16 chains).
+   * - B2-6
+     - None
+     - A1 has 3 ps of skew in hand at the slow corner (0.597 ns against
+       0.6 ns) and none of SRAM local skew (0.100 ns against 0.1 ns). A
+       metal-only change can resize no cell to win either back, and the ECO
+       reroutes 32 signal nets among the clock wires.
+     - None needed for this ECO. The clock report of B2's routed database
+       equals A1's in every figure at the slow, typical and fast corners, and
+       so does the spare report. Any later reroute of B2 must repeat the
+       comparison, because there is no margin to spend.
+     - ``make b2-review-clock``.
+   * - B2-7
+     - None
+     - The routed proof folds A1's 224 gate copies into their gates before
+       the prover runs, and the prover reads a clock gate as an enable, so a
+       copy with another enable, or a flag on a gated clock, could hide there.
+       The proofs also hold ``scan_en`` and ``test_mode`` at 0, which leaves
+       the flag flop's scan path unproved.
+     - None needed. The fold stops on a copy whose enable, test enable or
+       clock differs from its gate's, the ECO rewires no pin of a gate copy,
+       and a flag on a gated clock would show as an enable that the RTL does
+       not have. The scan shift simulation covers the scan path.
+     - B2's routed proof (``make b2-equivalence-final``, equivalent, read
+       from its log); ``make b2-review-scan``.
+
+The bench checks drops, counts and the flag, not results, because its scans
+carry random samples under a cleared recipe. The routed netlist exists at 6
+lanes only, so the netlist run covers that count. B2's sign-off and B1's bench
+on B2's netlists were not run in this review, and the timing figures above
+are those of the router's timer on the single extraction of each finish
+stage, without the derate of sign-off.
