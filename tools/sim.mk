@@ -106,22 +106,24 @@ crossing-sim:
 	@test "$$(tail -n 1 $(SIM_DIR)/crossing/run.log)" = "CROSSING PASS"
 
 # Register block bench, four-state and from a random start state of alp_regs in the simulator,
-# and from a random start in Verilator. REGS_RTL may name a broken copy of alp_regs.sv.
+# and from a random start in Verilator. REGS_RTL may name a broken copy of alp_regs.sv,
+# and REGS_TB the bench of a respin.
 REGS_SEED ?= 1
 REGS_RTL ?= rtl/alp_pkg.sv rtl/alp_regs.sv
+REGS_TB ?= tb/alp_regs_tb.sv
 REGS_DIR := $(SIM_DIR)/regs
 REGS_POPPY := $(POPPY) sim --threads 1 +define+FUNCTIONAL --timescale 1ns/1ps --top alp_regs_tb \
-  $(abspath $(REGS_RTL)) $(CURDIR)/tb/alp_regs_tb.sv
+  $(abspath $(REGS_RTL)) $(abspath $(REGS_TB))
 
-# Rebuild when REGS_RTL names other files
+# Rebuild when REGS_RTL or REGS_TB names other files
 $(REGS_DIR)/sources: FORCE
 	@mkdir -p $(@D)
-	@echo $(abspath $(REGS_RTL)) | cmp -s - $@ || echo $(abspath $(REGS_RTL)) > $@
+	@echo $(abspath $(REGS_RTL) $(REGS_TB)) | cmp -s - $@ || echo $(abspath $(REGS_RTL) $(REGS_TB)) > $@
 
-$(REGS_DIR)/verilator/Valp_regs_tb: $(REGS_RTL) tb/alp_regs_tb.sv $(REGS_DIR)/sources
+$(REGS_DIR)/verilator/Valp_regs_tb: $(REGS_RTL) $(REGS_TB) $(REGS_DIR)/sources
 	@echo "sim: building alp_regs_tb"
 	@mkdir -p $(@D)
-	$(VERILATOR) $(VERILATOR_SIM_FLAGS) --top alp_regs_tb -Mdir $(@D) $(REGS_RTL) tb/alp_regs_tb.sv \
+	$(VERILATOR) $(VERILATOR_SIM_FLAGS) --top alp_regs_tb -Mdir $(@D) $(REGS_RTL) $(REGS_TB) \
 	  > $(@D)/build.log 2>&1 || (tail -30 $(@D)/build.log; exit 1)
 
 # Each run passes only with exit 0 and REGS PASS as its last line of its own
