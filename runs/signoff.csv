@@ -41,3 +41,17 @@ alp_b1,setup_slack_ns,0.161045
 alp_b1,synth_cells,100518
 alp_b1,timed_endpoints,56494
 alp_b1,wire_length_um,5.32433e+06
+alp_b2,bench_scan_cycles,1663
+alp_b2,cell_area_um2,1.82711e+06
+alp_b2,core_area_um2,4.66361e+06
+alp_b2,die_area_um2,4.75776e+06
+alp_b2,excepted_endpoints,2246
+alp_b2,exceptions,11
+alp_b2,hold_slack_ns,0.103572
+alp_b2,max_delays_ns,57.843
+alp_b2,period_ns,7.843
+alp_b2,power_mw,57.1225
+alp_b2,setup_slack_ns,0.258432
+alp_b2,synth_cells,99273
+alp_b2,timed_endpoints,56914
+alp_b2,wire_length_um,5.31198e+06
