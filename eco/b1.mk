@@ -7,6 +7,8 @@ B1_DESIGN ?= $(B1_DIR)/design.json
 B1_PATCHES = $(foreach change,$(B1_CHANGES),eco/b1_$(change).patch)
 # Patches of the revision under the respin, applied first (none for A0)
 B1_BASE_PATCHES ?=
+# Patches of the benches that B1's sign-off does not run, applied last
+B1_BENCH_PATCHES ?= eco/b1_regs_bench.patch
 B1_INPUTS := $(wildcard rtl/*.sv tb/*.sv tb/cells/*.v)
 
 .PHONY: b1-src b1-cases
@@ -22,12 +24,12 @@ $(B1_DIR)/changes.txt: FORCE
 # the chosen changes. Patching
 # takes no fuzz and keeps no reject file, so a hunk whose context has moved on stops
 # the build instead of landing in the wrong place.
-$(B1_SRC)/applied: $(B1_DIR)/changes.txt $(B1_BASE_PATCHES) $(B1_PATCHES) $(B1_INPUTS)
+$(B1_SRC)/applied: $(B1_DIR)/changes.txt $(B1_BASE_PATCHES) $(B1_PATCHES) $(B1_BENCH_PATCHES) $(B1_INPUTS)
 	@echo "b1: copying rtl/ and tb/ to $(B1_SRC)"
 	rm -rf $(B1_SRC)
 	mkdir -p $(B1_SRC)
 	cp -r rtl tb $(B1_SRC)/
-	@for patch_file in $(B1_BASE_PATCHES) $(B1_PATCHES); do \
+	@for patch_file in $(B1_BASE_PATCHES) $(B1_PATCHES) $(B1_BENCH_PATCHES); do \
 	  echo "b1: applying $$patch_file"; \
 	  patch -d $(B1_SRC) -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- \
 	    < $$patch_file || { echo "b1: $$patch_file does not apply to the sources"; exit 1; }; \

@@ -25,6 +25,8 @@ b2-checks:
 	$(MAKE) --no-print-directory $(B2_VARS) CLOCK_STAGE=$(notdir $(B2_DIR))/final clock-report spare-report
 	$(MAKE) --no-print-directory SCAN_NETLIST=$(B2_DIR)/final/alp.v SCAN_DIR=$(B2_DIR)/scan \
 	  SCAN_REPORT=$(A1_DIR)/place/scan_chains.txt scan-sim
-	$(MAKE) --no-print-directory $(B2_CHECK_VARS) xcheck regs-sim
+	$(MAKE) --no-print-directory $(B2_CHECK_VARS) xcheck
+	$(MAKE) --no-print-directory $(B2_CHECK_VARS) REGS_RTL="$(filter %/alp_pkg.sv %/alp_regs.sv,$(B2_RTL_FILES))" \
+	  REGS_TB=$(B2_DIR)/src/tb/alp_regs_tb.sv regs-sim
 	$(MAKE) --no-print-directory $(B2_CHECK_VARS) XCHECK_NETLIST=$(B2_DIR)/final/alp.v \
 	  XCHECK_DIR=$(B2_DIR)/xcheck-netlist xcheck
