@@ -389,3 +389,41 @@ back end, because A1's last SRAM read comes two cycles earlier, in the first
 slot of the last beat. Results leave in the same cycle as in A0: in all twelve
 bench runs every output port of A1 changes as A0's, in value and time
 (``make a1-ports``, runs/r20).
+
+Respin B2
+---------
+
+B2 is a metal-only respin of A1 with B1's two changes, the half-to-even
+rounding and the ``STATUS.overrun`` flag. As B1 does on A0, it changes only
+wiring and the spare cells' connections: no cell is added, moved or resized,
+the clock tree is unchanged, and every layer below Metal1 equals A1's. To
+apply B2 in a chip built with A1, replace the block's GDS, netlists, SPEF and
+timing views with B2's (``make b2`` and ``make handoff REV=b2``) and keep
+A1's LEF and the chip's floorplan, grid and clock balancing.
+
+B2's clock report equals A1's in every figure at the three corners, because
+the rerouted nets do not touch a clock net, so the table of A1 above holds
+for B2 as it stands. The figures that B2 changes are below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A1
+     - B2
+   * - Power on the workload (typical corner, func)
+     - 57.120 mW
+     - 57.123 mW
+   * - Setup slack, func, slow / hold slack, fast (ns)
+     - 0.258 / 0.104
+     - 0.258 / 0.104
+   * - ``STATUS`` bit 8
+     - reserved, reads 0
+     - ``overrun``, W1C
+   * - Fringe order at a tie above an even integer part
+     - rounded up
+     - rounded down
+
+The figures come from sign-off runs ``a1-rec`` and ``b2-rec``
+(runs/r21_b2_respin.rst). B2's spare map in its hand-off names the 13
+spares that the two changes use.

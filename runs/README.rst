@@ -230,6 +230,16 @@ file give the paths and the fix that followed.
      - 0
      - 
      - 1,827,100 (cells, A1)
+   * - r21
+     - 5d37463
+     - B2 respin of A1: ECO with 1 + 12 spares, 32 nets rerouted; sign-off ``b2-rec`` PASS with ``--record``, 57.123 mW
+     - 0.258 (sign-off, B2)
+     - 0
+     - 0.104 (sign-off, B2, fast)
+     - 0
+     - 0
+     - 118,252 (placed, B2)
+     - 1,827,108 (cells, B2)
    * - releases
      - 09e7371, 73e4709
      - release history: releases 1.0 (``rel2``) and 1.1 (``rel11``), the CI runs and the closed work; figures in r16 and r20
