@@ -180,6 +180,29 @@ a bank's last beat and a W1C on both ``axi_clk_en`` phases::
    review: 8 lanes, the bank leaves READING 2 cycles after its last read on B1 and on B2
    review: 0 failures
 
+Port comparison
+---------------
+
+``make b2-ports`` played B1's twelve bench runs once on B1's RTL and once on
+B2's, with the bench's seeds, and compared every output port change by
+change. All twelve were equal in value and time, so A1's bank fetch, which
+reads the SRAMs only in the first slot of each beat, moves no output of B2
+against B1::
+
+   ports: +test=events: PASS 12 output ports, 14766 changes and 150 rising edges of res_valid equal up to 3914106014 ps
+   ports: +test=stall: PASS 12 output ports, 14877 changes and 275 rising edges of res_valid equal up to 6059738086 ps
+   ports: B2 against B1: 12 of 12 runs equal at every output port in 500 s
+
+``make b2-ports-fault`` showed the comparison refusing B2 with its fetch in
+slot 1 (9 of 12 ports differ, the first ``res_data`` at 136,097,322 ps), B2
+with the flag never set (10 of 12 differ, the first ``axi_rdata``, where a
+STATUS read gives 0x005 for B1's 0x105), a flipped ``res_data`` bit, a
+renamed ``res_valid`` and a cut dump::
+
+   ports fault: PASS, all 5 broken inputs refused and unbroken B2 equal
+
+The comparison covers the bench's inputs only, and not the shift mode.
+
 Unchecked
 ---------
 

@@ -14,13 +14,11 @@ flat.
 ![alp A0 after routing (layout of commit d15ad38, as built for release 1.0), standard cells coloured by unit](doc/images/alp_units.png)
 
 The picture shows the routed A0 layout of release 1.0 (layout flow of commit
-d15ad38, later commits build the same DEF) with the standard cells coloured
-by unit and the SRAMs outlined with their instance names. Synthesis keeps
-the hierarchical names of registers and macros only. The other logic cells
-take the unit of the nearest named cell through the netlist, so the borders
-between units are approximate. Clock tree cells, repair buffers and fill are grey. You can
-redraw the picture from build/alp/final/alp.def with `make unit-image`, which
-runs scripts/unit_image.py and prints the cell count of each unit.
+d15ad38, later commits build the same DEF), standard cells coloured by unit
+and SRAMs outlined. Logic cells take the unit of the nearest named register
+or macro through the netlist, so the borders are approximate; clock tree
+cells, repair buffers and fill are grey. `make unit-image` redraws it from
+build/alp/final/alp.def (scripts/unit_image.py).
 
 The documents are the specification (doc/specification.rst), the interface
 (doc/interface.rst), the design review (doc/design_review.rst), the
@@ -28,31 +26,34 @@ integration notes for the chip (doc/integration.rst) and the run records
 (runs/, with the release history in runs/releases.rst). The tools and their
 versions are listed in tools/README.rst.
 
-## Status: release 1.1
+## Status
 
-Release 1.1 is commit 73e4709. It holds three revisions, all **signed
-off**: A0 and B1 as released in 1.0 (commit 09e7371, release run `rel2`,
-runs/r16_release.rst), and A1, the all-layer power revision of A0. Release
-run `rel11`, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of
-73e4709, gave (runs/r20_release_1_1.rst):
+Release 1.1 is commit 73e4709, with A0, its metal-only respin B1 and the
+power revision A1 all **signed off**. Its release run `rel11`, `make signoff
+SIGNOFF_FLAGS=--release` on a clean clone, gave (runs/r20_release_1_1.rst):
 
     SIGNOFF PASS alp: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS alp_b1: 32 passed; not applicable: rebuilt, levels
     SIGNOFF PASS alp_a1: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The recorded figures in runs/signoff.csv were written by the sign-off runs
-with `--record`: `a0` (commit 3a47cbf) and `b1` (commit 14f1205) of release
-1.0, and `a1-rec` (commit b3d7e5d, runs/r19_a1_sram_gates.rst). The tables
-below give them unless a row names another source, and the project scripts'
-figures come from `rel11`. `rel11` compared its figures with the recorded
-ones, and `record` passed 16 of 16 items on each configuration. How each
-release and the CI runs went is told in runs/releases.rst.
+B2, the metal-only respin of A1 with B1's changes, is **signed off** by its
+run with `--record`, `b2-rec` at commit 5d37463 (runs/r21_b2_respin.rst):
+
+    SIGNOFF PASS alp_b2: 31 passed; not applicable: rebuilt, levels, record
+
+Release 1.2 (A0, B1, A1 and B2) is not out yet: its release run `rel12` on a
+clean clone of commit 3962572 has not finished.
+
+The tables give the figures recorded in runs/signoff.csv by the runs with
+`--record` (`a0` at 3a47cbf, `b1` at 14f1205, `a1-rec` at b3d7e5d, `b2-rec`)
+unless a row names another source. Release history and CI runs are in
+runs/releases.rst.
 
 ### Targets, A0
 
 | Target (requirements) | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock | 127.5 MHz (7.843 ns) | setup slack 0.161 ns (func, slow), hold slack 0.105 ns (fast); every mode and corner in runs/signoff_excerpt.txt | sign-off `slack`, `a0` |
+| Core clock and margins | 127.5 MHz (7.843 ns); setup 0.085 ns (slow), hold 0.059 ns (fast); 1.0 ns reserve on the unwrap rounding nets | setup 0.161 ns (func), hold 0.105 ns; the constraints keep the reserve | sign-off `slack`, runs/r15_setup_margin.rst |
 | Cells as placed | about 112,000 | 115,261 at placement, 119,972 routed (fill excluded), 100,893 at synthesis (see the specification, Size) | layout flow |
 | Clock gating | throughout | 10,724 of 11,788 flops (90.97%) on gated clocks at synthesis | scripts/gated_share.py, runs/r08_fifo_clock_gating.rst |
 | SRAMs | 12 | 12 | sign-off `macros` |
@@ -66,35 +67,30 @@ release and the CI runs went is told in runs/releases.rst.
 | Throughput goal | at most 1,692 cycles at 6 lanes | 1,663 cycles | bench `test=workload`, sign-off `goals` |
 | Layers | Metal1 to TopMetal1 | Metal1 to TopMetal1 | sign-off `routing` |
 | Port budgets | 16 ns ADC, 3.5 ns results, 7.8 ns AXI | met | sign-off `slack`, `sdc` |
-| DRC, LVS | no marker | clean; with the kit's extra rules: 0 markers of 862 rules (runs/r16_release.rst) | sign-off `drc`, `lvs`; runs/r16_release.rst |
+| DRC, LVS | no marker | clean; the kit's extra rules: 0 markers of 862 | sign-off `drc`, `lvs`; runs/r16_release.rst |
 | Coverage, mutants | 90%, 26 of 30 and 14 of 20 | 100% lines, 99.9% branches; 28 of 30 and 19 of 20 caught (three survivors, see Open) | sign-off `coverage`, `mutants` |
-| Timing margins | setup at least 0.085 ns at slow and hold at least 0.059 ns at fast (the previous sign-off's), and the 1.0 ns reserve on the unwrap rounding nets that B1 spends | setup 0.161 ns, hold 0.105 ns; A0's constraints keep the reserve (r15) | sign-off `slack`, `a0` |
 
 ### Targets, B1
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Metal only | no cell added, removed, resized or moved; clock tree, pins, outline and base layers frozen | ports, pins, outline, placement, clock tree and base layers: 0 changes each; 0 cells added, removed, resized or moved; 29 nets rerouted | sign-off `frozen`; `make b1-gates` |
+| Metal only | no cell added, removed, resized or moved; clock tree, pins, outline and base layers frozen | 0 changes each; 29 nets rerouted | sign-off `frozen`, `make b1-gates` |
 | Gates per change | at most 30, spares only | rounding 1, overrun 10 | `make b1-gates` |
 | Layers below Metal1 | no shape differs from A0 | 0 of 209 layers differ | `make b1-xor` |
-| Core clock | 127.5 MHz | setup slack 0.161 ns (func, slow), hold slack 0.105 ns (fast); every mode and corner in runs/signoff_b1_excerpt.txt | sign-off `slack`, `b1` |
-| Equivalence | routed netlist equal to the patched RTL | proved (two steps through B1's synthesis); sign-off `equiv` 6 of 6 against B1's synthesis | `make b1-equivalence-final`, sign-off `equiv`, `b1` |
-| DRC, LVS | no marker | clean; with the kit's extra rules: 0 markers of 862 rules (runs/r16_release.rst) | sign-off `drc`, `lvs`; runs/r16_release.rst |
+| Core clock | 127.5 MHz, A0's margins | setup 0.161 ns (func, slow), hold 0.105 ns (fast) | sign-off `slack` |
+| Equivalence | routed netlist equal to the patched RTL | proved through B1's synthesis | `make b1-equivalence-final`, sign-off `equiv` |
+| DRC, LVS | no marker | clean; the kit's extra rules: 0 markers of 862 | sign-off `drc`, `lvs`; runs/r16_release.rst |
 
 ### Targets, A1 (release 1.1)
 
-A1 is an all-layer revision of A0 at lower power (doc/specification.rst, A1
-revision, and runs/releases.rst). It keeps A0's outline, pins, macro places,
-port budgets and constraints. The A0
-column is the power before, the A1 column the power after. The clock figures are slow / typical / fast from
-`make a1-checks` on the same layout.
+A1 is an all-layer revision of A0 at lower power with A0's outline, pins,
+macro places, port budgets and constraints (doc/specification.rst, A1
+revision). Power by class is in runs/r19_a1_sram_gates.rst. The clock
+figures are slow / typical / fast from `make a1-checks`.
 
 | Target | Limit | A0 | A1 | Source |
 | --- | --- | --- | --- | --- |
 | Power on the workload | at most 58.0 mW | 72.575 mW | 57.120 mW | sign-off `power`, runs `a0-power` and `a1-rec` |
-| Clock tree and gates | | 29.609 mW | 24.113 mW | runs/r17_power_a0.rst, runs/r19_a1_sram_gates.rst |
-| Registers on ungated clocks | | 5.140 mW | 1.648 mW | runs/r17_power_a0.rst, runs/r19_a1_sram_gates.rst |
-| SRAMs | | 8.544 mW | 1.285 mW | runs/r17_power_a0.rst, runs/r19_a1_sram_gates.rst |
 | Setup slack, func, slow | at least 0.085 ns | 0.161 ns | 0.258 ns | sign-off `slack` |
 | Hold slack, fast | at least 0.059 ns | 0.105 ns | 0.104 ns | sign-off `slack` |
 | Clock insertion | at most 3.0 ns | 2.295 / 1.461 / 0.988 ns | 2.406 / 1.534 / 1.030 ns | clock report |
@@ -102,7 +98,29 @@ column is the power before, the A1 column the power after. The clock figures are
 | SRAM local skew | at most 0.1 ns | 0.091 / 0.059 / 0.040 ns | 0.100 / 0.067 / 0.048 ns | clock report |
 | Spare cells | about 2%, 100 um | 2.49%, 94.3 um | 2.48%, 99.9 um | spare report |
 | Throughput, back end | 1,692 and 140 cycles | 1,663 and 101 | 1,663 and 103 | bench, latency bench |
-| Function | A0's | | all bench runs on A1's RTL and netlists; synthesized and routed netlists proved against A1's RTL, the routed one with the gate copies of the SRAM trees folded; in all 12 bench runs every output port of A1 changes as A0's, value and time | `make a1-bench`, `make a1-equivalence-final`, `make a1-ports`, sign-off `bench`, `gatesim`, `equiv`, `rtl` |
+| Function | A0's | | bench on A1's RTL and netlists; both netlists proved against A1's RTL; in all 12 bench runs every output port equals A0's in value and time | sign-off `bench`, `gatesim`, `equiv`; `make a1-equivalence-final`, `make a1-ports` |
+
+### Targets, B2
+
+B2 is A1 with B1's changes made on A1's spare cells (doc/specification.rst,
+B2 respin). The A1 column gives `a1-rec`, the B2 column `b2-rec` and
+`make b2` at 5d37463; the clock figures are slow / typical / fast from the
+clock report.
+
+| Target | Limit | A1 | B2 | Source |
+| --- | --- | --- | --- | --- |
+| Metal only | no cell added, removed, resized or moved; clock tree, pins, outline and base layers frozen | | 0 changes each; 0 of 4,221 clock nets changed; 32 nets rerouted | sign-off `frozen`, `make b2-gates` |
+| Gates per change | at most 30, spares only | | rounding 1, overrun 12; the farthest 124.8 um from its pins | `make b2-gates`, runs/r21_b2_respin.rst |
+| Layers below Metal1 | no shape differs from A1 | | 0 of 209 layers differ | `make b2-xor` |
+| Setup slack, func, slow | at least 0.085 ns | 0.258 ns | 0.258 ns | sign-off `slack` |
+| Hold slack, fast | at least 0.059 ns | 0.104 ns | 0.104 ns | sign-off `slack` |
+| Power on the workload | at most 58.0 mW | 57.120 mW | 57.123 mW | sign-off `power` |
+| Clock insertion | at most 3.0 ns | 2.406 / 1.534 / 1.030 ns | 2.406 / 1.534 / 1.030 ns | clock report |
+| Clock skew | at most 0.6 ns | 0.597 / 0.385 / 0.252 ns | 0.597 / 0.385 / 0.252 ns | clock report |
+| SRAM local skew | at most 0.1 ns | 0.100 / 0.067 / 0.048 ns | 0.100 / 0.067 / 0.048 ns | clock report |
+| IR drop, port budgets | 3%, met | | 0.083%, met | sign-off `ir`, `slack`, `sdc` |
+| Function | B1's on A1 | | B1's bench on B2's RTL and netlists; routed netlist proved against B2's RTL; register bench with the flag, scan shift and four-state checks pass; in all 12 of B1's bench runs every output port equals B1's in value and time | sign-off `bench`, `gatesim`, `equiv`; `make b2`, `make b2-checks`, `make b2-ports` |
+| DRC, LVS | no marker | | clean | sign-off `drc`, `lvs` |
 
 ### Closed
 
@@ -113,78 +131,59 @@ every run.
 
 ### Open
 
-- Three mutants survive the mutant check, which passes its bars (28 of 30,
-  19 of 20). An entry of the sample FIFO clocked at every `adc_clk` edge
-  shows only where `core_clk` is under three times `adc_clk`, bank SRAM s1 on
-  the falling edge shows in no read slot that any lane count from 4 to 8
-  uses, and `host_read` without reset is reloaded before any read. No test
-  within the specification shows them (runs/r13_mutant_survivors.rst).
-- The sign-off's DRC check treats the SRAMs as black boxes and does not
-  check density. The kit's extra rules run outside CI only
-  (runs/r16_release.rst).
-- The routed B1 proof gives the overrun spare flop the RTL register's name in
-  the prover's copy of the netlist, because without a partner of that name
-  the search found no relation in 600 s (tools/README.rst, Equivalence).
-- The shift mode is covered by the scan shift simulation alone, because both
+- Three mutants survive a mutant check that passes its bars: a FIFO entry
+  clocked at every `adc_clk` edge, bank SRAM s1 on the falling edge, and
+  `host_read` without reset. No test within the specification shows them
+  (runs/r13_mutant_survivors.rst).
+- Sign-off's DRC treats the SRAMs as black boxes and skips density. The
+  kit's extra rules ran on A0, B1 and A1 outside sign-off, not on B2
+  (runs/r16_release.rst, runs/r19_a1_sram_gates.rst).
+- The routed proofs of B1 and B2 give the overrun spare flop the RTL
+  register's name in the prover's copy, and those of A1 and B2 pass only
+  with the 224 gate copies of the SRAM trees folded into their gates by
+  scripts/fold_gate_copies.py, which checks their enables and clocks. On the
+  netlists as routed the prover found no relation in its time
+  (tools/README.rst, Equivalence; runs/r19_a1_sram_gates.rst).
+- The shift mode is covered by the scan shift simulation alone, because the
   proofs hold `scan_en` and `test_mode` at 0.
-- A1's routed proof (`make a1-equivalence-final`) passes only on a copy of
-  the routed netlist in which scripts/fold_gate_copies.py has folded the 224
-  gate copies of the SRAM trees into their gates, after showing that their
-  enables and clocks are their gates'. On the netlist as routed the prover
-  was undecided, so that step rests on the script's structural check
-  (runs/r19_a1_sram_gates.rst).
-- A1 is not proved equal to A0. The prover on A1's synthesized netlist
-  against A0's RTL was undecided, because the bank fetch and the SRAM gates
-  change the next-state functions of the bank read registers, the SRAM
-  enables and the read-slot tracking (runs/r18_a1_attempts.rst). The bench
-  and `make a1-ports` stand for it. They found every output port of A1 equal
-  to A0's, value and time, in all 12 bench runs (runs/r20_release_1_1.rst),
-  but cover the bench's inputs only, not the shift mode, and run outside CI
-  and `make signoff`.
-- A1's skew at the slow corner (0.597 ns, gate clock pins included), its
-  SRAM local skew (0.100 ns) and its spare reach (99.9 um) lie within 3 ps
-  and 0.1 um of their limits. The trims that reach them were tuned on A1's
-  one placement (runs/r19_a1_sram_gates.rst).
-- Sign-off's `rtl` check passes with a note that it is not a full proof:
-  1237 of 38491 compare points on A0, 1221 of 38494 on B1 and 1183 of 38502
-  on A1 rest on 20000 random cycles. The project's proofs decide them. `make
-  equivalence-final` (runs/r12_routed_equivalence.rst) passed in `rel2`,
-  `rel11` and CI at 3d826f3, and B1's routed proof in `make b1` and `make
-  a1-equivalence-final` passed in `rel11` (runs/r16_release.rst,
-  runs/r20_release_1_1.rst).
+- A1 is not proved equal to A0: the prover was undecided, because the bank
+  fetch and the SRAM gates change next-state functions
+  (runs/r18_a1_attempts.rst). `make a1-ports` found every output port equal
+  in all 12 bench runs, for the bench's inputs only (runs/r20_release_1_1.rst).
+- A1's slow-corner skew (0.597 ns), SRAM local skew (0.100 ns) and spare
+  reach (99.9 um) lie within 3 ps and 0.1 um of their limits, in B2 as in
+  A1, with trims tuned on A1's one placement.
+- The port comparisons (`make a1-ports`, `make b2-ports`) and the B2 review
+  benches (`make b2-review-*`) run outside CI and `make signoff`, and B1 and
+  B2 outside CI.
+- Sign-off's `rtl` check notes that it is not a full proof (1237, 1221,
+  1183 and 1183 of about 38,500 points on A0, B1, A1 and B2 rest on random
+  cycles). The routed proofs of `make signoff` decide them.
 
-Sign-off report excerpts are in runs/signoff_rel11_excerpt.txt (release run
-`rel11`, all three), runs/signoff_excerpt.txt (A0),
-runs/signoff_b1_excerpt.txt (B1) and runs/signoff_a1_excerpt.txt (A1).
+Sign-off excerpts: runs/signoff_rel11_excerpt.txt (`rel11`),
+runs/signoff_excerpt.txt, runs/signoff_b1_excerpt.txt,
+runs/signoff_a1_excerpt.txt and runs/signoff_b2_excerpt.txt.
 
 ## Building
 
 You need the IHP SG13G2 PDK at `$PDK_ROOT/ihp-sg13g2`, OpenROAD's flow
-platform at `$FLOW_HOME` and the tools that the project needs: the four
-named in tools/README.rst, the simulators, OpenROAD, KLayout and the
+platform at `$FLOW_HOME`, the four tools in tools/README.rst (which says
+which tool runs each step), the simulators, OpenROAD, KLayout and the
 `signoff` command, which is the project's sign-off and must be on `PATH`.
-tools/README.rst says which tool runs each step. `build/` is the output
-folder.
+Results go to `build/`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: bench, coverage, mutants, synthesis, the layout, early sign-off, floorplan check, latency bench, four-state check, crossing check, register bench, and the equivalence proofs of the synthesized and the routed netlist; then A1 through routing with `a1-checks`, `a1-bench` and both of A1's proofs |
-| `make equivalence-final` | the proof of the routed netlist against the RTL, through the synthesized netlist |
-| `make synth` | synthesis to `build/alp/synth/alp.v`, with cell counts per unit |
-| `make place` | floorplan, power grid, placement, scan chains and spare cells |
-| `make cts route eco finish` | clock tree, routing, timing repair on the routed layout, fill and GDS |
-| `make handoff` | the 15 hand-off views of A0 and its spare-cell map, checked, in `build/alp/handoff/a0`; `REV=b1` for the respin, `REV=a1` for A1 (runs/r20_release_1_1.rst) |
-| `make bench` | the twelve testbench runs in the simulator |
-| `make crossing-sim` | the crossing monitors under partial resets at random moments, and the bank overrun count of a stalled link |
-| `make regs-sim` | the register block alone against a reference model, with events on both `axi_clk_en` phases and back to back, W1C against sets, and resets between edges |
-| `make b1-src`, `make b1-bench` | the B1 sources (A0's with the patches in eco/) in `build/alp/b1/src` with their design description, and the B1 testbench runs (doc/specification.rst, B1 respin) |
-| `make b1` | the B1 respin from A0's final layout in `build/alp/b1`: patched sources, synthesis and its proof, the spare-cell ECO, GDS, gate count, base-layer XOR and the proof of the routed netlist (runs/r10_b1_eco.rst) |
-| `make a1`, `make a1-checks`, `make a1-bench` | A1's sources (A0's with the patches `eco/a1_*.patch`), synthesis and layout in `build/alp_a1`, the project's checks on it, and A0's bench runs on A1's RTL |
-| `make a1-equivalence-final`, `make a1-equivalence-a0` | the proof of A1's routed netlist against A1's RTL, and of A1's synthesized netlist against A0's RTL (undecided, runs/r18_a1_attempts.rst) |
-| `make a1-ports`, `make a1-ports-fault` | every bench run on A0's and on A1's RTL with the output ports compared change by change, and the same comparison shown failing on four broken inputs (runs/r20_release_1_1.rst) |
-| `make power-report` | power by class, clock tree level and unit from a sign-off power table (runs/r17_power_a0.rst) |
-| `make power-estimate` | the router's estimate of the workload power of one layout stage (`POWER_LAYOUT`, `POWER_STAGE`), for judging a change before sign-off (runs/r18_a1_attempts.rst, runs/r19_a1_sram_gates.rst) |
-| `make signoff` | from a clean checkout: A0 to GDS, its whole sign-off, the project's scripts and both routed proofs, then the same for B1 and for A1, with `SIGNOFF_FLAGS=--release` for a release |
+| `make ci` | the test command: bench, coverage, mutants, synthesis, layout, early sign-off and the project's checks and proofs of A0, then A1 through routing with its checks, bench and proofs |
+| `make synth`, `make place`, `make cts route eco finish` | A0 synthesis, floorplan to placement with scan and spares, clock tree, routing, repair, fill and GDS |
+| `make equivalence`, `make equivalence-final` | the proofs of the synthesized and the routed netlist against the RTL |
+| `make bench`, `make crossing-sim`, `make regs-sim` | the twelve bench runs, the crossing monitors under partial resets, the register block bench |
+| `make b1`, `make b1-bench` | B1 from A0's final layout in `build/alp/b1` with its proofs, gate count and XOR, and B1's bench (runs/r10_b1_eco.rst) |
+| `make a1`, `make a1-checks`, `make a1-bench`, `make a1-ports` | A1 in `build/alp_a1`, its checks, A0's bench on it, and its output ports against A0's |
+| `make b2`, `make b2-checks`, `make b2-bench`, `make b2-ports` | B2 from A1's final layout in `build/alp_b2`, its checks, B1's bench on it, and its output ports against B1's (runs/r21_b2_respin.rst) |
+| `make handoff` | the 15 checked hand-off views and the spare map of A0 in `build/alp/handoff/a0`; `REV=b1`, `a1` or `b2` for the others |
+| `make power-report`, `make power-estimate` | power by class and unit from sign-off, and the router's estimate of a layout stage (runs/r17_power_a0.rst) |
+| `make signoff` | A0, B1, A1 and B2 from a clean checkout, each with its whole sign-off, the project's checks and proofs; `SIGNOFF_FLAGS=--release` for a release |
 
-The test command is `make ci`. CI builds A0 and A1; B1 and the sign-off runs stay out of it.
+The test command is `make ci`. CI builds A0 and A1; B1, B2 and the sign-off runs stay out of it.
 The CI runs and their times are listed in runs/releases.rst.
