@@ -861,7 +861,7 @@ removed, resized or moved, the clock tree, pins and outline frozen, and only
 the nets whose pins change routed again. B2 is timed without the rounding
 reserve, as B1 is.
 
-Two things differ from B1 on A0:
+Three things differ from B1 on A0, or had to be shown for A1:
 
 * A1's synthesis folded ``axi_clk_en`` into later gates, so the register
   block's read and write access are not a net of A1's netlist. The script
@@ -869,6 +869,11 @@ Two things differ from B1 on A0:
   ``acc_req`` and ``axi_clk_en`` and one NOR2 for each direction with
   ``acc_write`` or its complement. The overrun change takes 12 spare cells on
   A1, against 10 on A0.
+* On A1 the last SRAM read of a scan falls in the first slot of its last
+  beat, but the bank still leaves ``READING`` two cycles after the last
+  slot's read, as on A0. A scan that starts in any slot of that beat, or in
+  the cycle after it, is dropped and sets the flag on B1 and on B2 alike, at
+  4, 6 and 8 lanes (``make b2-review-slot``).
 * The flag must keep its clock in every cycle. The script takes the nearest
   spare flop whose clock reaches ``core_clk`` through buffers alone, so a
   spare flop behind an SRAM gate or one of its copies is passed over. On A1
