@@ -240,9 +240,19 @@ file give the paths and the fix that followed.
      - 0
      - 118,252 (placed, B2)
      - 1,827,108 (cells, B2)
+   * - r22
+     - 3962572
+     - release run ``rel12``: SIGNOFF PASS on alp, alp_b1, alp_a1 and alp_b2 with ``--release``; hand-off of all four
+     - 0.161 (sign-off, A0)
+     - 0
+     - 0.104 (sign-off, A1 and B2, fast)
+     - 0
+     - 0
+     - 
+     - 
    * - releases
-     - 09e7371, 73e4709
-     - release history: releases 1.0 (``rel2``) and 1.1 (``rel11``), the CI runs and the closed work; figures in r16 and r20
+     - 09e7371, 73e4709, 3962572
+     - release history: releases 1.0 (``rel2``), 1.1 (``rel11``) and 1.2 (``rel12``), the CI runs and the closed work; figures in r16, r20 and r22
      - 
      - 
      - 

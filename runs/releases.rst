@@ -88,14 +88,23 @@ built in the same clone, and the comparison of A1's output ports with A0's
 (``make a1-ports``), which stands for the proof of A1 against A0 that the
 prover left undecided (runs/r18).
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 3962572. It adds B2, the metal-only respin of A1
+with B1's two changes (runs/r21_b2_respin.rst), beside A0, B1 and A1 of
+release 1.1. Its release run ``rel12`` signed off all four configurations
+and built every revision's hand-off views in the same clone
+(runs/r22_release_1_2.rst).
+
 Continuous integration
 ----------------------
 
 ``.ci/run`` calls the test command, ``make ci``. Since commit 3d826f3 it
 builds A0 to GDS with its checks and both proofs, then A1 synthesized, laid
 out to GDS and checked (``a1-checks``, the twelve runs of ``a1-bench``,
-``a1-equivalence``, ``a1-equivalence-final``). B1 and the sign-off runs
-stay out of it. Each run below was on a clean clone with an empty ``HOME``
+``a1-equivalence``, ``a1-equivalence-final``). B1, B2 and the sign-off
+runs stay out of it. Each run below was on a clean clone with an empty ``HOME``
 and passed.
 
 .. list-table::
@@ -126,6 +135,11 @@ and passed.
      - 21.5 min
      - no other run
      - runs/r20
+   * - 3971646
+     - A0, A1
+     - 26.0 min
+     - ``rel12``
+     - runs/r22
 
 In the run at bb67bca the layout streamed a GDS of 125,738,326 bytes, the
 size of release 1.0's, and A0's final DEF of that commit equals release

@@ -26,27 +26,28 @@ integration notes for the chip (doc/integration.rst) and the run records
 (runs/, with the release history in runs/releases.rst). The tools and their
 versions are listed in tools/README.rst.
 
-## Status
+## Status: release 1.2
 
-Release 1.1 is commit 73e4709, with A0, its metal-only respin B1 and the
-power revision A1 all **signed off**. Its release run `rel11`, `make signoff
-SIGNOFF_FLAGS=--release` on a clean clone, gave (runs/r20_release_1_1.rst):
+Release 1.2 is commit 3962572. It holds four revisions, all **signed off**:
+A0 and its metal-only respin B1, the power revision A1, and B2, the
+metal-only respin of A1 with B1's changes. Its release run `rel12`, `make
+signoff SIGNOFF_FLAGS=--release` on a clean clone, gave
+(runs/r22_release_1_2.rst):
 
     SIGNOFF PASS alp: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS alp_b1: 32 passed; not applicable: rebuilt, levels
     SIGNOFF PASS alp_a1: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS alp_b2: 32 passed; not applicable: rebuilt, levels
 
-B2, the metal-only respin of A1 with B1's changes, is **signed off** by its
-run with `--record`, `b2-rec` at commit 5d37463 (runs/r21_b2_respin.rst):
-
-    SIGNOFF PASS alp_b2: 31 passed; not applicable: rebuilt, levels, record
-
-Release 1.2 (A0, B1, A1 and B2) is not out yet: its release run `rel12` on a
-clean clone of commit 3962572 has not finished.
+`lock` passed and `record` passed 16 of 16 items on all four. The final
+DEFs of A0, B1 and A1 equal those of release 1.1 byte for byte. The commits
+after 3962572 add records, the B2 port comparison and documents only.
+A clean clone of 3971646 passed CI in 26 min.
+Release 1.1 (commit 73e4709, runs/r20_release_1_1.rst) held A0, B1 and A1.
 
 The tables give the figures recorded in runs/signoff.csv by the runs with
-`--record` (`a0` at 3a47cbf, `b1` at 14f1205, `a1-rec` at b3d7e5d, `b2-rec`)
-unless a row names another source. Release history and CI runs are in
+`--record` (`a0` at 3a47cbf, `b1` at 14f1205, `a1-rec` at b3d7e5d, `b2-rec`
+at 5d37463) unless a row names another source. Release history and CI runs are in
 runs/releases.rst.
 
 ### Targets, A0
@@ -81,7 +82,7 @@ runs/releases.rst.
 | Equivalence | routed netlist equal to the patched RTL | proved through B1's synthesis | `make b1-equivalence-final`, sign-off `equiv` |
 | DRC, LVS | no marker | clean; the kit's extra rules: 0 markers of 862 | sign-off `drc`, `lvs`; runs/r16_release.rst |
 
-### Targets, A1 (release 1.1)
+### Targets, A1
 
 A1 is an all-layer revision of A0 at lower power with A0's outline, pins,
 macro places, port budgets and constraints (doc/specification.rst, A1
@@ -124,10 +125,10 @@ clock report.
 
 ### Closed
 
-The specification, the RTL and its benches, the flow of A0, B1 and A1 to
-GDS, their sign-off, proofs and hand-off views are closed. runs/releases.rst
-lists them with the records that closed them, and runs/README.rst indexes
-every run.
+The specification, the RTL and its benches, the flow of A0, B1, A1 and B2
+to GDS, their sign-off, proofs and hand-off views are closed. runs/releases.rst
+lists them with the records that closed them, runs/r21_b2_respin.rst and
+runs/r22_release_1_2.rst close B2, and runs/README.rst indexes every run.
 
 ### Open
 
@@ -160,7 +161,8 @@ every run.
   1183 and 1183 of about 38,500 points on A0, B1, A1 and B2 rest on random
   cycles). The routed proofs of `make signoff` decide them.
 
-Sign-off excerpts: runs/signoff_rel11_excerpt.txt (`rel11`),
+Sign-off excerpts: runs/signoff_rel12_excerpt.txt (`rel12`, all four),
+runs/signoff_rel11_excerpt.txt (`rel11`),
 runs/signoff_excerpt.txt, runs/signoff_b1_excerpt.txt,
 runs/signoff_a1_excerpt.txt and runs/signoff_b2_excerpt.txt.
 
