@@ -105,7 +105,7 @@ builds A0 to GDS with its checks and both proofs, then A1 synthesized, laid
 out to GDS and checked (``a1-checks``, the twelve runs of ``a1-bench``,
 ``a1-equivalence``, ``a1-equivalence-final``). B1, B2 and the sign-off
 runs stay out of it. Each run below was on a clean clone with an empty ``HOME``
-and passed.
+and passed, except the project's own CI run of 3d135eb.
 
 .. list-table::
    :header-rows: 1
@@ -140,6 +140,26 @@ and passed.
      - 26.0 min
      - ``rel12``
      - runs/r22
+   * - 3d135eb (the project's CI)
+     - A0, A1
+     - failed after 325 s
+     - no other run
+     - this table
+   * - 3d135eb
+     - A0, A1
+     - 25.7 min
+     - B2's extra-rule DRC
+     - this table
+
+The project's CI run of 3d135eb failed in ``make early-place``: OpenROAD
+could not close ``final.odb`` and sign-off could not write its report, both
+with ``No space left on device``. The disk it built on was full: the build
+folders of earlier release and CI runs, kept under ``/var/cache`` beside the
+working build, took 112 GB, and the disk showed 691 MB free afterwards. They
+were removed (67 GB free then), and a clean clone of the same commit passed
+``.ci/run`` with an empty ``HOME`` in 25.7 min, its build folder at most
+8.4 million KiB (8.6 GB) by ``du`` once a minute. Since then ``.ci/run``
+prints the free room on the build's disk at its start and end.
 
 In the run at bb67bca the layout streamed a GDS of 125,738,326 bytes, the
 size of release 1.0's, and A0's final DEF of that commit equals release
