@@ -203,12 +203,29 @@ renamed ``res_valid`` and a cut dump::
 
 The comparison covers the bench's inputs only, and not the shift mode.
 
+Extra-rule DRC
+--------------
+
+The kit's extra DRC rules ran once on B2's GDS (124,960,506 bytes, streamed
+by ``rel12``, whose DEF is ``c4d5c0ec...``), outside CI and ``make signoff``,
+as on A0's and B1's in runs/r16 and A1's in runs/r19:
+``signoff run signoff/alp_drc_extra.toml --only drc -D layout=DIR`` on a copy
+of the layout (``DIR`` holding B2's synthesized netlist, the DEF and the
+GDS), run ``b2-drc-extra`` at commit 3d135eb, 3,741 s::
+
+   PASS  drc          3 of 3 items passed, 3741 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+862 KLayout rules, 0 markers, 0 shapes of the database missing from the
+GDS and 0 cells differing. As in every run, the SRAMs are black boxes and
+density was not checked.
+
 Unchecked
 ---------
 
 - B2 is out of CI, as B1 is.
 - The review benches (``make b2-review-*``) run outside ``make signoff``.
-- The kit's extra DRC rules were not run on B2's GDS.
 - B1's bench sweeps a W1C only across overruns on ``axi_clk`` edges. The
   review bench and the patched register bench cover the cycles between
   them.

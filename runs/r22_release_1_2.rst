@@ -99,7 +99,9 @@ stay out of it.
 Unchecked
 ---------
 
-- The kit's extra DRC rules were not run on B2's GDS.
+- The kit's extra DRC rules were not run in ``rel12``; they ran later on
+  the GDS it streamed for B2 (run ``b2-drc-extra``, 0 markers of 862
+  rules, runs/r21_b2_respin.rst).
 - ``make b2-ports`` (12 of 12 runs equal to B1's) and the review benches of
   B2 ran in the working tree at the sources of 3962572, not in ``rel12``.
 - The run took 203 minutes against 133 for ``rel11``. Most of the rise is

@@ -121,7 +121,7 @@ clock report.
 | SRAM local skew | at most 0.1 ns | 0.100 / 0.067 / 0.048 ns | 0.100 / 0.067 / 0.048 ns | clock report |
 | IR drop, port budgets | 3%, met | | 0.083%, met | sign-off `ir`, `slack`, `sdc` |
 | Function | B1's on A1 | | B1's bench on B2's RTL and netlists; routed netlist proved against B2's RTL; register bench with the flag, scan shift and four-state checks pass; in all 12 of B1's bench runs every output port equals B1's in value and time | sign-off `bench`, `gatesim`, `equiv`; `make b2`, `make b2-checks`, `make b2-ports` |
-| DRC, LVS | no marker | | clean | sign-off `drc`, `lvs` |
+| DRC, LVS | no marker | | clean; the kit's extra rules: 0 markers of 862 | sign-off `drc`, `lvs`; run `b2-drc-extra`, runs/r21_b2_respin.rst |
 
 ### Closed
 
@@ -137,8 +137,9 @@ runs/r22_release_1_2.rst close B2, and runs/README.rst indexes every run.
   `host_read` without reset. No test within the specification shows them
   (runs/r13_mutant_survivors.rst).
 - Sign-off's DRC treats the SRAMs as black boxes and skips density. The
-  kit's extra rules ran on A0, B1 and A1 outside sign-off, not on B2
-  (runs/r16_release.rst, runs/r19_a1_sram_gates.rst).
+  kit's extra rules ran on A0, B1, A1 and B2 outside sign-off and CI
+  (runs/r16_release.rst, runs/r19_a1_sram_gates.rst,
+  runs/r21_b2_respin.rst).
 - The routed proofs of B1 and B2 give the overrun spare flop the RTL
   register's name in the prover's copy, and those of A1 and B2 pass only
   with the 224 gate copies of the SRAM trees folded into their gates by
