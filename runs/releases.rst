@@ -150,6 +150,11 @@ and passed, except the project's own CI run of 3d135eb.
      - 25.7 min
      - B2's extra-rule DRC
      - this table
+   * - aa816d1
+     - A0, A1
+     - 23.1 min
+     - no other run
+     - this table
 
 The project's CI run of 3d135eb failed in ``make early-place``: OpenROAD
 could not close ``final.odb`` and sign-off could not write its report, both

@@ -42,7 +42,7 @@ signoff SIGNOFF_FLAGS=--release` on a clean clone, gave
 `lock` passed and `record` passed 16 of 16 items on all four. The final
 DEFs of A0, B1 and A1 equal those of release 1.1 byte for byte. The commits
 after 3962572 add records, the B2 port comparison and documents only.
-A clean clone of 3971646 passed CI in 26 min.
+A clean clone of aa816d1 passed CI in 23.1 min (runs/releases.rst).
 Release 1.1 (commit 73e4709, runs/r20_release_1_1.rst) held A0, B1 and A1.
 
 The tables give the figures recorded in runs/signoff.csv by the runs with
