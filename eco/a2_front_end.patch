@@ -232,7 +232,7 @@ diff -ruN a/rtl/alp_recipe.sv b/rtl/alp_recipe.sv
  endmodule
 diff -ruN a/rtl/alp_result_queue.sv b/rtl/alp_result_queue.sv
 --- a/rtl/alp_result_queue.sv	2026-12-24 22:59:55.297675327 +0000
-+++ b/rtl/alp_result_queue.sv	2026-12-24 23:02:08.291539343 +0000
++++ b/rtl/alp_result_queue.sv	2026-12-24 23:21:19.552833447 +0000
 @@ -26,7 +26,9 @@
    logic [7:0]  write_pointer;
    logic [7:0]  read_pointer;
@@ -252,7 +252,7 @@ diff -ruN a/rtl/alp_result_queue.sv b/rtl/alp_result_queue.sv
    assign output_free = ~res_valid | res_ready;
    assign bypass = (level == 8'd0) & ~write_high & ~reading & output_free;
    assign in_ready = write_high | bypass;
-@@ -61,8 +63,9 @@
+@@ -61,8 +63,10 @@
  
    // Write the low word before the entry is taken. This relies on the back end
    // holding in_data while it waits, and a bypass in the same cycle leaves the
@@ -260,11 +260,12 @@ diff -ruN a/rtl/alp_result_queue.sv b/rtl/alp_result_queue.sv
 -  assign start_write = ~write_high & ~read_high & ~start_read & in_valid & ~full;
 +  // written word unused. A read takes two cycles, so no write falls in the
 +  // cycle after either word's read.
-+  assign start_write = ~write_high & ~read_low_wait & ~read_high & ~read_high_wait & ~start_read & in_valid & ~full;
++  assign start_write = ~write_high & ~read_low_wait & ~read_high & ~read_high_wait
++                     & ~start_read & in_valid & ~full;
  
    // Drive the SRAM port
    assign sram_en = start_read | read_high | start_write | write_high;
-@@ -98,16 +101,22 @@
+@@ -98,16 +102,22 @@
    );
  
    // Sequence the two words of each entry
@@ -289,7 +290,7 @@ diff -ruN a/rtl/alp_result_queue.sv b/rtl/alp_result_queue.sv
  
        if (read_last || (in_valid && bypass)) begin
          res_valid <= 1'b1;
-@@ -193,6 +202,16 @@
+@@ -193,6 +203,16 @@
      level <= 8'(ENTRIES));
    read_without_bypass: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
      !(reading && bypass));
