@@ -899,3 +899,202 @@ Three things differ from B1 on A0, or had to be shown for A1:
      - shows the gate count and the XOR failing on a moved cell
    * - ``signoff run signoff/alp_b2.toml``
      - B2's sign-off, with A1's final DEF as the frozen start
+
+A2 speed grade
+--------------
+
+A2 is A1's function at 150 MHz. It keeps A1's outline, pins, SRAMs, macro
+places, power grid, port budgets and spare-cell rules. ``core_clk`` runs at
+6.666 ns and ``axi_clk`` at 13.332 ns, still ``core_clk`` / 2 through the same
+gate. ``adc_clk`` stays at 40 ns and scan shift at 50 ns, with A0's
+uncertainty and derate. The limits are in ``signoff/alp_a2.limits.toml``. The
+RTL is A1's with ``eco/a2_*.patch`` applied to a copy (``make a2-src``, into
+``build/alp_a2/src``), the constraints are ``constraints/alp_a2.sdc``, and the
+layout runs with the settings in ``flow/alp_a2``, which take A1's.
+
+Why the reads change
+~~~~~~~~~~~~~~~~~~~~
+
+At the slow corner an SRAM read takes 6.42 to 6.73 ns from the clock. With
+5% derate (7.07 ns), 0.24 ns of uncertainty and the register's setup of about
+0.37 ns, a read needs about 7.7 ns, more than one 6.666 ns cycle. Every read
+of every SRAM is therefore a two-cycle path in A2.
+
+A1's netlist placed as it is with A2's clocks missed the clock at 969
+endpoints (run r23). The ten bank SRAMs made 640 of them, 0.65 to 0.80 ns
+short, and the logic the rest: the lanes (127, at worst 0.60 ns), the solver
+(125), the CORDIC (74), the unwrap (27) and a few control and port paths.
+A1's RTL synthesized again at 6.666 ns with the two-cycle exceptions in
+place missed at only 12 endpoints after placement, all in the window multiply
+of the lanes (0.46 ns), and after routing its worst ``core_clk`` path, from
+the back end's step counter into the solver's multipliers, kept 0.09 ns. The
+logic misses of the first trial came from synthesis at A1's period, and
+without the exceptions synthesis spent its effort on the SRAM paths and
+relaxed the whole clock. A2 therefore adds no pipeline stage to the lanes or
+the back end. It changes the read side of every SRAM and decodes the solver's
+operand select one step earlier.
+
+Two-cycle reads
+~~~~~~~~~~~~~~~
+
+A read at edge E is followed by these rules, which hold for all twelve SRAMs:
+
+* The SRAM has no access at E+1. Its enable is low in the cycle before E+1,
+  so the macro's output latch, which changes only at an edge with an access,
+  holds the read's word from about 6.7 ns after E until the next access.
+* The read registers take the word at E+2 and never at E+1. They may also be
+  clocked at E, where they take the previous word, which is still stable.
+* The address of a bank read is held through E+1. The recipe and queue
+  ports may change theirs at E+1, because the macro ignores its address
+  while its enable is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Reads
+     - Read registers
+     - How the second cycle is kept free
+   * - s0 to s7, p0, p1
+     - one per beat, in the beat's first slot: every ``ceil(16 / NUM_LANES)``
+       cycles, so every 3 cycles at 6 lanes and every 2 at 8
+     - ``u_banks.pin_data``, ``pin_pos``, on the SRAM's own gated clock
+     - the next read of a bank is at least two cycles later, and the writer
+       never writes the bank that is read; the gate opens for the read and
+       for the load (``pin_wait``, then ``pin_load``), and is shut at E+1
+   * - r
+     - the fetch of words 0 to 15 before a bank's first beat, every other
+       cycle, then the first window word; words 16 to 20 and the window words
+       in the first slot of a beat; host reads by ``RECIPE_CMD``
+     - ``u_recipe.pin_data``, loaded by enable (``demod_wait``, then
+       ``demod_read``; ``host_wait``, then ``host_read``)
+     - the fetch issues a read only after an idle cycle; reads during a bank
+       fall on first slots, at least two cycles apart; host accesses act at
+       least six core cycles apart, and only with ``enable`` and ``busy`` at
+       0, so they never meet the controller
+   * - q
+     - an entry's two words, low then high
+     - ``u_queue.res_data``, loaded by enable
+     - the high word is read two cycles after the low one, and no write may
+       start in the cycle after either read (``read_low_wait``,
+       ``read_high_wait``)
+
+``constraints/alp_a2.sdc`` times each read with ``set_multicycle_path
+-setup 2`` and ``-hold 1`` from the SRAM macro to the read registers of its
+unit, so the setup check falls at E+2 and the hold check stays at E. The RTL
+asserts both rules in every simulation, and ``make a2-assert-breaks`` shows
+each assertion failing on a copy of the RTL broken for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - No access at E+1
+     - No load at E+1
+   * - Bank A, bank B
+     - ``bank_a_read_then_idle``, ``bank_b_read_then_idle``
+     - ``bank_a_load_at_second_edge``, ``bank_b_load_at_second_edge``
+   * - Recipe
+     - ``recipe_read_then_idle``
+     - ``recipe_load_at_second_edge``
+   * - Result queue
+     - ``queue_read_then_idle``
+     - ``queue_load_at_second_edge``
+
+Depths and cycle budget
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - A1 (cycles)
+     - A2 (cycles)
+   * - Bank read, ``rd_en`` to ``rd_data``
+     - 3
+     - 4
+   * - Recipe read, enable to data
+     - 2
+     - 3
+   * - Recipe fetch of words 0 to 15 before a bank's first beat
+     - 16
+     - 32
+   * - Queue, first read of an entry to ``res_valid``
+     - 3
+     - 5
+   * - ``RECIPE_CMD`` read to ``RECIPE_RDATA``
+     - 3
+     - 4
+   * - Lanes, CORDIC, unwrap, solver, queue bypass
+     - as in Pipeline depths
+     - unchanged
+
+The fetch stays at the start of the bank's read, where it sees the recipe as
+the host left it and needs no storage of its own. It costs 16 cycles, and the
+bank read one more, so the throughput figure of the workload rises from
+A1's 1,663 to 1,680 cycles against the locked goal of 1,692 at 6 lanes. A
+fetch during the bank's fill would save its 33 cycles, but the words would
+have to be fetched again whenever the filling scan is dropped and replaced,
+and the goal does not need it. The back end gains only the cycle of the bank
+read, against its budget of 140 cycles.
+
+Each unwrap iteration still takes two cycles, now 13.33 ns. The first
+registers the integer part, ``up`` and ``tie``, and the constraint keeps
+1.0 ns of setup slack on the nets ``round_up`` and ``tie_now`` at 6.666 ns, as
+at A0 and A1. B2 spent 0.50 ns of that reserve on its spare multiplexer, so a
+metal-only change of the rounding fits on A2 as well.
+
+Clock tree and SRAM skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A2 keeps A1's clock structure, its gate copies, SRAM read clusters and trims,
+and its limits of 3.0 ns insertion and 0.6 ns skew at every corner. A1 left
+only 3 ps of the skew limit at the slow corner, so A2's tree is judged on its
+own routed layout.
+
+The two-cycle read widens the window in which the read registers may be
+clocked against their SRAM. At the slow corner the setup check at E+2 leaves
+13.33 - 0.24 - 0.37 - 7.07 = 5.65 ns, so the registers may lead the SRAM by up
+to about 5.6 ns. At the fast corner the shortest read is 2.32 ns (2.20 ns
+with derate), so after 0.05 ns of uncertainty and the register's hold they
+may lag it by up to about 2.0 ns. The SRAM's input side sets the other bound.
+Its address, enable and data pins need up to 0.85, 0.38 and 1.05 ns of hold at
+the slow corner (0.34, 0.18 and 0.41 ns at the fast one), so an SRAM clock
+later than the registers that drive its pins only adds hold that the repair
+must buffer. A2 keeps A1's trims, which place each SRAM 0 to 0.1 ns ahead of
+its read registers. That is 1.9 ns or more inside the read window either way
+and leaves the input side as at A1, so the clock report keeps 0.1 ns as the
+bound of the SRAM local skew.
+
+The spare clusters are placed by A1's rules: about 2% of the cell area, no
+logic cell more than 100 um from a cluster, and both flops of each cluster on
+a ``core_clk`` leaf and in a chain.
+
+Power
+~~~~~
+
+A1 draws 57.1 mW on the workload at 127.5 MHz. Scaled with the clock, A2
+comes to about 67 mW. Its goal is A0's 72.6 mW, so that the chip's supply,
+package and IR budget need no change (``power_mw`` in ``signoff/alp_a2.toml``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make a2``
+     - patches, synthesizes and lays out A2 into ``build/alp_a2``
+   * - ``make a2-bench``
+     - runs the twelve bench runs on A2's RTL at 6.666 ns
+   * - ``make a2-checks``
+     - the clock and spare reports, the floorplan and route checks, the scan
+       shift simulation, the latency, four-state, crossing and register
+       benches on A2
+   * - ``make a2-equivalence``, ``make a2-equivalence-final``
+     - prove A2's synthesized and routed netlists against A2's RTL
+   * - ``make a2-ports``
+     - compares A2's output ports with A1's in every bench run
+   * - ``make a2-assert-breaks``
+     - shows each A2 assertion failing on its broken copy
+   * - ``signoff run signoff/alp_a2.toml``
+     - A2's sign-off
