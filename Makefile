@@ -27,7 +27,7 @@ early-place: place
 
 # Rebuild everything to GDS, run the sign-off command, then the project's own
 # checks of what it does not measure, for A0, for the B1 respin on it, for the
-# A1 revision and for the B2 respin on A1
+# A1 revision, for the B2 respin on A1 and for the A2 speed grade
 # SIGNOFF_FLAGS go to every sign-off run (--release for a release, which
 # compares with runs/signoff.csv as the runs with --record wrote it).
 SIGNOFF_FLAGS ?=
@@ -48,12 +48,15 @@ signoff:
 	$(MAKE) b2
 	signoff run signoff/alp_b2.toml $(SIGNOFF_FLAGS)
 	$(MAKE) b2-checks b2-bench b2-faults
+	$(MAKE) a2
+	signoff run signoff/alp_a2.toml $(SIGNOFF_FLAGS)
+	$(MAKE) a2-checks a2-bench a2-equivalence a2-equivalence-final
 
 # Continuous integration: the bench checks with coverage, the flow as far
 # as it goes, the early check, the floorplan check, the crossing check, the
 # register bench and the equivalence proofs of the synthesized and the routed
-# netlist; then A1 through routing, with its checks, its bench runs and both
-# of its proofs. B1 and the sign-off runs stay out of CI.
+# netlist; then A2 through routing, with its checks, its bench runs and both
+# of its proofs. A1, B1, B2 and the sign-off runs stay out of CI.
 ci:
 	signoff run signoff/alp.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci-function
 	$(MAKE) synth
@@ -69,9 +72,9 @@ ci:
 	$(MAKE) regs-sim
 	$(MAKE) equivalence
 	$(MAKE) equivalence-final
-	$(MAKE) a1
-	$(MAKE) a1-checks a1-bench
-	$(MAKE) a1-equivalence a1-equivalence-final
+	$(MAKE) a2
+	$(MAKE) a2-checks a2-bench
+	$(MAKE) a2-equivalence a2-equivalence-final
 
 # Hold the routed layout to no router marker and no unlisted negative slack
 check-route: $(BUILD)/final/alp.odb

@@ -172,6 +172,16 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to
 set_false_path -hold -from [get_clocks adc_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks adc_clk]
 
+# Scan inputs into the sample registers
+# scan_in reaches the two adc_clk chains only through the scan input of
+# their first flop, which takes it only while scan_en is high. That is shift
+# mode, where every clock runs at 50 ns and the shift budgets time the path,
+# so outside it these paths keep only their hold check and not the
+# one-period crossing bound.
+if {$mode ne "shift"} {
+  set_false_path -setup -from [get_ports scan_in*] -to [get_clocks adc_clk]
+}
+
 # Shift enable into the sample registers
 # In the flow's view scan_en is free, so its paths to the adc_clk registers
 # would meet the one-period crossing bound above. Those paths exist only while

@@ -30,6 +30,38 @@ the host's 63.75 MHz clock, so that ``axi_clk`` has the host's phase. Either
 phase relative to reset release is allowed. In ``test_mode`` the gate is
 open and ``axi_clk`` equals ``core_clk``.
 
+Speed grades
+~~~~~~~~~~~~
+
+The A2 revision runs ``core_clk`` at 150 MHz. Its ports, registers and
+results are A1's. These figures differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A0, B1, A1, B2
+     - A2
+   * - ``core_clk`` period
+     - 7.843 ns (127.5 MHz)
+     - 6.666 ns (150 MHz)
+   * - ``axi_clk`` period, and the host clock whose phase it takes
+     - 15.686 ns, 63.75 MHz
+     - 13.332 ns, 75 MHz
+   * - ``RECIPE_RDATA`` after a ``RECIPE_CMD`` read acts
+     - 3 ``core_clk`` cycles
+     - 4 ``core_clk`` cycles
+   * - Result on ``res_data`` after the scan's last beat (workload run)
+     - at most 1,663 cycles
+     - at most 1,680 cycles, 16 more for the recipe fetch and one for the
+       bank read
+   * - An entry read out of the queue, from its first read to ``res_valid``
+     - 3 cycles
+     - 5 cycles
+   * - FIFO drain for ``rst_adc_n`` (seven ``core_clk`` cycles, then one)
+     - 55 ns, then 7.8 ns
+     - 46.7 ns, then 6.7 ns; the 200 ns minimum still holds
+
 Ports
 -----
 
@@ -335,6 +367,12 @@ Where requests meet
        ignored
    * - The queue is full when a result is ready
      - the back end waits, no result is lost
+   * - A result is ready while an entry is being read out of the queue (A2,
+       four cycles from the read of its low word to the load of its high
+       word)
+     - the bypass stays closed and the entry counts in ``QUEUE_LEVEL``; the
+       result is written into the queue once no read is in flight, or waits
+       in the back end, and no result is lost or mixed
 
 Resets
 ------

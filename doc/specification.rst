@@ -921,9 +921,11 @@ At the slow corner an SRAM read takes 6.42 to 6.73 ns from the clock. With
 of every SRAM is therefore a two-cycle path in A2.
 
 A1's netlist placed as it is with A2's clocks missed the clock at 969
-endpoints (run r23). The ten bank SRAMs made 640 of them, 0.65 to 0.80 ns
-short, and the logic the rest: the lanes (127, at worst 0.60 ns), the solver
-(125), the CORDIC (74), the unwrap (27) and a few control and port paths.
+endpoints (run r23). The reads of the ten bank SRAMs made 576 of them, 0.65
+to 0.80 ns short at the placement's estimate, the queue one, and the logic
+the other 392: the lanes (127, at worst 0.60 ns), the solver (125), the
+CORDIC (74), the unwrap (27), the back end's weights (20) and a few control,
+register and SRAM input paths.
 A1's RTL synthesized again at 6.666 ns with the two-cycle exceptions in
 place missed at only 12 endpoints after placement, all in the window multiply
 of the lanes (0.46 ns), and after routing its worst ``core_clk`` path, from
@@ -939,9 +941,14 @@ Two-cycle reads
 
 A read at edge E is followed by these rules, which hold for all twelve SRAMs:
 
-* The SRAM has no access at E+1. Its enable is low in the cycle before E+1,
-  so the macro's output latch, which changes only at an edge with an access,
-  holds the read's word from about 6.7 ns after E until the next access.
+* The SRAM sees no clock edge at E+1. Every SRAM clock is gated, open only
+  at the edges of the SRAM's accesses and of its read registers' loads, and
+  no access or load falls at E+1. The read therefore runs undisturbed for
+  two cycles, and the word stays on the outputs until the next access (the
+  kit's SRAM model changes its outputs only at an edge with an access). The
+  kit's SRAM Liberty gives a minimum clock pulse width of 0.4 ns and no
+  minimum period, so edges at 6.666 ns on either side of an idle cycle are
+  within the macro's limits as characterized.
 * The read registers take the word at E+2 and never at E+1. They may also be
   clocked at E, where they take the previous word, which is still stable.
 * The address of a bank read is held through E+1. The recipe and queue
@@ -966,18 +973,33 @@ A read at edge E is followed by these rules, which hold for all twelve SRAMs:
      - the fetch of words 0 to 15 before a bank's first beat, every other
        cycle, then the first window word; words 16 to 20 and the window words
        in the first slot of a beat; host reads by ``RECIPE_CMD``
-     - ``u_recipe.pin_data``, loaded by enable (``demod_wait``, then
-       ``demod_read``; ``host_wait``, then ``host_read``)
+     - ``u_recipe.pin_data``, on the SRAM's own gated clock and loaded by
+       enable (``demod_wait``, then ``demod_read``; ``host_wait``, then
+       ``host_read``)
      - the fetch issues a read only after an idle cycle; reads during a bank
        fall on first slots, at least two cycles apart; host accesses act at
        least six core cycles apart, and only with ``enable`` and ``busy`` at
        0, so they never meet the controller
    * - q
      - an entry's two words, low then high
-     - ``u_queue.res_data``, loaded by enable
+     - ``u_queue.res_data``, on the SRAM's gated clock and loaded by enable
      - the high word is read two cycles after the low one, and no write may
        start in the cycle after either read (``read_low_wait``,
        ``read_high_wait``)
+
+A1 gave the recipe SRAM A0's free-running clock, because its read
+registers lie spread beside the lanes. In A2 it moves behind a gate of its
+own, as the bank SRAMs and the queue did in A1, and the clock stage builds
+its local tree with copies of that gate.
+
+An entry read out of the queue holds the output register from the read of
+its low word until its high word is loaded, four cycles later. While it is in
+flight the bypass is closed, the queue counts the entry (``QUEUE_LEVEL``
+includes it and ``STATUS.queue_empty`` is 0), and a result that the back end
+offers in those cycles is written into the SRAM when the port is free of
+reads, or waits in the back end, which holds it while ``in_ready`` is low.
+No result is lost or mixed, and the assertion ``read_without_bypass`` fails
+on any bypass load while a read is in flight.
 
 ``constraints/alp_a2.sdc`` times each read with ``set_multicycle_path
 -setup 2`` and ``-hold 1`` from the SRAM macro to the read registers of its
@@ -1061,10 +1083,17 @@ may lag it by up to about 2.0 ns. The SRAM's input side sets the other bound.
 Its address, enable and data pins need up to 0.85, 0.38 and 1.05 ns of hold at
 the slow corner (0.34, 0.18 and 0.41 ns at the fast one), so an SRAM clock
 later than the registers that drive its pins only adds hold that the repair
-must buffer. A2 keeps A1's trims, which place each SRAM 0 to 0.1 ns ahead of
-its read registers. That is 1.9 ns or more inside the read window either way
-and leaves the input side as at A1, so the clock report keeps 0.1 ns as the
-bound of the SRAM local skew.
+must buffer. A2 keeps A1's trims, which aim to place each SRAM 0 to 0.1 ns
+ahead of its read registers. That is 1.9 ns or more inside the read window
+either way and leaves the input side as at A1. The clock report holds A2 to
+the read window itself, a register at most 5.6 ns before its SRAM and at most
+2.0 ns after it (``sram_read_window`` in ``flow/alp_a2/clock.tcl``), and
+still reports the latest register as the SRAM local skew.
+
+Scan capture runs at the shift period of 50 ns, as in every revision. A
+read started at the last shift edge is loaded at the capture edge one
+cycle later, which is correct only because that cycle is 50 ns long. Capture
+at 150 MHz is not supported.
 
 The spare clusters are placed by A1's rules: about 2% of the cell area, no
 logic cell more than 100 um from a cluster, and both flops of each cluster on

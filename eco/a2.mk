@@ -35,3 +35,22 @@ $(A2_SRC)/applied: $(A2_DIR)/changes.txt $(A2_PATCHES) $(A1_SRC)/applied
 $(A2_DESIGN): $(A2_SRC)/applied design.json scripts/b1_design.py $(A2_SDC)
 	python3 scripts/b1_design.py --design design.json --src $(A2_SRC) --out $@ \
 	  --period core_clk=$(A2_PERIOD) --sdc $(A2_SDC) --flow-config flow/alp_a2/setup.tcl
+
+# Copy A1's layout scripts and apply the A2 patches to the copy
+# A0's and A1's scripts stay as they are.
+A2_FLOW_CHANGES ?= clock_fanout
+A2_FLOW_PATCHES = $(foreach change,$(A2_FLOW_CHANGES),eco/a2_$(change).patch)
+A2_FLOW ?= $(A2_DIR)/flow
+A2_CTS_SCRIPT := $(A2_FLOW)/flow/lib/cts.tcl
+A2_ECO_SCRIPT := $(A2_FLOW)/flow/lib/eco.tcl
+
+$(A2_CTS_SCRIPT): $(A2_FLOW_PATCHES) $(A1_CTS_SCRIPT)
+	@echo "a2: copying $(A1_FLOW)/flow to $(A2_FLOW)"
+	rm -rf $(A2_FLOW)
+	mkdir -p $(A2_FLOW)
+	cp -r $(A1_FLOW)/flow $(A2_FLOW)/
+	@for patch_file in $(A2_FLOW_PATCHES); do \
+	  echo "a2: applying $$patch_file"; \
+	  patch -d $(A2_FLOW) -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- \
+	    < $$patch_file || { echo "a2: $$patch_file does not apply to A1's scripts"; exit 1; }; \
+	done

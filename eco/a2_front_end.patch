@@ -1,6 +1,17 @@
+diff -ruN a/rtl/alp.sv b/rtl/alp.sv
+--- a/rtl/alp.sv
++++ b/rtl/alp.sv
+@@ -186,6 +186,7 @@
+   alp_recipe u_recipe (
+     .clk         (core_clk),
+     .rst_n       (core_rst_n),
++    .scan_en     (scan_en),
+     .demod_en    (demod_rcp_en),
+     .demod_addr  (demod_rcp_addr),
+     .demod_rdata (demod_rcp_rdata),
 diff -ruN a/rtl/alp_banks.sv b/rtl/alp_banks.sv
---- a/rtl/alp_banks.sv	2026-12-24 22:59:55.298009413 +0000
-+++ b/rtl/alp_banks.sv	2026-12-24 23:01:27.497453140 +0000
+--- a/rtl/alp_banks.sv
++++ b/rtl/alp_banks.sv
 @@ -26,6 +26,7 @@
    logic [1:0][BEAT_BITS-1:0] pin_data;
    logic [1:0][POS_BITS-1:0]  pin_pos;
@@ -86,8 +97,8 @@ diff -ruN a/rtl/alp_banks.sv b/rtl/alp_banks.sv
  
  endmodule
 diff -ruN a/rtl/alp_demod_ctrl.sv b/rtl/alp_demod_ctrl.sv
---- a/rtl/alp_demod_ctrl.sv	2026-12-24 22:59:55.297921558 +0000
-+++ b/rtl/alp_demod_ctrl.sv	2026-12-24 23:01:43.785845174 +0000
+--- a/rtl/alp_demod_ctrl.sv
++++ b/rtl/alp_demod_ctrl.sv
 @@ -46,8 +46,8 @@
    localparam logic [SLOT_BITS-1:0] LAST_SLOT = SLOT_BITS'(SLOTS - 1);
    localparam logic [8:0] LAST_BEAT = 9'(BEATS - 1);
@@ -143,9 +154,17 @@ diff -ruN a/rtl/alp_demod_ctrl.sv b/rtl/alp_demod_ctrl.sv
          end
  
 diff -ruN a/rtl/alp_recipe.sv b/rtl/alp_recipe.sv
---- a/rtl/alp_recipe.sv	2026-12-24 22:59:55.298305527 +0000
-+++ b/rtl/alp_recipe.sv	2026-12-24 23:01:59.099186260 +0000
-@@ -14,33 +14,45 @@
+--- a/rtl/alp_recipe.sv
++++ b/rtl/alp_recipe.sv
+@@ -3,6 +3,7 @@
+ module alp_recipe (
+   input  logic        clk,
+   input  logic        rst_n,
++  input  logic        scan_en,
+   input  logic        demod_en,
+   input  logic [7:0]  demod_addr,
+   output logic [63:0] demod_rdata,
+@@ -14,33 +15,60 @@
  );
  
    logic        host_access;
@@ -156,16 +175,32 @@ diff -ruN a/rtl/alp_recipe.sv b/rtl/alp_recipe.sv
    logic        demod_read;
 +  logic        host_wait;
    logic        host_read;
++  logic        sram_clk_en;
++  logic        sram_clk;
  
    // Demod port first
    assign host_access = host_en & ~demod_en;
 +  assign sram_en = demod_en | host_en;
 +  assign sram_we = host_access & host_we;
++
++  // Clock the SRAM and its read register only for accesses and loads
++  // A read outlasts a cycle, so the SRAM must see no edge between a read and
++  // the load of its word. The gate opens only at the edges of accesses and
++  // loads, which are never in the cycle after a read.
++  assign sram_clk_en = sram_en | demod_read | host_read;
++
++  alp_clock_gate u_sram_gate (
++    .clk         (clk),
++    .enable      (sram_clk_en),
++    .test_enable (scan_en),
++    .gated_clk   (sram_clk)
++  );
  
    alp_sram_256x64 u_r (
-     .clk   (clk),
+-    .clk   (clk),
 -    .en    (demod_en | host_en),
 -    .we    (host_access & host_we),
++    .clk   (sram_clk),
 +    .en    (sram_en),
 +    .we    (sram_we),
      .addr  (demod_en ? demod_addr : host_addr),
@@ -195,7 +230,16 @@ diff -ruN a/rtl/alp_recipe.sv b/rtl/alp_recipe.sv
        host_copy <= host_read;
      end
    end
-@@ -68,4 +80,34 @@
+@@ -51,7 +79,7 @@
+   // clock tree as small as those of the other SRAMs.
+   logic [63:0] pin_data;
+ 
+-  always_ff @(posedge clk) begin
++  always_ff @(posedge sram_clk) begin
+     if (demod_read || host_read) begin
+       pin_data <= sram_rdata;
+     end
+@@ -68,4 +96,34 @@
      end
    end
  
@@ -231,8 +275,8 @@ diff -ruN a/rtl/alp_recipe.sv b/rtl/alp_recipe.sv
 +
  endmodule
 diff -ruN a/rtl/alp_result_queue.sv b/rtl/alp_result_queue.sv
---- a/rtl/alp_result_queue.sv	2026-12-24 22:59:55.297675327 +0000
-+++ b/rtl/alp_result_queue.sv	2026-12-24 23:21:19.552833447 +0000
+--- a/rtl/alp_result_queue.sv
++++ b/rtl/alp_result_queue.sv
 @@ -26,7 +26,9 @@
    logic [7:0]  write_pointer;
    logic [7:0]  read_pointer;

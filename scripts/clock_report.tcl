@@ -187,7 +187,8 @@ if {[llength $adc_values] > 0} {
 # Local skew from each SRAM clock pin to its read registers
 # Read registers take an SRAM output on D through at most four logic cells,
 # buffers and inverters aside. Each register must be clocked no earlier than
-# the SRAM and at most sram_skew_limit after it.
+# the SRAM and at most sram_skew_limit after it, or within the window
+# sram_read_window (earliest, latest) where a revision sets one.
 proc read_registers {sram} {
   set found {}
   set seen {}
@@ -233,6 +234,11 @@ proc read_registers {sram} {
   return $found
 }
 
+set sram_earliest 0.0
+set sram_latest $sram_skew_limit
+if {[info exists sram_read_window]} {
+  lassign $sram_read_window sram_earliest sram_latest
+}
 set worst_local ""
 foreach sram [sram_insts] {
   set name [$sram getName]
@@ -268,10 +274,10 @@ foreach sram [sram_insts] {
   if {$worst_local eq "" || $most > $worst_local} {
     set worst_local $most
   }
-  if {$most > $sram_skew_limit} {
+  if {$most > $sram_latest} {
     miss [format "%s read registers up to %.3f ns after the SRAM clock at %s" $name $most $corner]
   }
-  if {$least < 0.0} {
+  if {$least < $sram_earliest} {
     miss [format "%s clocked %.3f ns after a read register at %s" $name [expr {-$least}] $corner]
   }
 }
