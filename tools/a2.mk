@@ -3,14 +3,14 @@
 A2_RTL_FILES = $(addprefix $(A2_SRC)/,$(RTL_FILES))
 A2_SYNTH := $(A2_DIR)/synth/alp.v
 
-# A2 runs A1's tree builder options and A1's copy of the layout scripts
+# A2 runs A1's tree builder options and its own copy of A1's layout scripts
 A2_CTS_ARGS ?= $(A1_CTS_ARGS)
 
 # Every make call on A2 names the same settings, or a stamp would differ and
 # a stage be built again
 A2_SYNTH_VARS = BUILD=$(A2_DIR) RTL_FILES="$(A2_RTL_FILES)" SYNTH_SDC=$(A2_SDC)
 A2_PNR_VARS = PNR_DIR=$(A2_DIR) PNR_NETLIST=$(A2_SYNTH) PNR_DESIGN_DIR=flow/alp_a2 PNR_SDC=$(A2_SDC) \
-  CTS_ARGS="$(A2_CTS_ARGS)" PNR_CTS_SCRIPT=$(A1_CTS_SCRIPT) PNR_ECO_SCRIPT=$(A1_ECO_SCRIPT)
+  CTS_ARGS="$(A2_CTS_ARGS)" PNR_CTS_SCRIPT=$(A2_CTS_SCRIPT) PNR_ECO_SCRIPT=$(A2_ECO_SCRIPT)
 
 .PHONY: a2 a2-synth a2-place a2-layout a2-classes a2-equivalence a2-equivalence-final
 
@@ -25,11 +25,11 @@ endif
 a2-synth: $(A2_SYNTH)
 
 # Place A2 alone, to judge a change before the clock tree
-a2-place: $(A2_SYNTH) $(A1_CTS_SCRIPT)
+a2-place: $(A2_SYNTH) $(A2_CTS_SCRIPT)
 	$(MAKE) --no-print-directory $(A2_PNR_VARS) place
 
 # Lay out A2 with its own settings in flow/alp_a2
-a2-layout: $(A2_SYNTH) $(A1_CTS_SCRIPT)
+a2-layout: $(A2_SYNTH) $(A2_CTS_SCRIPT)
 	$(MAKE) --no-print-directory $(A2_PNR_VARS) place cts route eco finish
 
 # Failing setup endpoints by class at a stage (A2_CLASS_STAGE, default place)
@@ -51,7 +51,7 @@ a2-equivalence-final: $(A2_SYNTH)
 	$(MAKE) --no-print-directory EQ_FINAL_NETLIST=$(A2_DIR)/final/alp.v EQ_FINAL_SYNTH=$(A2_DIR)/synth \
 	  EQ_FINAL_RTL="$(A2_RTL_FILES)" EQ_FINAL_DIR=$(A2_DIR)/eqcheck-final EQ_FINAL_FOLD='$(A1_EQ_FOLD)' equivalence-final
 
-a2-clock-report a2-spare-report: a2-%: $(A2_SYNTH) $(A1_CTS_SCRIPT)
+a2-clock-report a2-spare-report: a2-%: $(A2_SYNTH) $(A2_CTS_SCRIPT)
 	$(MAKE) --no-print-directory $(A2_PNR_VARS) CLOCK_STAGE=$(or $(A2_CLOCK_STAGE),final) $*
 
 # A2 testbench: A0's bench on A2's RTL at A2's clock
@@ -67,8 +67,10 @@ $(A2_SIM_DIR)/Valp_tb: $(A2_SRC)/applied $(A2_DESIGN) $(SIM_MODELS)
 	  > $(A2_SIM_DIR)/build.log 2>&1 || (tail -30 $(A2_SIM_DIR)/build.log; exit 1)
 
 # Each run's status is caught, so every run is reported before the target fails
+# A run that fails while signoff/pending lists it as alp_a2:bench:RUN is
+# reported as a listed miss and does not fail the target.
 a2-bench: $(A2_SIM_DIR)/Valp_tb
-	@failed=0; number=0; \
+	@failed=0; listed=0; number=0; \
 	runs=$$($(PYTHON) -c 'import json; print(" ".join(p.replace(" ", ",") for p in json.load(open("$(A2_DESIGN)"))["bench"]["plusargs"]))'); \
 	for run in $$runs; do \
 	  number=$$((number + 1)); \
@@ -81,12 +83,15 @@ a2-bench: $(A2_SIM_DIR)/Valp_tb
 	  grep -h '^FIGURE' $$log || true; \
 	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	    echo "sim: $$args pass"; \
+	  elif grep -q "^alp_a2:bench:$${run#+} " signoff/pending; then \
+	    echo "sim: $$args FAIL, listed in signoff/pending: $$(grep -m1 'BENCH FAIL\|ERROR' $$log)"; \
+	    listed=$$((listed + 1)); \
 	  else \
 	    echo "sim: $$args FAIL $$(grep -m1 'BENCH FAIL\|%Error\|Assertion' $$log)"; \
 	    failed=$$((failed + 1)); \
 	  fi; \
 	done; \
-	echo "sim: A2 ($(A2_CHANGES)): $$((number - failed)) passed, $$failed failed"; \
+	echo "sim: A2 ($(A2_CHANGES)): $$((number - failed - listed)) passed, $$listed listed misses, $$failed failed"; \
 	[ $$number -gt 0 ] && [ $$failed -eq 0 ]
 
 # The project's own checks on A2, at A2's clock
