@@ -553,3 +553,105 @@ lanes only, so the netlist run covers that count. B2's sign-off and B1's bench
 on B2's netlists were not run in this review, and the timing figures above
 are those of the router's timer on the single extraction of each finish
 stage, without the derate of sign-off.
+
+A2 speed grade
+--------------
+
+The plan of A2 (the specification, A2 speed grade, with the interface and
+``constraints/alp_a2.sdc``) was reviewed by a reviewer who had no part in it
+and read only the requirements and those documents. The reviewer worked two
+reads of one SRAM in consecutive cycles at 4, 6 and 8 lanes, a host access to
+the recipe table during a fetch, the queue read with ``res_ready`` toggling, a
+reset between a read and its load, scan capture after a two-cycle read, and
+A1's SRAM gates against a load at the second edge, and recomputed the cycle
+budgets, the unwrap reserve, the SRAM skew window and the power goal. Those
+cases and budgets held apart from the findings below. A2-8 was found by
+sign-off's ``electrical`` check on the first layouts, and A2-9 by the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - A2-1
+     - Serious
+     - The recipe SRAM kept A0's free-running clock, so it saw an edge at
+       E+1, 6.666 ns after a read whose word arrives up to 7.07 ns after E.
+       The plan did not show that the macro tolerates an idle edge during a
+       read, and nothing run would catch it.
+     - The recipe SRAM and its read register move behind a gate of their own
+       that opens only at accesses and loads, so no SRAM sees an edge
+       between a read and its load. The kit's Liberty gives a minimum pulse
+       width of 0.4 ns and no minimum period, which the plan now states.
+     - Sign-off ``slack`` (minimum pulse width); the assertions
+       ``*_read_then_idle`` and ``*_load_at_second_edge``, which together
+       keep every gate shut at E+1, in every bench run.
+   * - A2-2
+     - Serious
+     - The plan did not say what the queue does with a result that arrives
+       while an entry is between the SRAM and the output register, four
+       cycles in A2. A bypass load then would be overwritten by the entry's
+       halves.
+     - The RTL already closes the bypass while any read is in flight and
+       counts the entry in ``QUEUE_LEVEL``, and the back end holds its
+       result while ``in_ready`` is low. The specification and the
+       interface (Where requests meet) now state it.
+     - The assertion ``read_without_bypass``; bench runs ``stall`` and
+       ``random``; the port comparison of A2 with A1 (``make a2-ports``).
+   * - A2-3
+     - Minor
+     - Part of the intake's latency is one ``adc_clk`` period, about one
+       more core cycle at 150 MHz, which the budget of 1,663 + 16 + 1 left
+       out.
+     - The figure is the measured one, which includes it: 1,680 cycles.
+     - ``FIGURE scan_cycles`` of the workload run.
+   * - A2-4
+     - Minor
+     - The trial's counts did not add up (640 bank read endpoints where the
+       ten bank SRAMs have 576 read registers).
+     - Recounted from the run's report: 576 bank reads, one queue read and
+       392 logic endpoints, 969 in all.
+     - runs/r23_a2_trial.rst.
+   * - A2-5
+     - Minor
+     - The power goal of 72.6 mW and the insertion and skew limits are not in
+       the locked limits of A2.
+     - None in the locked file, which the project does not change. The power
+       goal stands in ``signoff/alp_a2.toml``, as A1's does, and the clock
+       report holds the insertion and skew limits at every corner.
+     - Sign-off ``goals``; ``make a2-checks``.
+   * - A2-6
+     - Minor
+     - The interface gave A1's clock periods, recipe read latency and reset
+       figures only.
+     - The interface has a table of the figures that differ by speed grade.
+     - The interface, Clocks.
+   * - A2-7
+     - Minor
+     - Scan capture after a read started at the last shift edge loads at the
+       next edge, which is only correct because capture runs at 50 ns.
+     - The specification states that capture runs at the shift period and
+       that capture at 150 MHz is not supported.
+     - Sign-off's ``shift`` mode; the scan shift simulation.
+   * - A2-8
+     - Medium
+     - Two SRAM trims moved their buffers onto one tap, and a tap with 57
+       loads was split into nine groups, so two clock buffers drove 9 pins
+       against the kit's limit of 8.
+     - ``eco/a2_clock_fanout.patch`` offers a tap to a trim only while it has
+       room, and splits a tap into at most eight groups.
+     - Sign-off ``electrical``.
+   * - A2-9
+     - None in the design
+     - The locked bench's ``events`` run sweeps a W1C across an event and
+       needs a clear in the event's own cycle. At 6.666 ns ``adc_clk`` is
+       6.0006 core periods, so the event keeps one ``axi_clk`` phase through
+       the sweep and that case never occurs. A1's RTL fails the run in the
+       same way at 6.666 ns and passes at 6.60 to 6.70 ns and at 7.843 ns.
+     - None. The run stands in the pending list.
+     - The register bench (``make regs-sim``), which meets every event with
+       a W1C in its own cycle on both ``axi_clk_en`` phases.

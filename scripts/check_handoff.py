@@ -284,10 +284,10 @@ def sdc_commands(path):
     return [line.strip() for line in text.splitlines() if line.strip() and not line.startswith("#")]
 
 
-def check_sdc(folder, design, mode):
+def check_sdc(folder, design, mode, core_period):
     view = f"sdc {mode}"
     commands = sdc_commands(os.path.join(folder, f"{design}_{mode}.sdc"))
-    periods = {"func": {"core_clk": 7.843, "adc_clk": 40.0}, "shift": {"core_clk": 50.0, "adc_clk": 50.0}}[mode]
+    periods = {"func": {"core_clk": core_period, "adc_clk": 40.0}, "shift": {"core_clk": 50.0, "adc_clk": 50.0}}[mode]
     for clock, period in periods.items():
         found = [command for command in commands if command.startswith("create_clock")
                  and f"-name {clock} " in command]
@@ -322,6 +322,8 @@ def main():
     parser.add_argument("folder", help="the revision's hand-off folder")
     parser.add_argument("database", help="the folder of the signed-off database")
     parser.add_argument("--design", default="alp")
+    parser.add_argument("--core-period", type=float, default=7.843,
+                        help="core_clk period of the revision in mode func")
     args = parser.parse_args()
 
     expected = [f"{args.design}.gds", f"{args.design}.lef", f"{args.design}.v", f"{args.design}_power.v"]
@@ -352,7 +354,7 @@ def main():
         else:
             print(f"liberty {mode}: latest clock-to-output " +
                   ", ".join(f"{corner} {value:.3f} ns" for corner, value in latest.items()), flush=True)
-        check_sdc(args.folder, args.design, mode)
+        check_sdc(args.folder, args.design, mode, args.core_period)
 
     with open(os.path.join(args.folder, "work", "sizes.txt"), "w") as handle:
         for name, size in sizes.items():
