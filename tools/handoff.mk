@@ -1,20 +1,28 @@
 # Hand-off views of a signed-off revision
-# make handoff takes A0 from the flow's final stage and A1 from its own
-# (make handoff REV=a1). A respin takes its final stage and the change list
+# make handoff takes A0 from the flow's final stage, and A1 and A2 from their
+# own (make handoff REV=a1, REV=a2). A respin takes its final stage and the change list
 # beside it (make handoff REV=b1 from build/alp/b1, REV=b2 from build/alp_b2),
 # or the folders that HANDOFF_DB and SPARE_CHANGES name.
 
 REV ?= a0
-HANDOFF_REV_DIR = $(if $(filter a1,$(REV)),$(A1_DIR),$(if $(filter b2,$(REV)),$(B2_DIR),$(BUILD)/$(REV)))
+HANDOFF_REV_DIR = $(if $(filter a1,$(REV)),$(A1_DIR),$(if $(filter a2,$(REV)),$(A2_DIR),$(if $(filter b2,$(REV)),$(B2_DIR),$(BUILD)/$(REV))))
 HANDOFF_DB ?= $(if $(filter a0,$(REV)),$(BUILD)/final,$(HANDOFF_REV_DIR)/final)
 HANDOFF_DIR ?= $(BUILD)/handoff/$(REV)
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_THREADS ?= 4
-SPARE_CHANGES ?= $(if $(filter a0 a1,$(REV)),,$(wildcard $(HANDOFF_REV_DIR)/eco/changes.txt))
+SPARE_CHANGES ?= $(if $(filter a0 a1 a2,$(REV)),,$(wildcard $(HANDOFF_REV_DIR)/eco/changes.txt))
 OPENROAD ?= openroad
 TCLSH ?= tclsh
 export HANDOFF_DB HANDOFF_DIR HANDOFF_THREADS
+
+# A2's views take A2's constraints, settings and clock
+HANDOFF_CORE_PERIOD := 7.843
+ifeq ($(REV),a2)
+PNR_SDC ?= $(A2_SDC)
+PNR_DESIGN_DIR ?= flow/alp_a2
+HANDOFF_CORE_PERIOD := $(A2_PERIOD)
+endif
 
 # The respins' views are timed without the rounding reserve, as their
 # sign-offs are
@@ -60,7 +68,7 @@ handoff: handoff-clean
 	    HANDOFF_SDC=$(HANDOFF_DIR)/work/alp_views.sdc $(LAYPNR) -exit flow/handoff/timing.tcl); \
 	done; done
 	@$(MAKE) --no-print-directory spare-map
-	@python3 scripts/check_handoff.py $(HANDOFF_DIR) $(HANDOFF_DB) | tee $(HANDOFF_DIR)/work/check.log
+	@python3 scripts/check_handoff.py $(HANDOFF_DIR) $(HANDOFF_DB) --core-period $(HANDOFF_CORE_PERIOD) | tee $(HANDOFF_DIR)/work/check.log
 	@awk '{printf "handoff: %s %d s\n", $$1, $$2}' $(HANDOFF_DIR)/work/times.txt
 
 # Spare cells of the revision, with the changes that used them when the ECO lists them
