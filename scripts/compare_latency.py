@@ -277,7 +277,7 @@ def main():
     parser.add_argument("--min-results", type=int, default=1,
                         help="fewest rising edges of res_valid that must be compared")
     parser.add_argument("--no-shift", action="store_true",
-                        help="hold every group to the reference's timing, for two equal revisions")
+                        help="hold every change to the reference's time, for two revisions of equal latency")
     args = parser.parse_args()
     label = f"{args.label}: " if args.label else ""
     scope = tuple(args.scope.split("."))
@@ -448,10 +448,11 @@ def main():
                         rule = "taken"
                 elif reference is not None and moved - reference == scan_shift:
                     rule = "scan"
-                elif queued(0, pair[0], name) and queued(1, pair[1], name):
+                elif queued(0, pair[0], name) and queued(1, pair[1], name) \
+                        and not (args.no_shift and before and moved != shift(before)):
                     rule = "queue"
                 elif held_from is not None and time > held_from and reference is not None \
-                        and moved >= reference + scan_shift:
+                        and (moved == reference if args.no_shift else moved >= reference + scan_shift):
                     rule = "held"
             elif name in EVENT_PORTS:
                 causes = []
