@@ -175,11 +175,12 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks adc_clk]
 # Scan inputs into the sample registers
 # scan_in reaches the two adc_clk chains only through the scan input of
 # their first flop, which takes it only while scan_en is high. That is shift
-# mode, where every clock runs at 50 ns and the shift budgets time the path,
-# so outside it these paths keep only their hold check and not the
-# one-period crossing bound.
+# mode, where every clock runs at 50 ns and the shift budgets time the path.
+# Outside it the crossing keeps a bound of two core periods in place of one,
+# because the 3.3 ns port budget and the mean clock arrival leave under
+# 0.8 ns for the wire from the west edge to the intake.
 if {$mode ne "shift"} {
-  set_false_path -setup -from [get_ports scan_in*] -to [get_clocks adc_clk]
+  set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks adc_clk]
 }
 
 # Shift enable into the sample registers
