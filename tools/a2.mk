@@ -67,7 +67,7 @@ $(A2_SIM_DIR)/Valp_tb: $(A2_SRC)/applied $(A2_DESIGN) $(SIM_MODELS)
 	  > $(A2_SIM_DIR)/build.log 2>&1 || (tail -30 $(A2_SIM_DIR)/build.log; exit 1)
 
 # Each run's status is caught, so every run is reported before the target fails
-# A run that fails while signoff/pending lists it as alp_a2:bench:RUN is
+# A run that fails while signoff/pending lists it as alp_a2:bench:run/RUN is
 # reported as a listed miss and does not fail the target.
 a2-bench: $(A2_SIM_DIR)/Valp_tb
 	@failed=0; listed=0; number=0; \
@@ -83,7 +83,7 @@ a2-bench: $(A2_SIM_DIR)/Valp_tb
 	  grep -h '^FIGURE' $$log || true; \
 	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	    echo "sim: $$args pass"; \
-	  elif grep -q "^alp_a2:bench:$${run#+} " signoff/pending; then \
+	  elif grep -q "^alp_a2:bench:run/$${run#+} " signoff/pending; then \
 	    echo "sim: $$args FAIL, listed in signoff/pending: $$(grep -m1 'BENCH FAIL\|ERROR' $$log)"; \
 	    listed=$$((listed + 1)); \
 	  else \

@@ -32,7 +32,7 @@ $(A2_PORTS_DIR)/$(A2_PORTS_REV)/Valp_workload_dump: $(A2_SRC)/applied $(SIM_MODE
 # clock, and compare their ports under the latency table
 # Both revisions of a run play side by side with the bench's seeds. A run
 # whose bench fails on either revision fails here too, unless signoff/pending
-# lists it as alp_a2:bench:RUN and both revisions fail it alike, which is
+# lists it as alp_a2:bench:run/RUN and both revisions fail it alike, which is
 # reported as a listed miss. The ports are compared in every run. A run's
 # dumps are kept when it fails.
 A2_PORTS_A2 := $(A2_PORTS_DIR)/$(A2_PORTS_REV)
@@ -61,7 +61,7 @@ a2-ports: $(A2_DESIGN) $(A2_PORTS_DIR)/a1/Valp_workload_dump $(A2_PORTS_A2)/Valp
 	    fi; \
 	  done; \
 	  alike=$$(for rev in a1 $(A2_PORTS_REV); do grep -m1 'BENCH FAIL' $(A2_PORTS_DIR)/$$rev/$$name.log || echo none; done | sort -u | wc -l); \
-	  if [ -n "$$outcome" ] && [ $$alike -eq 1 ] && grep -q "^alp_a2:bench:$${run#+} " signoff/pending; then \
+	  if [ -n "$$outcome" ] && [ $$alike -eq 1 ] && grep -q "^alp_a2:bench:run/$${run#+} " signoff/pending; then \
 	    echo "ports: $$args: the bench fails alike on both, listed in signoff/pending:$$outcome"; \
 	    listed=$$((listed + 1)); \
 	  elif [ -n "$$outcome" ]; then \
