@@ -428,3 +428,52 @@ for B2 as it stands. The figures that B2 changes are below.
 The figures come from sign-off runs ``a1-rec`` and ``b2-rec``
 (runs/r21_b2_respin.rst). B2's spare map in its hand-off names the 13
 spares that the two changes use.
+
+Speed grade A2
+--------------
+
+A2 is an all-layer revision of A1 at 150 MHz, with A1's function, outline,
+pins, supply straps, port budgets and spare-cell rules. Every SRAM read takes
+two cycles, so a few latencies grow (interface, Speed grades). Like A1, it
+replaces the block as a whole, with its own GDS, LEF, netlists, SPEF and
+timing views (``make a2`` and ``make handoff REV=a2``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A1
+     - A2
+   * - ``core_clk``, ``axi_clk``
+     - 7.843 ns, 15.686 ns
+     - 6.666 ns, 13.332 ns
+   * - ``axi_clk_en``
+     - high in every second cycle, with the 63.75 MHz host's phase
+     - the same, with the 75 MHz host's phase
+   * - Power on the workload (typical corner, func)
+     - 57.1 mW
+     - 62.8 mW, within A0's 72.6 mW
+   * - ``core_clk`` insertion, slow / typical / fast (ns)
+     - 2.406 / 1.534 / 1.030
+     - 2.271 / 1.447 / 0.975
+   * - ``core_clk`` skew, slow / typical / fast (ns)
+     - 0.597 / 0.385 / 0.252
+     - 0.484 / 0.311 / 0.209
+   * - Result after the scan's last beat (workload)
+     - 1,663 cycles, 13.0 us
+     - 1,680 cycles, 11.2 us
+   * - From the last bank read to the result (cycles)
+     - 103
+     - 104
+   * - ``RECIPE_RDATA`` after a ``RECIPE_CMD`` read
+     - 3 cycles
+     - 4 cycles
+
+The supply, package and IR budget of A0 hold, because A2 draws less than
+A0's 72.6 mW. A chip tree balanced to A1 must be balanced again, because
+A2's insertion is about 0.13 ns shorter at the slow corner. The host must
+leave the same six core cycles between register accesses, which the AXI
+slave enforces, and a recipe word read by ``RECIPE_CMD`` is ready one cycle
+later than in A1, still before any following access can act. Scan capture
+runs at the shift period only. The figures come from sign-off run ``a2-rec``
+and ``make a2-checks`` (runs/r24_a2_closure.rst).

@@ -27,6 +27,21 @@ alp_a1,setup_slack_ns,0.258432
 alp_a1,synth_cells,99306
 alp_a1,timed_endpoints,56910
 alp_a1,wire_length_um,5.30936e+06
+alp_a2,bench_scan_cycles,1680
+alp_a2,cell_area_um2,1.86818e+06
+alp_a2,core_area_um2,4.66361e+06
+alp_a2,die_area_um2,4.75776e+06
+alp_a2,excepted_endpoints,3678
+alp_a2,exceptions,15
+alp_a2,hold_slack_ns,0.101921
+alp_a2,max_delays_ns,124.664
+alp_a2,multicycles,3
+alp_a2,period_ns,6.666
+alp_a2,power_mw,62.7536
+alp_a2,setup_slack_ns,0.308015
+alp_a2,synth_cells,101667
+alp_a2,timed_endpoints,57264
+alp_a2,wire_length_um,5.43592e+06
 alp_b1,bench_scan_cycles,1663
 alp_b1,cell_area_um2,1.84761e+06
 alp_b1,core_area_um2,4.66361e+06
