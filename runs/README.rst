@@ -250,6 +250,26 @@ file give the paths and the fix that followed.
      - 0
      - 
      - 
+   * - r23
+     - 340fa37
+     - A2 trial: A1 placed with A2's clocks, 969 failing endpoints; synthesized at 6.666 ns, 838; with two-cycle reads, 12
+     - -0.795 (placement)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r24
+     - 512b89e
+     - A2 layouts 1 to 5 and sign-off ``a2-rec``: SIGNOFF OPEN, open only on the locked bench's events run at 6.666 ns; 62.754 mW
+     - 0.308 (sign-off, A2)
+     - 0
+     - 0.102 (sign-off, A2, fast)
+     - 0
+     - 0
+     - 116,513 (placed, A2)
+     - 1,868,200 (cells, A2)
    * - releases
      - 09e7371, 73e4709, 3962572
      - release history: releases 1.0 (``rel2``), 1.1 (``rel11``) and 1.2 (``rel12``), the CI runs and the closed work; figures in r16, r20 and r22
