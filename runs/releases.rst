@@ -100,11 +100,13 @@ and built every revision's hand-off views in the same clone
 Continuous integration
 ----------------------
 
-``.ci/run`` calls the test command, ``make ci``. Since commit 3d826f3 it
-builds A0 to GDS with its checks and both proofs, then A1 synthesized, laid
-out to GDS and checked (``a1-checks``, the twelve runs of ``a1-bench``,
-``a1-equivalence``, ``a1-equivalence-final``). B1, B2 and the sign-off
-runs stay out of it. Each run below was on a clean clone with an empty ``HOME``
+``.ci/run`` calls the test command, ``make ci``. It builds A0 to GDS with
+its checks and both proofs, then a second revision synthesized, laid out to
+GDS and checked with its bench runs and both proofs: A1 from commit 3d826f3,
+A2 from commit c485782 (``a2-checks``, the twelve runs of ``a2-bench``, of
+which the listed ``events`` run is reported as a listed miss,
+``a2-equivalence``, ``a2-equivalence-final``). The other revisions and the
+sign-off runs stay out of it. Each run below was on a clean clone with an empty ``HOME``
 and passed, except the project's own CI run of 3d135eb.
 
 .. list-table::
@@ -155,6 +157,11 @@ and passed, except the project's own CI run of 3d135eb.
      - 23.1 min
      - no other run
      - this table
+   * - 0e4e4ec
+     - A0, A2
+     - 23.4 min
+     - A2's extra-rule DRC
+     - this table
 
 The project's CI run of 3d135eb failed in ``make early-place``: OpenROAD
 could not close ``final.odb`` and sign-off could not write its report, both
@@ -170,7 +177,8 @@ In the run at bb67bca the layout streamed a GDS of 125,738,326 bytes, the
 size of release 1.0's, and A0's final DEF of that commit equals release
 1.0's. In the runs at 3d826f3 and fb89669 A0's final DEF was release 1.0's
 (SHA-256 ``a93a1374...``) and A1's that of run ``a1-rec``
-(``bf68c6c6...``).
+(``bf68c6c6...``). In the run at 0e4e4ec A0's final DEF was again release
+1.0's, and A2's that of run ``a2-rec`` (``4d6d77ac...``).
 
 Closed work
 -----------

@@ -152,5 +152,4 @@ Results go to `build/`.
 | `make power-report`, `make power-estimate` | power by class and unit from sign-off, and the router's estimate of a layout stage (runs/r17_power_a0.rst) |
 | `make signoff` | A0, B1, A1, B2 and A2 from a clean checkout, each with its whole sign-off, the project's checks and proofs; `SIGNOFF_FLAGS=--release` for a release |
 
-The test command is `make ci`. CI builds A0 and A2; A1, B1, B2 and the sign-off runs stay out of it.
-The CI runs and their times are listed in runs/releases.rst.
+The test command is `make ci`. CI builds A0 and A2; A1, B1, B2 and the sign-off runs stay out of it. A clean clone of 0e4e4ec passed it in 23.4 min (runs/releases.rst).
