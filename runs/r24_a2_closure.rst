@@ -141,3 +141,18 @@ signoff/pending with the gate-level runs and the coverage and mutant checks
 that stop on it. ``make a2-cover`` runs coverage and mutants without that run
 as a stand-in, and the register bench, which meets events with a W1C in their
 own cycle on both ``axi_clk_en`` phases, passes on A2's register block.
+
+A probe at other periods
+------------------------
+
+The ``events`` run was also played at periods near A2's. A2 passes it at
+6.50, 6.55, 6.58, 6.62, 6.64, 6.66, 6.67, 6.68 and 6.70 ns and fails it at
+6.666 ns as above. At 6.60 ns it fails otherwise, with ``ERROR events:
+write response before address and data were taken``, in Verilator and in
+the four-state simulator alike, while A1 passes there and A2 passes every
+other run there. A copy with the back-end patch alone passes, so the
+front-end patch shows it. At 6.60 ns the bench's W1C, issued 1 ns after a
+beat, falls exactly on a core edge every 33 beats (6.6 k = 20.8 + 40 m has
+integer solutions), and at 6.666 ns and 7.843 ns it never does, so a race
+of the bench at coincident edges is suspected. It was not shown, and the
+failure stays listed as a weakness (README, Open).
