@@ -151,8 +151,9 @@ The ``events`` run was also played at periods near A2's. A2 passes it at
 write response before address and data were taken``, in Verilator and in
 the four-state simulator alike, while A1 passes there and A2 passes every
 other run there. A copy with the back-end patch alone passes, so the
-front-end patch shows it. At 6.60 ns the bench's W1C, issued 1 ns after a
-beat, falls exactly on a core edge every 33 beats (6.6 k = 20.8 + 40 m has
-integer solutions), and at 6.666 ns and 7.843 ns it never does, so a race
-of the bench at coincident edges is suspected. It was not shown, and the
+front-end patch shows it. The sweep's W1C of a zero offset starts 2 ns after
+a beat's ``adc_clk`` edge, that is at 25.1 + 40 m ns, and core edges fall at
+3.3 + 6.6 k ns. At 6.60 ns the two meet exactly every 33 beats (6.6 k =
+21.8 + 40 m has integer solutions), and at 6.666 ns and 7.843 ns they never
+do, so a race of the bench at coincident edges is suspected. It was not shown, and the
 failure stays listed as a weakness (README, Open).

@@ -126,8 +126,8 @@ runs/r24_a2_closure.rst). runs/README.rst indexes every run.
   period); the kit gives no data sheet for an idle edge.
 - At 6.60 ns, a period that no revision uses, A2's `events` run fails on
   the bench's own AXI bookkeeping where A1's passes, in both simulators,
-  and every other run passes. The front-end patch alone shows it. There a
-  beat's event plus 1 ns falls exactly on a core edge, which never happens
+  and every other run passes. The front-end patch alone shows it. There
+  the sweep's write can start exactly on a core edge, which never happens
   at 6.666 or 7.843 ns, so a race of the bench at coincident edges is
   suspected but not shown (runs/r24_a2_closure.rst).
 - The port comparisons and `make a2-cover` run outside CI; CI builds A0
