@@ -651,7 +651,9 @@ sign-off's ``electrical`` check on the first layouts, and A2-9 by the bench.
        needs a clear in the event's own cycle. At 6.666 ns ``adc_clk`` is
        6.0006 core periods, so the event keeps one ``axi_clk`` phase through
        the sweep and that case never occurs. A1's RTL fails the run in the
-       same way at 6.666 ns and passes at 6.60 to 6.70 ns and at 7.843 ns.
+       same way at 6.666 ns and passes at 6.60 to 6.70 ns and at 7.843 ns,
+       and A2 passes it at 6.666 ns when ``adc_clk`` starts 2 ns later in a
+       copy of the bench (runs/r24_a2_closure.rst).
      - None. The run stands in the pending list.
      - The register bench (``make regs-sim``), which meets every event with
        a W1C in its own cycle on both ``axi_clk_en`` phases.

@@ -155,5 +155,15 @@ front-end patch shows it. The sweep's W1C of a zero offset starts 2 ns after
 a beat's ``adc_clk`` edge, that is at 25.1 + 40 m ns, and core edges fall at
 3.3 + 6.6 k ns. At 6.60 ns the two meet exactly every 33 beats (6.6 k =
 21.8 + 40 m has integer solutions), and at 6.666 ns and 7.843 ns they never
-do, so a race of the bench at coincident edges is suspected. It was not shown, and the
+do, so a race of the bench at coincident edges is suspected.
+
+Two copies of the bench, kept outside the project, moved only the start of
+``adc_clk`` (``#3.1`` in the clock generator), and the four-state simulator
+played them on A2's RTL. With ``adc_clk`` starting at 3.2 ns, A2 passes the
+run at 6.60 ns (``W1C after the set 12, in the set's cycle 3, before it 41,
+undecided 4``), which fits the race. With ``adc_clk`` starting at 5.1 ns, A2
+passes it at 6.666 ns (``after the set 12, in the set's cycle 4, before it
+40, undecided 4``), while a start at 3.2 ns fails as the locked bench does.
+The miss at 6.666 ns is therefore set by the bench's fixed phase between two
+clocks that the specification gives as asynchronous, not by A2. It was not shown, and the
 failure stays listed as a weakness (README, Open).
