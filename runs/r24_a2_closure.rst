@@ -119,6 +119,11 @@ inputs, and ``make a2-assert-breaks`` caught 8 of 8 breaks. ``make handoff
 REV=a2`` built and checked the 15 views and the spare map of layout 5
 (``check_handoff: pass, 15 views``; 198 spare clusters, none used).
 
+The kit's extra DRC rules on layout 5's GDS (``signoff run
+signoff/alp_drc_extra.toml --only drc -D layout=build/alp_a2``, outside
+sign-off and CI) ran 862 rules with no marker in 3,183 s, with the SRAMs as
+black boxes and density not checked.
+
 The first whole sign-off (layout 4) passed every check of the layout and
 the design apart from ``constrained``, with 62.732 mW on the workload against
 the goal of 72.6 mW, and failed the bench's ``events`` run, which also stops

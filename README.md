@@ -76,7 +76,7 @@ pins, macro places and port budgets.
 | Back end | at most 140 cycles | 101 | 103 | 104 | latency bench |
 | Throughput | at most 1,692 cycles | 1,663 (13.0 us) | 1,663 (13.0 us) | 1,680 (11.2 us) | bench `test=workload` |
 | Layers, port budgets, DRC, LVS | Metal1 to TopMetal1, met, no marker | met, clean | met, clean | met, clean | sign-off `routing`, `slack`, `sdc`, `drc`, `lvs` |
-| Extra DRC rules | no marker | 0 of 862 | 0 of 862 | not run | runs/r16, r19 |
+| Extra DRC rules | no marker | 0 of 862 | 0 of 862 | 0 of 862 | runs/r16, r19, r24 |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%, 99.9%; 28, 19 | as A0 | 100%, 99.9%; 30, 19 (stand-in) | sign-off; `make a2-cover` |
 | Function | A0's | | equal to A0 at every port | equal to A1 under A2's latencies in 12 of 12 runs | `make a1-ports`, `make a2-ports` |
 
@@ -109,8 +109,7 @@ runs/r24_a2_closure.rst). runs/README.rst indexes every run.
   the last one on A2 too. No test within the specification shows them
   (runs/r13_mutant_survivors.rst).
 - Sign-off's DRC treats the SRAMs as black boxes and skips density. The
-  kit's extra rules ran on A0, B1, A1 and B2 outside sign-off and CI, not on
-  A2.
+  kit's extra rules ran on A0, B1, A1, B2 and A2 outside sign-off and CI.
 - The routed proofs of A1, B2 and A2 pass only with the gate copies of the
   SRAM trees folded into their gates by scripts/fold_gate_copies.py, which
   checks their enables and clocks, and those of B1 and B2 give the overrun
