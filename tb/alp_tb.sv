@@ -434,6 +434,21 @@ module alp_tb;
     axi_owner = 1'b1;
   endtask
 
+  // A transaction that would start within 0.25 ns of a core_clk edge starts 1 ns after that edge,
+  // as after tick(), so that the bench never drives or samples the ports in an edge's time step
+  task automatic clear_of_core_edge();
+    real period;
+    real since;
+    if (core_edge_before < 0.0)
+      return;
+    period = core_edge_time - core_edge_before;
+    since = $realtime - core_edge_time;
+    if (since < 0.25)
+      #(1.0 - since);
+    else if (since > period - 0.25)
+      #(period + 1.0 - since);
+  endtask
+
   task automatic axi_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
                            output logic [1:0] resp);
     bit aw_done;
@@ -444,6 +459,7 @@ module alp_tb;
     logic [1:0] b_resp;
     int waited;
     axi_acquire();
+    clear_of_core_edge();
     aw_done = 1'b0;
     w_done = 1'b0;
     waited = 0;
@@ -492,6 +508,7 @@ module alp_tb;
     logic [1:0] r_resp;
     int waited;
     axi_acquire();
+    clear_of_core_edge();
     waited = 0;
     axi_araddr = addr;
     axi_arvalid = 1'b1;
@@ -1247,6 +1264,7 @@ module alp_tb;
     logic [31:0] r_data;
     int waited;
     axi_acquire();
+    clear_of_core_edge();
     while (edge_is_axi)
       tick();
     {aw_done, w_done, ar_done, b_done, r_done} = '0;
@@ -1655,6 +1673,7 @@ module alp_tb;
     logic [1:0] b_resp;
     int waited;
     axi_acquire();
+    clear_of_core_edge();
     answered = 1'b0;
     resp = 2'bxx;
     waited = 0;
