@@ -207,6 +207,10 @@ module alp_tb;
   realtime core_edge_time = -1.0;
   realtime core_edge_before = -1.0;
   realtime adc_edge_time = -1.0;
+  realtime axi_edge_time = -1.0;
+
+  // Phase of adc_clk's next rising edge after an axi_clk edge, asked for by a run; -1 when none
+  realtime adc_phase_target = -1.0;
 
   // axi_clk as the gate at the ports makes it
   logic    axi_gate_open;
@@ -235,10 +239,46 @@ module alp_tb;
     end
   end
 
+  // adc_clk keeps a 40 ns grid from 3.1 ns. A run may step the grid once a low phase by asking
+  // for the phase of the next rising edge after an axi_clk edge, as a clock from another
+  // source drifts against core_clk (adc_phase_target). A rising edge that would fall in the time step of a
+  // core_clk rising edge comes 0.1 ns after it instead, and the grid stays: the order of two
+  // clock edges within one time step then decides nothing in the bench or the RTL.
+  function automatic bit at_core_edge(input realtime moment);
+    real period;
+    real since;
+    period = core_edge_time - core_edge_before;
+    if (core_edge_before < 0.0)
+      return 1'b0;
+    since = moment - core_edge_time;
+    since = since - period * $floor(since / period);
+    return since < 0.0005 || since > period - 0.0005;
+  endfunction
+
   initial begin
-    #3.1;
+    realtime nominal;
+    realtime moment;
+    real axi_period;
+    real since;
+    real step;
+    nominal = 3.1;
     forever begin
-      #20.0;
+      nominal = nominal + 20.0;
+      if (!adc_clk && adc_phase_target >= 0.0 && axi_edge_time >= 0.0) begin
+        axi_period = 2.0 * (core_edge_time - core_edge_before);
+        since = nominal - axi_edge_time;
+        since = since - axi_period * $floor(since / axi_period);
+        step = adc_phase_target - since;
+        if (step < 0.0)
+          step = step + axi_period;
+        nominal = nominal + step;
+        adc_phase_target = -1.0;
+      end
+      moment = nominal;
+      #(moment - 0.01 - $realtime);
+      if (!adc_clk && at_core_edge(moment))
+        moment = moment + 0.1;
+      #(moment - $realtime);
       adc_clk = ~adc_clk;
     end
   end
@@ -273,8 +313,10 @@ module alp_tb;
     core_edge_time = $realtime;
   end
 
-  always @(posedge axi_clk)
+  always @(posedge axi_clk) begin
     axi_edges = axi_edges + 1;
+    axi_edge_time = $realtime;
+  end
 
   always @(posedge adc_clk)
     adc_edge_time = $realtime;
