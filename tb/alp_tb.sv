@@ -1143,6 +1143,7 @@ module alp_tb;
     int clear_earlier;
     int same_cycle;
     int unseen;
+    real phase;
     start_block();
     load_recipe_set(0);
     set_ctrl(1'b1, case_mark(5));
@@ -1177,6 +1178,13 @@ module alp_tb;
     for (int attempt = 0; attempt < 60; attempt++) begin
       irq_rise_edge = -1;
       irq_fall_edge = -1;
+      // Step adc_clk's phase against axi_clk before each attempt, by the golden ratio of an
+      // axi_clk period, so that the attempts' beats spread evenly over the period at any
+      // core_clk period and the event meets both axi_clk phases
+      phase = attempt * 0.6180339887;
+      adc_phase_target = 2.0 * (core_edge_time - core_edge_before) * (phase - $floor(phase));
+      while (adc_phase_target >= 0.0)
+        tick();
       send_scan(5, 0, 1);
       @(beat_sent);
       #1;
@@ -1794,6 +1802,13 @@ module alp_tb;
     real since;
     real phase;
     longint ahead;
+    // Step adc_clk's phase so that its next rising edge meets the window at any core_clk period,
+    // 2.5 ns after the core edge that comes before the asked one; the loop checks it
+    period = core_edge_time - core_edge_before;
+    phase = (axi_next ? period : 0.0) + 2.5 - 40.0 * (target_beat + 1);
+    adc_phase_target = phase - 2.0 * period * $floor(phase / (2.0 * period));
+    while (adc_phase_target >= 0.0)
+      tick();
     forever begin
       @(posedge adc_clk);
       #0.5;
