@@ -50,7 +50,8 @@ signoff:
 	$(MAKE) b2-checks b2-bench b2-faults
 	$(MAKE) a2
 	signoff run signoff/alp_a2.toml $(SIGNOFF_FLAGS)
-	$(MAKE) a2-checks a2-bench a2-equivalence a2-equivalence-final a2-ports a2-assert-breaks a2-cover
+	$(MAKE) a2-checks a2-bench a2-equivalence a2-equivalence-final a2-ports a2-assert-breaks a2-sweep-fault
+	$(MAKE) bench-periods
 
 # Continuous integration: the bench checks with coverage, the flow as far
 # as it goes, the early check, the floorplan check, the crossing check, the

@@ -54,16 +54,3 @@ $(A2_CTS_SCRIPT): $(A2_FLOW_PATCHES) $(A1_CTS_SCRIPT)
 	  patch -d $(A2_FLOW) -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- \
 	    < $$patch_file || { echo "a2: $$patch_file does not apply to A1's scripts"; exit 1; }; \
 	done
-
-# Coverage and mutants of A2 without the bench run that cannot pass at A2's
-# clock (signoff/pending), as a stand-in for sign-off's own checks, which stop
-# on the failing run
-A2_COVER_DESIGN := $(A2_DIR)/design_cover.json
-
-$(A2_COVER_DESIGN): $(A2_DESIGN)
-	python3 scripts/b1_design.py --design design.json --src $(A2_SRC) --out $@ \
-	  --period core_clk=$(A2_PERIOD) --sdc $(A2_SDC) --flow-config flow/alp_a2/setup.tcl --drop-run +test=events
-
-.PHONY: a2-cover
-a2-cover: $(A2_COVER_DESIGN)
-	signoff run signoff/alp_a2_cover.toml --only coverage,mutants --out $(A2_DIR)/cover

@@ -20,8 +20,6 @@ def main():
                         help="clock period of a revision at another speed")
     parser.add_argument("--sdc", action="append", default=[], help="constraints of that revision")
     parser.add_argument("--flow-config", help="layout settings of that revision")
-    parser.add_argument("--drop-run", action="append", default=[], metavar="PLUSARGS",
-                        help="leave out a bench run, for a check that the run keeps from running")
     args = parser.parse_args()
 
     # Sign-off reads every path from the project's root
@@ -60,12 +58,6 @@ def main():
         if not os.path.isfile(args.flow_config):
             fail("%s is missing" % args.flow_config)
         design["flow"]["config"] = args.flow_config
-
-    # Leave out the runs named
-    for run in args.drop_run:
-        if run not in design["bench"]["plusargs"]:
-            fail("--drop-run %s names no bench run" % run)
-        design["bench"]["plusargs"].remove(run)
 
     # Check that nothing else still names the A0 sources
     for key, value in design.items():
