@@ -56,6 +56,8 @@ a2-clock-report a2-spare-report: a2-%: $(A2_SYNTH) $(A2_CTS_SCRIPT)
 
 # A2 testbench: A0's bench on A2's RTL at A2's clock
 A2_SIM_DIR ?= $(A2_DIR)/sim
+# The period of A2's bench runs; make bench-periods runs it at others
+A2_BENCH_PERIOD ?= $(A2_PERIOD)
 
 .PHONY: a2-bench
 
@@ -78,7 +80,7 @@ a2-bench: $(A2_SIM_DIR)/Valp_tb
 	  log=$(A2_SIM_DIR)/run_$$(echo $$run | tr ',=+' '_-_').log; \
 	  status=0; \
 	  $(A2_SIM_DIR)/Valp_tb $$args +verilator+rand+reset+$(BENCH_START) +verilator+seed+$$number \
-	    +period_ns=$(A2_PERIOD) > $$log 2>&1 || status=$$?; \
+	    +period_ns=$(A2_BENCH_PERIOD) > $$log 2>&1 || status=$$?; \
 	  last=$$(grep -v '^- ' $$log | tail -n 1 || true); \
 	  grep -h '^FIGURE' $$log || true; \
 	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \

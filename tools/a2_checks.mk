@@ -153,3 +153,32 @@ a2-assert-breaks: $(A2_SRC)/applied $(A1_SRC)/applied
 	done < $(A2_BREAKS_DIR)/copies/breaks.txt; \
 	echo "sim: $$((total - missed)) of $$total checks of A2 caught their break"; \
 	[ $$total -gt 0 ] && [ $$missed -eq 0 ]
+
+# The events sweep's own check on a copy of the bench without its phase step: at 6.666 ns
+# adc_clk is 6.0006 core_clk periods, so without the step the attempts keep one axi_clk phase
+# and the run must end with "the sweep missed a timing case". The copy is made by deleting
+# the line that asks for the phase; the target fails if that line is not found, or if the copy
+# passes the run.
+A2_SWEEP_DIR := $(A2_DIR)/sweep-fault
+
+.PHONY: a2-sweep-fault
+
+$(A2_SWEEP_DIR)/Valp_tb: $(A2_SRC)/applied $(SIM_MODELS)
+	@mkdir -p $(@D)
+	grep -q '^ *adc_phase_target = 2.0 \* ' $(A2_SRC)/tb/alp_tb.sv
+	sed '/^ *adc_phase_target = 2.0 \* /d' $(A2_SRC)/tb/alp_tb.sv > $(@D)/alp_tb.sv
+	! grep -q 'adc_phase_target = 2.0' $(@D)/alp_tb.sv
+	$(VERILATOR) $(VERILATOR_SIM_FLAGS) --top alp_tb -Mdir $(@D) $(A2_RTL_FILES) $(SIM_MODELS) \
+	  $(A2_SRC)/tb/alp_model_pkg.sv $(@D)/alp_tb.sv > $(@D)/build.log 2>&1 \
+	  || (tail -30 $(@D)/build.log; exit 1)
+
+a2-sweep-fault: $(A2_SWEEP_DIR)/Valp_tb
+	@$(A2_SWEEP_DIR)/Valp_tb +test=events +verilator+rand+reset+$(BENCH_START) +verilator+seed+4 \
+	  +period_ns=$(A2_PERIOD) > $(A2_SWEEP_DIR)/run.log 2>&1 || true
+	@grep -h '^events: W1C' $(A2_SWEEP_DIR)/run.log || { echo "sweep-fault: no sweep line"; exit 1; }
+	@if grep -q 'the sweep missed a timing case' $(A2_SWEEP_DIR)/run.log && \
+	    ! grep -q '^BENCH PASS' $(A2_SWEEP_DIR)/run.log; then \
+	  echo "sweep-fault: the copy without the phase step fails the sweep's check, as it must"; \
+	else \
+	  echo "sweep-fault: the copy without the phase step was not caught"; exit 1; \
+	fi

@@ -202,3 +202,39 @@ assert-breaks:
 cases:
 	@echo "sim: generating tests/cases"
 	$(PYTHON) scripts/gen_cases.py --seed 1 --out tests/cases
+
+# Every bench run at the periods the events sweep is shown at: A0's RTL at 7.843 ns, A1's at
+# 6.666 and 7.843 ns and A2's at 6.60 to 7.0 ns. Each period's run logs are kept, and the
+# sweep's three counts are printed; any failing run fails the target once all have run.
+BENCH_PERIODS_A0 ?= 7.843
+BENCH_PERIODS_A1 ?= 6.666 7.843
+BENCH_PERIODS_A2 ?= 6.60 6.65 6.666 6.70 7.0
+PERIODS_DIR ?= $(SIM_DIR)/periods
+
+.PHONY: bench-periods
+
+bench-periods:
+	@mkdir -p $(PERIODS_DIR); failed=0; \
+	for item in $(addprefix a0:,$(BENCH_PERIODS_A0)) $(addprefix a1:,$(BENCH_PERIODS_A1)) \
+	    $(addprefix a2:,$(BENCH_PERIODS_A2)); do \
+	  rev=$${item%%:*}; period=$${item#*:}; \
+	  case $$rev in \
+	    a0) target="bench BENCH_PERIOD=$$period"; logs=$(SIM_DIR)/bench;; \
+	    a1) target="a1-bench BENCH_PERIOD=$$period"; logs=$(A1_SIM_DIR);; \
+	    a2) target="a2-bench A2_BENCH_PERIOD=$$period"; logs=$(A2_SIM_DIR);; \
+	  esac; \
+	  out=$(PERIODS_DIR)/$$rev-$$period; rm -rf $$out; mkdir -p $$out; \
+	  $(MAKE) --no-print-directory $$target > $$out/make.log 2>&1 && status=0 || status=$$?; \
+	  rm -f $$out/run_*.log; cp $$logs/run_*.log $$out/ 2>/dev/null || true; \
+	  sweep=$$(grep -h '^events: W1C' $$out/run_*events*.log 2>/dev/null | head -n 1); \
+	  summary=$$(grep -h '^sim: .*passed' $$out/make.log | tail -n 1); \
+	  if [ $$status -eq 0 ] && [ -n "$$sweep" ]; then \
+	    echo "periods: $$rev at $$period ns: $$summary; $$sweep"; \
+	  else \
+	    echo "periods: $$rev at $$period ns FAIL: $${summary:-no summary}; $${sweep:-no sweep line}"; \
+	    grep -h 'FAIL' $$out/make.log | head -n 5; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "periods: $$failed of the revision and period pairs failed"; \
+	[ $$failed -eq 0 ]
