@@ -646,14 +646,31 @@ sign-off's ``electrical`` check on the first layouts, and A2-9 by the bench.
        room, and splits a tap into at most eight groups.
      - Sign-off ``electrical``.
    * - A2-9
-     - None in the design
-     - The locked bench's ``events`` run sweeps a W1C across an event and
-       needs a clear in the event's own cycle. At 6.666 ns ``adc_clk`` is
-       6.0006 core periods, so the event keeps one ``axi_clk`` phase through
-       the sweep and that case never occurs. A1's RTL fails the run in the
-       same way at 6.666 ns and passes at 6.60 to 6.70 ns and at 7.843 ns,
-       and A2 passes it at 6.666 ns when ``adc_clk`` starts 2 ns later in a
-       copy of the bench (runs/r24_a2_closure.rst).
-     - None. The run stands in the pending list.
-     - The register bench (``make regs-sim``), which meets every event with
-       a W1C in its own cycle on both ``axi_clk_en`` phases.
+     - None in the design; a fault of the bench
+     - The bench's ``events`` run sweeps a W1C across an event and needs a
+       clear in the event's own cycle. At 6.666 ns ``adc_clk`` is 6.0006
+       core periods, so the event kept one ``axi_clk`` phase through the
+       sweep and that case never occurred (10 / 0 / 42 / 8 on A1's and A2's
+       RTL). The abort run's window search hung at 7.0 ns on every revision
+       for the same reason.
+     - The bench steps ``adc_clk``'s phase against ``axi_clk`` before each
+       attempt by the golden ratio of an ``axi_clk`` period, and the abort
+       run asks for its window's phase (commits c9c455a and 6fc79f4,
+       runs/r25_bench_phase.rst). The sweep meets all three cases at every
+       period tried (same cycle 3 to 6).
+     - ``make bench-periods`` (A2 at 6.60 to 7.0 ns, A1 at 6.666 and
+       7.843 ns, A0 at 7.843 ns, all twelve runs); ``make a2-sweep-fault``
+       (the copy without the step fails the sweep's self-check at 6.666 ns).
+   * - A2-10
+     - None in the design; a fault of the bench
+     - At 6.60 ns A2 failed ``events`` with "write response before address
+       and data were taken": the sweep's W1C started in the time step of an
+       ``axi_clk`` edge, the block took the address and data at that edge,
+       and the bench counted the next edge (trace in
+       runs/r25_bench_phase.rst).
+     - A bench transaction that would start within 0.25 ns of a core edge
+       starts 1 ns after it, and an ``adc_clk`` edge that would share a time
+       step with a ``core_clk`` edge comes 0.1 ns later (commits e8ddb04 and
+       c9c455a).
+     - ``make bench-periods`` at 6.60 ns (12 of 12 runs); the first commit
+       alone passed 12 of 12 at 6.60 ns.
