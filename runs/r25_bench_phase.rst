@@ -159,3 +159,25 @@ sweep's self-check, and did::
 
 Figures: ``FIGURE scan_cycles`` of the workload run stayed 1,663 on A0 and
 A1 at 7.843 ns and 1,680 on A2 at 6.666 ns, as recorded.
+
+4. Sign-off's function checks on A2 with the fixed bench
+--------------------------------------------------------
+
+Run ``a2-func``: ``signoff run signoff/alp_a2.toml --only
+bench,gatesim,coverage,mutants`` at the sources of 6fc79f4, on A2's
+netlists of ``a2-rec``'s layout (unchanged)::
+
+   PASS  bench        16 of 16 items passed, 90 s
+   PASS  coverage     3 of 3 items passed, 96 s
+   PASS  mutants      2 of 2 items passed, 1460 s
+           note: survivor 92 (control): .../alp_a2/src/rtl/alp_recipe.sv:60: u_recipe.host_read is never reset
+   PASS  gatesim      24 of 24 items passed, 2245 s
+   figures: bench_scan_cycles=1680
+   SIGNOFF PARTIAL alp_a2 (not signed off): 4 passed; not run: ...
+
+Lines 100%, branches 99.9%, mutants 100% and control mutants 95% (19 of
+20, the survivor being ``host_read`` without reset, as on A0). The same
+checks on A0 (run ``a0-func``) passed bench, coverage and mutants; its
+gatesim passed the twelve runs on the synthesized netlist and could not
+judge the routed one, which the working tree did not hold (A0's final
+layout is built in a release). The release run judges both.

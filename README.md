@@ -26,7 +26,7 @@ integration notes for the chip (doc/integration.rst) and the run records
 (runs/, with the release history in runs/releases.rst). The tools and their
 versions are listed in tools/README.rst.
 
-## Status: release 1.2, and A2 in progress
+## Status: release 1.2; A2 and release 1.3 in progress
 
 Release 1.2 is commit 3962572, with four revisions **signed off**: A0 and
 its metal-only respin B1, the power revision A1, and B2, the metal-only
@@ -39,17 +39,19 @@ SIGNOFF_FLAGS=--release` on a clean clone, runs/r22_release_1_2.rst) gave:
     SIGNOFF PASS alp_b2: 32 passed; not applicable: rebuilt, levels
 
 A2 is A1's function at 150 MHz with two-cycle SRAM reads (specification, A2
-speed grade). It is **not signed off**. Its sign-off `a2-rec` (512b89e) gave
+speed grade). It is **not signed off** yet. Its sign-off `a2-rec` (512b89e)
+gave
 
     SIGNOFF OPEN alp_a2 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, rebuilt, levels, faults, record
 
-Every check of its layout, timing, power and proofs passed. The bench's
-`events` run fails at 6.666 ns on A1's unchanged RTL too, because `adc_clk`
-is then 6.0006 core periods and the run's W1C sweep cannot meet an event in
-its own cycle (runs/r24_a2_closure.rst). That run, its gate-level runs and
-the coverage and mutant checks that stop on it stand in signoff/pending;
-`make a2-cover` runs coverage and mutants without it. Release 1.3, with A2,
-has not been run.
+Every check of its layout, timing, power and proofs passed. The open items
+were two faults of the bench, now fixed in tb/alp_tb.sv (runs/r25): its
+`events` sweep depended on the ratio of `adc_clk` to `core_clk` and missed
+a timing case at 6.666 ns, and at 6.60 ns it drove an AXI write in the time
+step of the clock edge that took it. With the fixed bench, sign-off's
+bench, coverage, mutants and gatesim checks on A2 passed (`--only`, run
+`a2-func` at the sources of 6fc79f4), and `make bench-periods` runs the twelve runs at
+every period in runs/r25. Release 1.3, with A2, is running.
 
 The tables give the figures recorded in runs/signoff.csv by the runs with
 `--record` (`a0` at 3a47cbf, `b1` at 14f1205, `a1-rec` at b3d7e5d,
@@ -77,7 +79,7 @@ pins, macro places and port budgets.
 | Throughput | at most 1,692 cycles | 1,663 (13.0 us) | 1,663 (13.0 us) | 1,680 (11.2 us) | bench `test=workload` |
 | Layers, port budgets, DRC, LVS | Metal1 to TopMetal1, met, no marker | met, clean | met, clean | met, clean | sign-off `routing`, `slack`, `sdc`, `drc`, `lvs` |
 | Extra DRC rules | no marker | 0 of 862 | 0 of 862 | 0 of 862 | runs/r16, r19, r24 |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%, 99.9%; 28, 19 | as A0 | 100%, 99.9%; 30, 19 (stand-in) | sign-off; `make a2-cover` |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%, 99.9%; 28, 19 | as A0 | 100%, 99.9%; 30, 19 | sign-off (A2: run `a2-func`) |
 | Function | A0's | | equal to A0 at every port | equal to A1 under A2's latencies in 12 of 12 runs | `make a1-ports`, `make a2-ports` |
 
 ### Targets, respins
@@ -102,8 +104,7 @@ runs/r24_a2_closure.rst). runs/README.rst indexes every run.
 
 ### Open
 
-- A2's bench run `events` at 6.666 ns, as above (signoff/pending), so A2 is
-  not signed off and release 1.3 has not been run.
+- A2 is not signed off and release 1.3 has not ended (above).
 - Three mutants survive on A0 (a FIFO entry clocked at every `adc_clk`
   edge, bank SRAM s1 on the falling edge, `host_read` without reset), and
   the last one on A2 too. No test within the specification shows them
@@ -123,14 +124,8 @@ runs/r24_a2_closure.rst). runs/README.rst indexes every run.
   compared whole).
 - A2's SRAM read rules rest on the kit's SRAM model and Liberty (no minimum
   period); the kit gives no data sheet for an idle edge.
-- At 6.60 ns, a period that no revision uses, A2's `events` run fails on
-  the bench's own AXI bookkeeping where A1's passes, in both simulators,
-  and every other run passes. The front-end patch alone shows it. There
-  the sweep's write can start exactly on a core edge, which never happens
-  at 6.666 or 7.843 ns, so a race of the bench at coincident edges is
-  suspected but not shown (runs/r24_a2_closure.rst).
-- The port comparisons and `make a2-cover` run outside CI; CI builds A0
-  and A2.
+- The port comparisons and `make bench-periods` run outside CI; CI builds
+  A0 and A2.
 
 Sign-off excerpts: runs/signoff_rel12_excerpt.txt (`rel12`, all four),
 runs/signoff_a2_excerpt.txt (`a2-rec`) and the earlier ones in runs/.
