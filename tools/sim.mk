@@ -225,8 +225,8 @@ bench-periods:
 	  esac; \
 	  out=$(PERIODS_DIR)/$$rev-$$period; rm -rf $$out; mkdir -p $$out; \
 	  $(MAKE) --no-print-directory $$target > $$out/make.log 2>&1 && status=0 || status=$$?; \
-	  rm -f $$out/run_*.log; cp $$logs/run_*.log $$out/ 2>/dev/null || true; \
-	  sweep=$$(grep -h '^events: W1C' $$out/run_*events*.log 2>/dev/null | head -n 1); \
+	  cp $$logs/run__test*.log $$out/ 2>/dev/null || true; \
+	  sweep=$$(grep -h '^events: W1C' $$out/run__test_events.log 2>/dev/null); \
 	  summary=$$(grep -h '^sim: .*passed' $$out/make.log | tail -n 1); \
 	  if [ $$status -eq 0 ] && [ -n "$$sweep" ]; then \
 	    echo "periods: $$rev at $$period ns: $$summary; $$sweep"; \
