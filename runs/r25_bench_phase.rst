@@ -181,3 +181,22 @@ checks on A0 (run ``a0-func``) passed bench, coverage and mutants; its
 gatesim passed the twelve runs on the synthesized netlist and could not
 judge the routed one, which the working tree did not hold (A0's final
 layout is built in a release). The release run judges both.
+
+5. The new checks on bad inputs
+-------------------------------
+
+- ``make bench-periods BENCH_PERIODS_A0= BENCH_PERIODS_A1=
+  BENCH_PERIODS_A2=6.666 A2_SIM_DIR=build/alp_a2/sweep-fault`` runs the
+  copy without the phase step as A2's bench and fails::
+
+     periods: a2 at 6.666 ns FAIL: sim: A2 (front_end back_end): 11 passed, 0 listed misses, 1 failed; events: W1C after the set 10, in the set's cycle 0, before it 42, undecided 8
+     periods: 1 of the revision and period pairs failed
+
+- ``make a2-sweep-fault`` with the unbroken bench in place of the copy
+  (its simulator copied into another ``A2_SWEEP_DIR``) fails with
+  ``sweep-fault: the copy without the phase step was not caught``.
+- The first working-tree run of ``make bench-periods`` read the sweep line
+  from a stale log of an earlier probe (a name holding ``events``) and
+  printed the same counts at two periods; the target now reads the events
+  run's own log only (commit after 954b5de). A clean build held no such
+  log.
