@@ -200,3 +200,18 @@ layout is built in a release). The release run judges both.
   printed the same counts at two periods; the target now reads the events
   run's own log only (commit after 954b5de). A clean build held no such
   log.
+
+6. Port comparison with the fixed bench
+---------------------------------------
+
+``make a2-ports`` in the working tree at 11b10a5 (A2's RTL against A1's,
+both under the fixed bench, at 6.666 ns)::
+
+   ports: A2 (front_end back_end) against A1: 12 of 12 runs agree under the latency table; bench failing in 0, listed misses 0; 413 s
+
+Seven runs are now compared whole (``workload``, ``special``, ``events``,
+``recipe_busy``, ``axi_phase``, ``reset_domains``, ``abort``), against six
+with the bench of b34890c. The other five stop where the bench's own
+stimulus first differs between the two revisions, as before: ``malformed``
+(99 changes of the outputs left after that point), ``reset_min`` (6,498),
+``random`` (298), ``stall`` (592) and ``reset_crossing`` (1,130).
