@@ -1,0 +1,42 @@
+#!/usr/bin/env python3
+"""Sign-off excerpt of a release run"""
+import argparse
+import re
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Filter the check lines of every sign-off from a make signoff log")
+    parser.add_argument("log")
+    parser.add_argument("--title", required=True, help="first comment line")
+    parser.add_argument("--build", required=True, help="absolute build folder, written as build")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    # Keep each sign-off's check, note, figure and verdict lines
+    kept = ["# " + args.title,
+            "# The check lines and their notes of each sign-off, filtered from the run's log by",
+            "# scripts/signoff_excerpt.py; paths are relative to the clone.", ""]
+    inside = False
+    verdicts = 0
+    for line in open(args.log).read().split("\n"):
+        if line.startswith("signoff ") and " logs in " in line:
+            inside = True
+        keep = re.match(r"^(PASS|N/A|FAIL|OPEN|ERROR)\s", line) or line.startswith("        note:") \
+            or line.startswith("figures:") or line.startswith("SIGNOFF") or (line.startswith("signoff ") and " logs in " in line)
+        if inside and keep:
+            kept.append(line.replace("../../" + args.build.lstrip("/"), "build").replace(args.build, "build"))
+        if line.startswith("SIGNOFF"):
+            inside = False
+            verdicts += 1
+            kept.append("")
+
+    # Write the excerpt
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(kept))
+    print("excerpt: %d lines, %d verdicts, written to %s" % (len(kept), verdicts, args.out))
+    if verdicts == 0:
+        raise SystemExit("excerpt: no verdict line in %s" % args.log)
+
+
+if __name__ == "__main__":
+    main()
