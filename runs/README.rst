@@ -270,9 +270,29 @@ file give the paths and the fix that followed.
      - 0
      - 116,513 (placed, A2)
      - 1,868,200 (cells, A2)
+   * - r25
+     - 6fc79f4
+     - bench fixed for the clock phases and its drive timing; twelve runs pass on A2 at 6.60 to 7.0 ns, A1 at 6.666 and 7.843 ns, A0 at 7.843 ns; ``a2-func``: A2's bench, coverage, mutants and gatesim pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r26
+     - fd552e1
+     - release run ``rel13``: SIGNOFF PASS on A0, B1, A1, B2 and A2
+     - 0.308 (sign-off, A2)
+     - 0
+     - 0.102 (sign-off, A2, fast)
+     - 0
+     - 0
+     - 116,513 (placed, A2)
+     - 1,868,200 (cells, A2)
    * - releases
-     - 09e7371, 73e4709, 3962572
-     - release history: releases 1.0 (``rel2``), 1.1 (``rel11``) and 1.2 (``rel12``), the CI runs and the closed work; figures in r16, r20 and r22
+     - 09e7371, 73e4709, 3962572, fd552e1
+     - release history: releases 1.0 (``rel2``), 1.1 (``rel11``), 1.2 (``rel12``) and 1.3 (``rel13``), the CI runs and the closed work; figures in r16, r20, r22 and r26
      - 
      - 
      - 

@@ -6,8 +6,8 @@ It rebuilds every revision to GDS, signs each off against the figures that
 the sign-off runs with ``--record`` wrote to runs/signoff.csv, and runs the
 project's scripts and proofs. A release run cannot write those figures, so
 the runs with ``--record`` come first (runs/r16). The release runs
-themselves are recorded in runs/r16 (release 1.0) and runs/r20 (release
-1.1).
+themselves are recorded in runs/r16 (release 1.0), runs/r20 (release
+1.1), runs/r22 (release 1.2) and runs/r26 (release 1.3).
 
 Release 1.0
 -----------
@@ -97,15 +97,48 @@ release 1.1. Its release run ``rel12`` signed off all four configurations
 and built every revision's hand-off views in the same clone
 (runs/r22_release_1_2.rst).
 
+Release 1.3
+-----------
+
+Release 1.3 is commit fd552e1. It adds A2, the 150 MHz speed grade of A1
+with two-cycle SRAM reads (doc/specification.rst, A2 speed grade), beside
+the four configurations of release 1.2. A2 was laid out and recorded in run
+``a2-rec`` (runs/r24), which stayed open on the bench's ``events`` run. The
+bench's clock phases and its drive timing were then fixed (runs/r25), and
+the release run ``rel13`` signed off all five configurations and built
+every revision's hand-off views in the same clone
+(runs/r26_release_1_3.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Kind
+     - Record
+   * - ``a2-rec``
+     - 512b89e
+     - A2 with ``--record``, OPEN on the bench's ``events`` run
+     - runs/r24
+   * - ``a2-func``
+     - sources of 6fc79f4
+     - A2's bench, coverage, mutants and gatesim with ``--only``
+     - runs/r25
+   * - ``rel13``
+     - fd552e1
+     - release, clean clone, SIGNOFF PASS on alp, alp_b1, alp_a1, alp_b2 and alp_a2
+     - runs/r26
+
 Continuous integration
 ----------------------
 
 ``.ci/run`` calls the test command, ``make ci``. It builds A0 to GDS with
 its checks and both proofs, then a second revision synthesized, laid out to
 GDS and checked with its bench runs and both proofs: A1 from commit 3d826f3,
-A2 from commit c485782 (``a2-checks``, the twelve runs of ``a2-bench``, of
-which the listed ``events`` run is reported as a listed miss,
-``a2-equivalence``, ``a2-equivalence-final``). The other revisions and the
+A2 from commit c485782 (``a2-checks``, the twelve runs of ``a2-bench``,
+``a2-equivalence``, ``a2-equivalence-final``). Until 7a612bf the
+``events`` run of ``a2-bench`` was listed in signoff/pending and reported
+as a listed miss; since then all twelve must pass. The other revisions and the
 sign-off runs stay out of it. Each run below was on a clean clone with an empty ``HOME``
 and passed, except the project's own CI run of 3d135eb.
 
@@ -162,6 +195,11 @@ and passed, except the project's own CI run of 3d135eb.
      - 23.4 min
      - A2's extra-rule DRC
      - this table
+   * - 11b10a5
+     - A0, A2
+     - 36.8 min
+     - ``rel13`` and ``make a2-ports``
+     - runs/r26
 
 The project's CI run of 3d135eb failed in ``make early-place``: OpenROAD
 could not close ``final.odb`` and sign-off could not write its report, both

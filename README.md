@@ -26,37 +26,32 @@ integration notes for the chip (doc/integration.rst) and the run records
 (runs/, with the release history in runs/releases.rst). The tools and their
 versions are listed in tools/README.rst.
 
-## Status: release 1.2; A2 and release 1.3 in progress
+## Status: release 1.3
 
-Release 1.2 is commit 3962572, with four revisions **signed off**: A0 and
-its metal-only respin B1, the power revision A1, and B2, the metal-only
-respin of A1 with B1's changes. Its release run `rel12` (`make signoff
-SIGNOFF_FLAGS=--release` on a clean clone, runs/r22_release_1_2.rst) gave:
+Release 1.3 is commit fd552e1, with five configurations **signed off**: A0
+and its metal-only respin B1, the power revision A1, B2, the metal-only
+respin of A1 with B1's changes, and A2, A1's function at 150 MHz with
+two-cycle SRAM reads (specification, A2 speed grade). Its release run
+`rel13` (`make signoff SIGNOFF_FLAGS=--release` on a clean clone,
+runs/r26_release_1_3.rst) gave:
 
     SIGNOFF PASS alp: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS alp_b1: 32 passed; not applicable: rebuilt, levels
     SIGNOFF PASS alp_a1: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS alp_b2: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS alp_a2: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-A2 is A1's function at 150 MHz with two-cycle SRAM reads (specification, A2
-speed grade). It is **not signed off** yet. Its sign-off `a2-rec` (512b89e)
-gave
-
-    SIGNOFF OPEN alp_a2 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, rebuilt, levels, faults, record
-
-Every check of its layout, timing, power and proofs passed. The open items
-were two faults of the bench, now fixed in tb/alp_tb.sv (runs/r25): its
+A2's sign-off `a2-rec` (512b89e) had stayed open on two faults of the
+bench, which are fixed in tb/alp_tb.sv (runs/r25_bench_phase.rst). Its
 `events` sweep depended on the ratio of `adc_clk` to `core_clk` and missed
-a timing case at 6.666 ns, and at 6.60 ns it drove an AXI write in the time
-step of the clock edge that took it. With the fixed bench, sign-off's
-bench, coverage, mutants and gatesim checks on A2 passed (`--only`, run
-`a2-func` at the sources of 6fc79f4), and `make bench-periods` runs the twelve runs at
-every period in runs/r25. Release 1.3, with A2, is running.
+a timing case at 6.666 ns, and at 6.60 ns the bench drove an AXI write in
+the time step of the clock edge that took it. `make bench-periods` runs
+the twelve runs at every period in runs/r25.
 
 The tables give the figures recorded in runs/signoff.csv by the runs with
 `--record` (`a0` at 3a47cbf, `b1` at 14f1205, `a1-rec` at b3d7e5d,
-`b2-rec` at 5d37463, `a2-rec` at 512b89e) unless a row names another
-source. Clock figures are slow / typical / fast from the clock report.
+`b2-rec` at 5d37463, `a2-rec` at 512b89e), which `rel13` met again
+within the record check, unless a row names another source. Clock figures are slow / typical / fast from the clock report.
 
 ### Targets, all-layer revisions
 
@@ -79,7 +74,7 @@ pins, macro places and port budgets.
 | Throughput | at most 1,692 cycles | 1,663 (13.0 us) | 1,663 (13.0 us) | 1,680 (11.2 us) | bench `test=workload` |
 | Layers, port budgets, DRC, LVS | Metal1 to TopMetal1, met, no marker | met, clean | met, clean | met, clean | sign-off `routing`, `slack`, `sdc`, `drc`, `lvs` |
 | Extra DRC rules | no marker | 0 of 862 | 0 of 862 | 0 of 862 | runs/r16, r19, r24 |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%, 99.9%; 28, 19 | as A0 | 100%, 99.9%; 30, 19 | sign-off (A2: run `a2-func`) |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%, 99.9%; 28, 19 | as A0 | 100%, 99.9%; 30, 19 | sign-off `coverage`, `mutants` (`rel13`) |
 | Function | A0's | | equal to A0 at every port | equal to A1 under A2's latencies in 12 of 12 runs | `make a1-ports`, `make a2-ports` |
 
 ### Targets, respins
@@ -96,15 +91,12 @@ pins, macro places and port budgets.
 
 ### Closed
 
-The specification, the RTL and its benches, the flow of A0, B1, A1 and B2
-to GDS, their sign-off, proofs and hand-off views are closed
-(runs/releases.rst). A2's layout, timing at 150 MHz, power, proofs, port
-comparison and hand-off views are done (runs/r23_a2_trial.rst,
-runs/r24_a2_closure.rst). runs/README.rst indexes every run.
+The specification, the RTL and its benches, the flow of A0, B1, A1, B2 and
+A2 to GDS, their sign-off, proofs and hand-off views are closed
+(runs/releases.rst). runs/README.rst indexes every run.
 
 ### Open
 
-- A2 is not signed off and release 1.3 has not ended (above).
 - Three mutants survive on A0 (a FIFO entry clocked at every `adc_clk`
   edge, bank SRAM s1 on the falling edge, `host_read` without reset), and
   the last one on A2 too. No test within the specification shows them
@@ -120,15 +112,15 @@ runs/r24_a2_closure.rst). runs/README.rst indexes every run.
   38,500 points to random cycles, which the routed proofs decide.
 - A1 is not proved equal to A0, nor A2 to A1 (their latencies differ). The
   port comparisons cover the bench's inputs only, and `make a2-ports` stops
-  each run where the bench's own stimulus first differs (6 of 12 runs are
+  each run where the bench's own stimulus first differs (7 of 12 runs are
   compared whole).
 - A2's SRAM read rules rest on the kit's SRAM model and Liberty (no minimum
   period); the kit gives no data sheet for an idle edge.
 - The port comparisons and `make bench-periods` run outside CI; CI builds
   A0 and A2.
 
-Sign-off excerpts: runs/signoff_rel12_excerpt.txt (`rel12`, all four),
-runs/signoff_a2_excerpt.txt (`a2-rec`) and the earlier ones in runs/.
+Sign-off excerpts: runs/signoff_rel13_excerpt.txt (`rel13`, all five)
+and the earlier ones in runs/.
 
 ## Building
 
@@ -144,12 +136,13 @@ Results go to `build/`.
 | `make synth`, `make place`, `make cts route eco finish` | A0 synthesis, floorplan to placement with scan and spares, clock tree, routing, repair, fill and GDS |
 | `make equivalence`, `make equivalence-final` | the proofs of the synthesized and the routed netlist against the RTL |
 | `make bench`, `make crossing-sim`, `make regs-sim` | the twelve bench runs, the crossing monitors under partial resets, the register block bench |
+| `make bench-periods` | the twelve bench runs on A0, A1 and A2 at the periods of runs/r25, with the W1C sweep's counts |
 | `make b1`, `make b1-bench` | B1 from A0's final layout in `build/alp/b1` with its proofs, gate count and XOR, and B1's bench (runs/r10_b1_eco.rst) |
 | `make a1`, `make a1-checks`, `make a1-bench`, `make a1-ports` | A1 in `build/alp_a1`, its checks, A0's bench on it, and its output ports against A0's |
 | `make b2`, `make b2-checks`, `make b2-bench`, `make b2-ports` | B2 from A1's final layout in `build/alp_b2`, its checks, B1's bench on it, and its output ports against B1's (runs/r21_b2_respin.rst) |
-| `make a2`, `make a2-checks`, `make a2-bench`, `make a2-ports`, `make a2-assert-breaks` | A2 in `build/alp_a2`, its checks, A0's bench on it at 6.666 ns, its ports against A1's, and each read check on a broken copy |
+| `make a2`, `make a2-checks`, `make a2-bench`, `make a2-ports`, `make a2-assert-breaks`, `make a2-sweep-fault` | A2 in `build/alp_a2`, its checks, A0's bench on it at 6.666 ns, its ports against A1's, each read check on a broken copy, and the bench's sweep check on a copy without its phase step |
 | `make handoff` | the 15 checked hand-off views and the spare map of A0 in `build/alp/handoff/a0`; `REV=b1`, `a1`, `b2` or `a2` for the others |
 | `make power-report`, `make power-estimate` | power by class and unit from sign-off, and the router's estimate of a layout stage (runs/r17_power_a0.rst) |
 | `make signoff` | A0, B1, A1, B2 and A2 from a clean checkout, each with its whole sign-off, the project's checks and proofs; `SIGNOFF_FLAGS=--release` for a release |
 
-The test command is `make ci`. CI builds A0 and A2; A1, B1, B2 and the sign-off runs stay out of it. A clean clone of 0e4e4ec passed it in 23.4 min (runs/releases.rst).
+The test command is `make ci`. CI builds A0 and A2; A1, B1, B2 and the sign-off runs stay out of it. A clean clone of 0e4e4ec passed it in 23.4 min, and one of 11b10a5 in 36.8 min beside the release run (runs/releases.rst).
