@@ -198,7 +198,7 @@ layout is built in a release). The release run judges both.
 - The first working-tree run of ``make bench-periods`` read the sweep line
   from a stale log of an earlier probe (a name holding ``events``) and
   printed the same counts at two periods; the target now reads the events
-  run's own log only (commit after 954b5de). A clean build held no such
+  run's own log only (commit df9deb8). A clean build held no such
   log.
 
 6. Port comparison with the fixed bench
