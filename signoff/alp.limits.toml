@@ -86,12 +86,12 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-# Throughput at the 6 lanes that the size calls for: last beat at the port to
-# its result on res_data, 16 cycles of intake + 512 x ceil(16 / 6) = 1,536 of
-# bank read + 140 from the last read to the result.
+# Throughput at 6 lanes: last beat at the port to its result on res_data,
+# 16 cycles of intake + the requirements' bank read of 512 x 16 / lanes
+# (1,365.3, so 1,366 at 6 lanes) + 140 from the last read to the result.
 [[goal]]
 figure = "bench_scan_cycles"
-max = 1692
+max = 1522
 
 # Outline fixed at RTL freeze: 2,434.56 x 1,954.26 um (1.25:1), 63% starting
 # utilisation with macros.
