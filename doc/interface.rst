@@ -30,6 +30,9 @@ the host's 63.75 MHz clock, so that ``axi_clk`` has the host's phase. Either
 phase relative to reset release is allowed. In ``test_mode`` the gate is
 open and ``axi_clk`` equals ``core_clk``.
 
+``adc_clk`` may stop only after an edge with ``adc_valid`` low has followed
+the last beat.
+
 Speed grades
 ~~~~~~~~~~~~
 
@@ -178,9 +181,10 @@ Registers
 ---------
 
 Registers are 32 bits wide at the byte offsets below and live on
-``core_clk``. Each AXI access acts exactly once. Unmapped offsets answer
-SLVERR, read as 0 and ignore writes. Writes honour ``wstrb``. A write to a
-read-only register answers OKAY and changes nothing.
+``core_clk``. Address bits [1:0] are ignored. Each AXI access acts exactly
+once. Unmapped offsets answer SLVERR, read as 0 and ignore writes. Writes
+honour ``wstrb``. A write to a read-only register answers OKAY and changes
+nothing.
 
 .. list-table::
    :header-rows: 1
@@ -231,17 +235,18 @@ read-only register answers OKAY and changes nothing.
      - QUEUE_LEVEL
      - RO
      - 0
-     - [7:0] results waiting in the SRAM queue, 0 to 128
+     - [7:0] results waiting in the SRAM queue, 0 to 128; an entry being
+       read out counts until its high word is loaded into the output register
    * - 0x020
      - RESULT_LO
      - RO
      - 0
-     - bits [31:0] of the last result produced
+     - bits [31:0] of the last result to enter the queue
    * - 0x024
      - RESULT_HI
      - RO
      - 0
-     - bits [63:32] of the last result produced
+     - bits [63:32] of the last result to enter the queue
    * - 0x028
      - RECIPE_ADDR
      - RW
@@ -277,7 +282,8 @@ read-only register answers OKAY and changes nothing.
 lanes hold sums or the I/Q buffer is occupied, and while the back end holds a
 scan or a result that has not entered the queue. It does not cover results in
 the queue. ``queue_empty`` is high when no result is held anywhere in the
-queue or its output register. In revision B1, ``overrun`` is set when a scan
+queue or its output register. ``queue_full`` is high when ``QUEUE_LEVEL``
+is 128. In revision B1, ``overrun`` is set when a scan
 starts while its bank is still being read, and stays set until you write 1 to
 bit 8 with ``wstrb[1]`` high (specification, B1 respin). In A0 the bit reads 0
 and a write to ``STATUS`` changes nothing.
@@ -287,7 +293,10 @@ bit is set when a result enters the queue, ``residual`` when that result has
 its residual flag, and ``invalid`` when it is not valid. ``abort`` is set
 when clearing ``CTRL.enable`` drops a scan that is still filling
 (specification, Scans and banks). ``RESULT_LO`` and ``RESULT_HI`` are loaded
-at the same time.
+together when a result enters the queue, in the cycle that sets ``result``.
+A result that enters between your two reads changes both, so clear
+``IRQ_STATUS.result`` first and read the pair again if the bit is set after
+it.
 
 Recipe access
 ~~~~~~~~~~~~~
@@ -395,6 +404,7 @@ its valid signals low while it drives either reset.
      - Minimum length
    * - ``rst_core_n``
      - the whole core resets (registers, banks, lanes, back end, queue). The
+       recipe table is not reset and keeps its words. The
        AXI slave resets too and holds its ready signals low. The sample side
        discards beats, and both sides of the FIFO restart empty, until the core
        is out of reset. ``res_valid`` is low.

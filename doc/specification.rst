@@ -174,9 +174,9 @@ The estimate ``E`` (signed 32 bits, turns of the order-1 fringe scaled by
 first with one running estimate, so that they agree with each other. The
 orders 2 to 4 of wavelength ``L`` then start from ``E_L``, the ``x_c`` of
 that wavelength's order-1 channel, or from the last order-1 ``x_c`` of the
-scan if that channel is dead, and carry the estimate on within the
-wavelength. For each live channel, with ``m`` its order and ``phi = phase_c``
-zero-extended to 32 bits:
+scan if that channel is dead, or from 0 if no order-1 channel is live, and
+carry the estimate on within the wavelength. For each live channel, with
+``m`` its order and ``phi = phase_c`` zero-extended to 32 bits:
 
 1. ``t = m x E - phi`` (32 bits, modulo ``2^32``).
 2. ``int = t >>> 24``, ``up = t[23]`` and ``tie = t[23] and (t[22:0] == 0)
@@ -300,7 +300,9 @@ Results pass through a queue of 128 entries in the 256x32 SRAM q, two words
 each, and bypass it into the output register when it is empty. When the queue
 is full the back end waits, the I/Q buffer stays occupied, the lanes then hold
 and the banks fill up, and the bank writer drops whole scans. No result is
-lost.
+lost. With ``res_ready`` low, 134 scans are held before the first drop: the
+output register, 128 entries, the back end, the I/Q buffer, the lanes and
+both banks.
 
 Back-end cycle budget
 ---------------------
