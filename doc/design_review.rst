@@ -259,10 +259,13 @@ findings are DR17 onwards. DR12 was superseded by DR15.
      - The cell counts of ``make synth``.
    * - DR26
      - Low
-     - Six lanes miss the locked throughput goal of 1,180 cycles.
+     - Six lanes miss the throughput goal: with the requirements' bank read
+       of 512 x 16 / lanes cycles it is 1,522 cycles at 6 lanes (1,180 at 8).
      - None in the design: the requirements ask for the lane count nearest
-       112,000 cells. The miss stands in the pending list with its figure.
-     - ``FIGURE scan_cycles`` of the workload run.
+       112,000 cells, and the controller reads each beat in
+       ``ceil(16 / 6)`` = 3 slots, 1,536 cycles a bank. The miss (1,663
+       cycles, A2 1,680) stands in signoff/pending for each configuration.
+     - ``FIGURE scan_cycles`` of the workload run; sign-off ``goals``.
 
 A1 revision
 -----------

@@ -336,10 +336,13 @@ last beat to the first cycle its result is valid on ``res_data``. It is about
 word, through the SRAM and its register), ``512 x ceil(16 / NUM_LANES)``
 cycles of bank read and 108 of back end. Words 16 to 20 are fetched in free
 cycles of the read. At 8 lanes this would be about 1,167 cycles. At the 6
-lanes that the size calls for (see Size) the read takes 1,536 cycles and the
-figure is about 1,680, within the locked goal for 6 lanes of 16 + 1,536 + 140
-= 1,692 cycles. The read still ends well before the next bank is full
-(2,611 cycles), so back-to-back scans are sustained without a drop.
+lanes that the size calls for (see Size) the read takes 1,536 cycles, since
+lanes 4 and 5 are idle in each beat's third slot, and the workload run
+measures 1,663 cycles (A2 1,680). The requirements read a bank in
+512 x 16 / lanes cycles, 1,366 at 6 lanes, so the goal is 16 + 1,366 + 140 =
+1,522 cycles. Every configuration misses it, and signoff/pending lists the
+miss. The read still ends well before the next bank is full (2,611 cycles),
+so back-to-back scans are sustained without a drop.
 
 Size
 ----
@@ -428,8 +431,10 @@ with the units kept, 99,527 in all):
    * - Bank writer, clocking and top
      - 365
 
-The throughput goal is stated for the 6 lanes: at most 16 + 512 x
-``ceil(16 / 6)`` + 140 = 1,692 cycles (bench run ``test=workload``).
+The throughput goal at 6 lanes is at most 16 + 1,366 + 140 = 1,522 cycles
+(bench run ``test=workload``), from the requirements' bank read of
+512 x 16 / 6 = 1,365.3 cycles. The design reads a bank in
+512 x ``ceil(16 / 6)`` = 1,536 cycles and misses it (Back-end cycle budget).
 
 Clocking and resets
 -------------------
@@ -1056,10 +1061,11 @@ Depths and cycle budget
 The fetch stays at the start of the bank's read, where it sees the recipe as
 the host left it and needs no storage of its own. It costs 16 cycles, and the
 bank read one more, so the throughput figure of the workload rises from
-A1's 1,663 to 1,680 cycles against the locked goal of 1,692 at 6 lanes. A
-fetch during the bank's fill would save its 33 cycles, but the words would
-have to be fetched again whenever the filling scan is dropped and replaced,
-and the goal does not need it. The back end gains only the cycle of the bank
+A1's 1,663 to 1,680 cycles, against the goal of 1,522 at 6 lanes that A1
+already misses (Back-end cycle budget). A fetch during the bank's fill would
+save its 33 cycles, but the words would have to be fetched again whenever the
+filling scan is dropped and replaced, and the figure would still miss the
+goal. The back end gains only the cycle of the bank
 read, against its budget of 140 cycles.
 
 Each unwrap iteration still takes two cycles, now 13.33 ns. The first
