@@ -12,7 +12,7 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    # Keep each sign-off's check, note, figure and verdict lines
+    # Keep each sign-off's check, note, failed item, figure and verdict lines
     kept = ["# " + args.title,
             "# The check lines and their notes of each sign-off, filtered from the run's log by",
             "# scripts/signoff_excerpt.py; paths are relative to the clone.", ""]
@@ -21,7 +21,7 @@ def main():
     for line in open(args.log).read().split("\n"):
         if line.startswith("signoff ") and " logs in " in line:
             inside = True
-        keep = re.match(r"^(PASS|N/A|FAIL|OPEN|ERROR)\s", line) or line.startswith("        note:") \
+        keep = re.match(r"^(PASS|N/A|FAIL|OPEN|ERROR)\s", line) or line.startswith("        note:") or line.startswith("        fail ") \
             or line.startswith("figures:") or line.startswith("SIGNOFF") or (line.startswith("signoff ") and " logs in " in line)
         if inside and keep:
             kept.append(line.replace("../../" + args.build.lstrip("/"), "build").replace(args.build, "build"))
