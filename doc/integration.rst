@@ -9,9 +9,12 @@ block's TopMetal1 straps. You place it as a macro from its LEF abstract, time
 it with its Liberty views or flat with its netlist and SPEF, and merge its GDS
 into the chip.
 
-Release 1.3 of the block is signed off in five revisions: A0, its
-metal-only respin B1, the power revision A1, its metal-only respin B2 and
-the 150 MHz speed grade A2 (see the sections below). The figures below are those of the A0
+The block comes in five revisions: A0, its metal-only respin B1, the power
+revision A1, its metal-only respin B2 and the 150 MHz speed grade A2 (see
+the sections below). Each passes every sign-off check but the throughput
+goal, which each misses: a result comes 1,663 cycles after its scan's last
+beat (A2 1,680) against the 1,522 of the requirements (specification,
+Back-end cycle budget). The figures below are those of the A0
 layout of release 1.0 (commit d15ad38 of the layout, run ``a0``), whose views
 ``make handoff`` builds; B1 changes metal only, and its views are built the
 same way with ``REV=b1``.

@@ -290,6 +290,16 @@ file give the paths and the fix that followed.
      - 0
      - 116,513 (placed, A2)
      - 1,868,200 (cells, A2)
+   * - r27
+     - be64803
+     - sign-off of A0, B1, A1, B2 and A2 against the requirements' throughput goal of 1,522 cycles: SIGNOFF OPEN on ``goals`` alone (1,663, A2 1,680), every other check passed
+     - 0.161 (sign-off, A0)
+     - 0
+     - 0.105 (sign-off, A0, fast)
+     - 0
+     - 0
+     - 115,261 (placed, A0)
+     - 1,847,610 (cells, A0)
    * - releases
      - 09e7371, 73e4709, 3962572, fd552e1
      - release history: releases 1.0 (``rel2``), 1.1 (``rel11``), 1.2 (``rel12``) and 1.3 (``rel13``), the CI runs and the closed work; figures in r16, r20, r22 and r26

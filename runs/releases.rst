@@ -200,6 +200,11 @@ and passed, except the project's own CI run of 3d135eb.
      - 36.8 min
      - ``rel13`` and ``make a2-ports``
      - runs/r26
+   * - be64803
+     - A0, A2
+     - 48.4 min
+     - ``r27``
+     - runs/r27
 
 The project's CI run of 3d135eb failed in ``make early-place``: OpenROAD
 could not close ``final.odb`` and sign-off could not write its report, both

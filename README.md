@@ -26,32 +26,38 @@ integration notes for the chip (doc/integration.rst) and the run records
 (runs/, with the release history in runs/releases.rst). The tools and their
 versions are listed in tools/README.rst.
 
-## Status: release 1.3
+## Status: open on the throughput goal
 
-Release 1.3 is commit fd552e1, with five configurations **signed off**: A0
-and its metal-only respin B1, the power revision A1, B2, the metal-only
-respin of A1 with B1's changes, and A2, A1's function at 150 MHz with
-two-cycle SRAM reads (specification, A2 speed grade). Its release run
-`rel13` (`make signoff SIGNOFF_FLAGS=--release` on a clean clone,
-runs/r26_release_1_3.rst) gave:
+Five configurations are built to GDS and checked: A0 and its metal-only
+respin B1, the power revision A1, B2, the metal-only respin of A1 with B1's
+changes, and A2, A1's function at 150 MHz with two-cycle SRAM reads
+(specification, A2 speed grade). None is signed off. Sign-off run `r27`
+(the steps of `make signoff` on clean clones of be64803,
+runs/r27_throughput_goal.rst) gave:
 
-    SIGNOFF PASS alp: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF PASS alp_b1: 32 passed; not applicable: rebuilt, levels
-    SIGNOFF PASS alp_a1: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF PASS alp_b2: 32 passed; not applicable: rebuilt, levels
-    SIGNOFF PASS alp_a2: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN alp (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN alp_b1 (not signed off): 31 passed; open: goals; not applicable: rebuilt, levels
+    SIGNOFF OPEN alp_a1 (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN alp_b2 (not signed off): 31 passed; open: goals; not applicable: rebuilt, levels
+    SIGNOFF OPEN alp_a2 (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, faults
 
-A2's sign-off `a2-rec` (512b89e) had stayed open on two faults of the
-bench, which are fixed in tb/alp_tb.sv (runs/r25_bench_phase.rst). Its
-`events` sweep depended on the ratio of `adc_clk` to `core_clk` and missed
-a timing case at 6.666 ns, and at 6.60 ns the bench drove an AXI write in
-the time step of the clock edge that took it. `make bench-periods` runs
-the twelve runs at every period in runs/r25.
+Every check passes but `goals`, where the workload's throughput figure
+misses the requirements' 1,522 cycles and stands in signoff/pending. A
+release run (`--release`, where nothing may be open) would fail on it, and
+none was made.Every project check and proof of `make signoff`
+passed on all five, `make bench-periods` included (runs/r27). The last release, 1.3 (commit
+fd552e1, run `rel13`, runs/r26_release_1_3.rst), passed sign-off against an
+earlier goal of 1,692 cycles, which followed the design's own bank read and
+not the requirements.
+
+`make bench-periods` runs the twelve bench runs at the periods of runs/r25,
+where the bench's clock phases and drive timing were fixed.
 
 The tables give the figures recorded in runs/signoff.csv by the runs with
 `--record` (`a0` at 3a47cbf, `b1` at 14f1205, `a1-rec` at b3d7e5d,
-`b2-rec` at 5d37463, `a2-rec` at 512b89e), which `rel13` met again
-within the record check, unless a row names another source. Clock figures are slow / typical / fast from the clock report.
+`b2-rec` at 5d37463, `a2-rec` at 512b89e), which `r27` met again within
+the record check, unless a row names another source. Clock figures are
+slow / typical / fast from the clock report.
 
 ### Targets, all-layer revisions
 
@@ -71,10 +77,10 @@ pins, macro places and port budgets.
 | Static IR drop | at most 3% | 0.093% | passed | 0.151% VDD, 0.126% VSS | sign-off `ir` |
 | Spare cells | about 2%, 100 um | 2.49%, 94.3 um | 2.48%, 99.9 um | 2.44%, 94.5 um | spare report |
 | Back end | at most 140 cycles | 101 | 103 | 104 | latency bench |
-| Throughput | at most 1,692 cycles | 1,663 (13.0 us) | 1,663 (13.0 us) | 1,680 (11.2 us) | bench `test=workload` |
+| Throughput | at most 1,522 cycles | **missed**: 1,663 (13.0 us) | **missed**: 1,663 (13.0 us) | **missed**: 1,680 (11.2 us) | bench `test=workload`, sign-off `goals` (open) |
 | Layers, port budgets, DRC, LVS | Metal1 to TopMetal1, met, no marker | met, clean | met, clean | met, clean | sign-off `routing`, `slack`, `sdc`, `drc`, `lvs` |
 | Extra DRC rules | no marker | 0 of 862 | 0 of 862 | 0 of 862 | runs/r16, r19, r24 |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%, 99.9%; 28, 19 | as A0 | 100%, 99.9%; 30, 19 | sign-off `coverage`, `mutants` (`rel13`) |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%, 99.9%; 28, 19 | as A0 | 100%, 99.9%; 30, 19 | sign-off `coverage`, `mutants` (`r27`) |
 | Function | A0's | | equal to A0 at every port | equal to A1 under A2's latencies in 12 of 12 runs | `make a1-ports`, `make a2-ports` |
 
 ### Targets, respins
@@ -88,15 +94,23 @@ pins, macro places and port budgets.
 | Power, clock | the base's | | 57.123 mW; clock report equal to A1's | sign-off `power`, clock report |
 | Function | the patched RTL | proved; B1's bench passes | proved; B1's bench passes, ports equal to B1's | sign-off `equiv`, `bench`; `make b2-ports` |
 | DRC, LVS | no marker | clean, extra rules 0 of 862 | clean, extra rules 0 of 862 | sign-off `drc`, `lvs` |
+| Throughput | at most 1,522 cycles | **missed**: 1,663 | **missed**: 1,663 | bench `test=workload`, sign-off `goals` (open) |
 
 ### Closed
 
 The specification, the RTL and its benches, the flow of A0, B1, A1, B2 and
-A2 to GDS, their sign-off, proofs and hand-off views are closed
-(runs/releases.rst). runs/README.rst indexes every run.
+A2 to GDS, their proofs and hand-off views, and every sign-off check but the
+throughput goal are closed (runs/releases.rst). runs/README.rst indexes
+every run.
 
 ### Open
 
+- The throughput goal is missed by all five configurations: 1,663 cycles
+  (A2 1,680) against 1,522. The requirements read a bank in
+  512 x 16 / lanes cycles, 1,366 at 6 lanes; the demodulation controller
+  reads each beat in `ceil(16 / 6)` = 3 slots, 1,536 cycles a bank
+  (specification, Back-end cycle budget). signoff/pending lists it for each
+  configuration, so sign-off gives SIGNOFF OPEN and a release run fails.
 - Three mutants survive on A0 (a FIFO entry clocked at every `adc_clk`
   edge, bank SRAM s1 on the falling edge, `host_read` without reset), and
   the last one on A2 too. No test within the specification shows them
@@ -119,8 +133,8 @@ A2 to GDS, their sign-off, proofs and hand-off views are closed
 - The port comparisons and `make bench-periods` run outside CI; CI builds
   A0 and A2.
 
-Sign-off excerpts: runs/signoff_rel13_excerpt.txt (`rel13`, all five)
-and the earlier ones in runs/.
+Sign-off excerpts: runs/signoff_r27_excerpt.txt (`r27`, all five), the
+release's in runs/signoff_rel13_excerpt.txt and the earlier ones in runs/.
 
 ## Building
 
@@ -145,4 +159,4 @@ Results go to `build/`.
 | `make power-report`, `make power-estimate` | power by class and unit from sign-off, and the router's estimate of a layout stage (runs/r17_power_a0.rst) |
 | `make signoff` | A0, B1, A1, B2 and A2 from a clean checkout, each with its whole sign-off, the project's checks and proofs; `SIGNOFF_FLAGS=--release` for a release |
 
-The test command is `make ci`. CI builds A0 and A2; A1, B1, B2 and the sign-off runs stay out of it. A clean clone of 0e4e4ec passed it in 23.4 min, and one of 11b10a5 in 36.8 min beside the release run (runs/releases.rst).
+The test command is `make ci`. CI builds A0 and A2; A1, B1, B2 and the sign-off runs stay out of it. A clean clone of 0e4e4ec passed it in 23.4 min, one of 11b10a5 in 36.8 min beside the release run, and one of be64803 in 48.4 min beside `r27` (runs/releases.rst).
