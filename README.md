@@ -44,10 +44,10 @@ runs/r27_throughput_goal.rst) gave:
 Every check passes but `goals`, where the workload's throughput figure
 misses the requirements' 1,522 cycles and stands in signoff/pending. A
 release run (`--release`, where nothing may be open) would fail on it, and
-none was made.Every project check and proof of `make signoff`
-passed on all five, `make bench-periods` included (runs/r27). The last release is 1.3 (commit
-fd552e1, runs/r26_release_1_3.rst); runs/r27 says why its sign-off no
-longer stands.
+none was made. Every project check and proof of `make signoff` passed on
+all five, `make bench-periods` included (runs/r27). The last release is 1.3
+(commit fd552e1, runs/r26_release_1_3.rst); runs/r27 says why its sign-off
+no longer stands.
 
 `make bench-periods` runs the twelve bench runs at the periods of runs/r25,
 where the bench's clock phases and drive timing were fixed.
