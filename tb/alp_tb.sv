@@ -469,7 +469,10 @@ module alp_tb;
     case_expect[slot] = scan_result(data, pos, recipe, case_mark(source));
   endtask
 
-  // AXI master, one access at a time
+  // AXI master, one access at a time. Once a channel is taken, the master drives the inverse
+  // of that channel's address or data, as a master may with its valid low, so a slave that
+  // captures a payload at any edge but its handshake's accesses the wrong register or value.
+  // The write strobes stay as they were.
   task automatic axi_acquire();
     while (axi_owner)
       tick();
@@ -521,10 +524,12 @@ module alp_tb;
         if (aw_hit) begin
           aw_done = 1'b1;
           axi_awvalid = 1'b0;
+          axi_awaddr = ~addr;
         end
         if (w_hit) begin
           w_done = 1'b1;
           axi_wvalid = 1'b0;
+          axi_wdata = ~data;
         end
         if (aw_hit || w_hit)
           write_accept_edge = core_cycles;
@@ -564,6 +569,7 @@ module alp_tb;
       if (edge_is_axi) begin
         if (ar_hit) begin
           axi_arvalid = 1'b0;
+          axi_araddr = ~addr;
           read_accept_edge = core_cycles;
         end
         if (r_hit) begin
@@ -1333,9 +1339,18 @@ module alp_tb;
       r_data = axi_rdata;
       tick();
       if (edge_is_axi) begin
-        if (aw_hit) axi_awvalid = 1'b0;
-        if (w_hit) axi_wvalid = 1'b0;
-        if (ar_hit) axi_arvalid = 1'b0;
+        if (aw_hit) begin
+          axi_awvalid = 1'b0;
+          axi_awaddr = ~addr;
+        end
+        if (w_hit) begin
+          axi_wvalid = 1'b0;
+          axi_wdata = ~value;
+        end
+        if (ar_hit) begin
+          axi_arvalid = 1'b0;
+          axi_araddr = ~addr;
+        end
         if (b_hit) begin
           b_done = 1'b1;
           axi_bready = 1'b0;
@@ -1740,10 +1755,14 @@ module alp_tb;
       b_resp = axi_bresp;
       tick();
       if (edge_is_axi) begin
-        if (aw_hit)
+        if (aw_hit) begin
           axi_awvalid = 1'b0;
-        if (w_hit)
+          axi_awaddr = ~addr;
+        end
+        if (w_hit) begin
           axi_wvalid = 1'b0;
+          axi_wdata = ~data;
+        end
         if (aw_hit || w_hit) begin
           write_accept_edge = core_cycles;
           write_accept_axi = axi_edges;
