@@ -238,3 +238,61 @@ bench-periods:
 	done; \
 	echo "periods: $$failed of the revision and period pairs failed"; \
 	[ $$failed -eq 0 ]
+
+# The bench against one-line faults of the AXI slave's payload capture, each in a copy of
+# the RTL of its own: the address or data register loads at every axi_clk edge but its
+# handshake's. Every fault must fail at least one bench run with BENCH FAIL or a nonzero
+# exit; a build that fails, or a run that times out, fails the check. BENCH_FAULTS_TB may
+# name another bench, with a BENCH_FAULTS_DIR of its own.
+BENCH_FAULTS := aw w ar
+BENCH_FAULTS_TB ?= tb/alp_tb.sv
+BENCH_FAULTS_DIR ?= $(SIM_DIR)/faults
+BENCH_FAULT_FILE := rtl/alp_axi_slave.sv
+bench_fault_empty :=
+bench_fault_indent := $(bench_fault_empty)    $(bench_fault_empty)
+BENCH_FAULT_LINE_aw := 149
+BENCH_FAULT_OLD_aw := $(bench_fault_indent)if (axi_awvalid && axi_awready) begin
+BENCH_FAULT_NEW_aw := $(bench_fault_indent)if (!(axi_awvalid && axi_awready)) begin
+BENCH_FAULT_LINE_w := 152
+BENCH_FAULT_OLD_w := $(bench_fault_indent)if (axi_wvalid && axi_wready) begin
+BENCH_FAULT_NEW_w := $(bench_fault_indent)if (!(axi_wvalid && axi_wready)) begin
+BENCH_FAULT_LINE_ar := 156
+BENCH_FAULT_OLD_ar := $(bench_fault_indent)if (axi_arvalid && axi_arready) begin
+BENCH_FAULT_NEW_ar := $(bench_fault_indent)if (!(axi_arvalid && axi_arready)) begin
+
+.PHONY: bench-faults
+
+$(BENCH_FAULTS_DIR)/%/obj/Valp_tb: $(SIM_RTL) $(SIM_MODELS) tb/alp_model_pkg.sv $(BENCH_FAULTS_TB) scripts/line_fault.py
+	@echo "sim: building alp_tb on the $* fault"
+	@rm -rf $(BENCH_FAULTS_DIR)/$* && mkdir -p $(BENCH_FAULTS_DIR)/$*/rtl
+	@cp $(SIM_RTL) $(BENCH_FAULTS_DIR)/$*/rtl/
+	@$(PYTHON) scripts/line_fault.py $(BENCH_FAULT_FILE) $(BENCH_FAULT_LINE_$*) '$(BENCH_FAULT_OLD_$*)' \
+	  '$(BENCH_FAULT_NEW_$*)' $(BENCH_FAULTS_DIR)/$*/rtl/$(notdir $(BENCH_FAULT_FILE))
+	@$(VERILATOR) $(VERILATOR_SIM_FLAGS) --top alp_tb -Mdir $(@D) \
+	  $(addprefix $(BENCH_FAULTS_DIR)/$*/rtl/,$(notdir $(SIM_RTL))) $(SIM_MODELS) tb/alp_model_pkg.sv \
+	  $(BENCH_FAULTS_TB) > $(BENCH_FAULTS_DIR)/$*/build.log 2>&1 || (tail -30 $(BENCH_FAULTS_DIR)/$*/build.log; exit 1)
+
+bench-faults: $(foreach fault,$(BENCH_FAULTS),$(BENCH_FAULTS_DIR)/$(fault)/obj/Valp_tb)
+	@status=0; \
+	for item in $(foreach fault,$(BENCH_FAULTS),$(fault):$(BENCH_FAULT_LINE_$(fault))); do \
+	  fault=$${item%%:*}; dir=$(BENCH_FAULTS_DIR)/$$fault; caught=""; passed=0; undecided=""; number=0; \
+	  for run in $(BENCH_RUNS); do \
+	    number=$$((number + 1)); args=$$(echo $$run | tr ',' ' '); \
+	    log=$$dir/run_$$(echo $$run | tr ',=+' '_-_').log; \
+	    timeout 600 $$dir/obj/Valp_tb $$args +verilator+rand+reset+$(BENCH_START) +verilator+seed+$$number \
+	      +period_ns=$(BENCH_PERIOD) > $$log 2>&1 && code=0 || code=$$?; \
+	    last=$$(grep -v '^- ' $$log | tail -n 1); \
+	    if [ $$code -eq 124 ]; then undecided="$$undecided $$args"; \
+	    elif [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then passed=$$((passed + 1)); \
+	    else caught="$$caught $$(echo $$args | sed 's/+test=//; s/ .*//')"; fi; \
+	  done; \
+	  where="$(BENCH_FAULT_FILE):$${item#*:}"; \
+	  if [ -n "$$undecided" ]; then \
+	    echo "faults: $$fault fault ($$where) undecided, time-out in:$$undecided"; status=1; \
+	  elif [ -n "$$caught" ]; then \
+	    echo "faults: $$fault fault ($$where) caught by $$(echo $$caught | wc -w) of $$number runs:$$caught"; \
+	  else \
+	    echo "faults: $$fault fault ($$where) NOT caught, all $$number runs passed"; status=1; \
+	  fi; \
+	done; \
+	[ $$status -eq 0 ] && echo "faults: PASS, the bench fails on each of the $(words $(BENCH_FAULTS)) faults"
