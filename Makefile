@@ -36,6 +36,7 @@ signoff:
 	signoff run signoff/alp.toml $(SIGNOFF_FLAGS)
 	$(MAKE) clock-report spare-report power-sources check-floorplan check-route scan-sim bench-latency xcheck crossing-sim regs-sim
 	$(MAKE) equivalence equivalence-final
+	$(MAKE) -j3 bench-faults
 	$(MAKE) b1
 	signoff run signoff/alp_b1.toml $(SIGNOFF_FLAGS)
 	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/b1/final/alp.v SCAN_DIR=$(BUILD)/b1/scan
@@ -55,7 +56,8 @@ signoff:
 
 # Continuous integration: the bench checks with coverage, the flow as far
 # as it goes, the early check, the floorplan check, the crossing check, the
-# register bench and the equivalence proofs of the synthesized and the routed
+# register bench, the bench on the AXI slave's capture faults and the
+# equivalence proofs of the synthesized and the routed
 # netlist; then A2 through routing, with its checks, its bench runs and both
 # of its proofs. A1, B1, B2 and the sign-off runs stay out of CI.
 ci:
@@ -71,6 +73,7 @@ ci:
 	$(MAKE) xcheck
 	$(MAKE) crossing-sim
 	$(MAKE) regs-sim
+	$(MAKE) -j3 bench-faults
 	$(MAKE) equivalence
 	$(MAKE) equivalence-final
 	$(MAKE) a2
