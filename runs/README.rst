@@ -300,6 +300,16 @@ file give the paths and the fix that followed.
      - 0
      - 115,261 (placed, A0)
      - 1,847,610 (cells, A0)
+   * - r28
+     - 41bc263
+     - sign-off with the bench that catches the AXI slave's capture faults: A0 and A1 SIGNOFF OPEN on ``goals`` alone (1,663); A2 SIGNOFF FAIL on ``gatesim`` time-outs under an overloaded machine; B1 and B2 unfinished; ``make bench-faults`` 3 of 3 caught
+     - 0.161 (sign-off, A0)
+     - 0
+     - 0.105 (sign-off, A0, fast)
+     - 0
+     - 0
+     - 115,261 (placed, A0)
+     - 1,847,614 (cells, A0)
    * - releases
      - 09e7371, 73e4709, 3962572, fd552e1
      - release history: releases 1.0 (``rel2``), 1.1 (``rel11``), 1.2 (``rel12``) and 1.3 (``rel13``), the CI runs and the closed work; figures in r16, r20, r22 and r26

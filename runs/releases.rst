@@ -205,6 +205,11 @@ and passed, except the project's own CI run of 3d135eb.
      - 48.4 min
      - ``r27``
      - runs/r27
+   * - f7393e0
+     - A0, A2
+     - 76.9 min
+     - ``r28``
+     - runs/r28
 
 The project's CI run of 3d135eb failed in ``make early-place``: OpenROAD
 could not close ``final.odb`` and sign-off could not write its report, both
